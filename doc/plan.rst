@@ -1,0 +1,577 @@
+Phase-noise compensator specification
+=====================================
+
+The block removes laser phase noise from the beat signal of a coherent
+FMCW lidar receiver. A reference interferometer with a delay of one sample
+period gives the phase of the reference beat each sample. The nominal
+beat is taken off, and what is left, the laser phase step plus a constant
+carrier step, is integrated into a laser phase history of 1,024 samples.
+For each chirp the range processor gives a window delay. The phase at that
+delay is interpolated from the history, and each beat sample is rotated by
+the difference between the current and the delayed phase, and by the
+sweep of a target at the window delay. This removes the phase noise
+exactly for a target at the window delay and moves that target to zero
+frequency. A deskew filter then aligns in time every range bin within 32
+samples of the window delay. It is an overlap-save filter on 256-point
+blocks, built on one pipelined FFT engine that alternates forward and
+inverse transforms around a weighting by the spectrum's bin.
+
+The block is hardened flat in IHP SG13G2 as the level ``pnc``. Everything
+but the register port handshake runs on the 135 MHz clock ``clk``.
+Samples arrive once every three cycles, so the sample-rate units share
+their arithmetic over three cycles, and the FFT engine runs at one sample
+a cycle. The ports and registers are given in the interface document
+(Interface of the phase-noise compensator).
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - core clock
+     - 135 MHz, 7.407 ns
+     - three times the 45 MSa/s sample rate
+   * - transform length *N*
+     - 256 (``LOG2_LEN`` = 8)
+     - the size that comes nearest 31,000 cells (128 is allowed)
+   * - overlap
+     - 64 samples
+     - *N*/4
+   * - new samples a block
+     - 192
+     - *N* minus the overlap
+   * - frame
+     - 576 cycles
+     - 192 samples at three cycles each
+   * - engine duty
+     - 512 of 576 cycles
+     - one forward and one inverse pass of *N* cycles a frame
+   * - deskew window
+     - ±32 samples
+     - *N*/8, half the overlap
+   * - history
+     - 1,024 samples
+     - four banks of 256
+   * - window delay
+     - 4.0 to 1,019.0 samples
+     - newest tap 3 samples back, oldest tap 1,021 back
+
+Data path
+---------
+
+Every format below is two's complement unless stated. Phases are 16-bit
+binary angles (65,536 is one turn) and wrap. A right shift ``>>`` is
+arithmetic, so it rounds toward minus infinity. ``wrap16(v)`` is *v*
+reduced modulo 65,536 into -32,768 to 32,767. ``sat16(v)`` limits *v* to
+-32,768 to 32,767. The arithmetic below is the reference: the RTL and the
+reference model give the same bits for every sample.
+
+Sample input
+~~~~~~~~~~~~
+
+``pnc_sample_in`` registers the sample ports and takes one sample on each
+cycle with ``smp_valid`` high, unless the core is in reset or
+``bist_mode`` is high. Samples are numbered *n* = 0, 1, 2, ... from the
+first one taken after reset. A sample taken at a spacing other than three
+cycles from the previous one sets the sticky cadence error and is marked
+as a stream break (sample 0 is always a stream start). The number of
+samples taken is kept in ``SAMPLE_COUNT``.
+
+Reference phase
+~~~~~~~~~~~~~~~
+
+``pnc_cordic_vec`` gives the angle *a(n)* of the reference sample
+(*I*, *Q*) by a vectoring CORDIC of 14 iterations on 16-bit values::
+
+    X = 4*I;  Y = 4*Q;  Z = 0
+    if X < 0:  X = -X;  Y = -Y;  Z = 32768
+    for i in 0..13:
+        if Y >= 0:  X, Y, Z = X + (Y >> i), Y - (X >> i), Z + T[i]
+        else:       X, Y, Z = X - (Y >> i), Y + (X >> i), Z - T[i]
+    a = Z mod 65536
+
+The three updates of one iteration use the values from before it. *T*
+holds atan(2^-i) in binary angles, rounded to nearest::
+
+    T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+*X* and *Y* stay within 16 bits (at most 4 x 2,048 x 1.4143 x 1.6468 =
+19,079).
+
+Phase integrator
+~~~~~~~~~~~~~~~~
+
+``pnc_phase_acc`` takes the nominal reference beat off and integrates the
+rest. ``REF_FREQ`` (24 bits) is the nominal beat in turns a sample times
+2^24. With *A(0)* = 0 and *phi(-1)* = 0::
+
+    nominal(n) = A(n) >> 8                      (bits 23:8)
+    step(n)    = wrap16(a(n) - nominal(n))
+    phi(n)     = wrap16(phi(n-1) + step(n))
+    A(n+1)     = (A(n) + REF_FREQ) mod 2^24
+
+The step is the laser phase step over one sample plus the carrier step,
+the constant phase of the reference arm that ``REF_FREQ`` does not remove.
+The carrier step is estimated by a first-order loop with a time constant
+of 64 samples, with *C(-1)* = 0 (24 bits, 2^24 a turn)::
+
+    e(n) = wrap16(step(n) - (C(n-1) >> 8))
+    C(n) = (C(n-1) + 4*e(n)) mod 2^24
+
+The loop follows the step around the circle, so it works for a carrier
+step anywhere, half a turn included. ``CARRIER`` reads *C*.
+
+``phi(n)`` is written to the history, and ``phi(n)`` and ``C(n)`` go on to
+the interpolator and rotator with sample *n*. The recurrence of *phi* is
+one 16-bit addition and closes within one sample.
+
+Window delay
+~~~~~~~~~~~~
+
+``pnc_window`` holds the window delay *D* (24 bits, 10 integer and 14
+fraction bits). A delay transferred on the ``wd_`` port is clamped to 4.0
+to 1,019.0 (raw 0x01_0000 to 0x3F_B000) and applied from the next sample
+taken, as the interface document states. At the first sample *s* that
+uses a new delay (and at sample 0, with *D* = 4.0) the chirp state is set:
+
+* *Dint* = *D* >> 14 and *mu* = *D* mod 2^14,
+* the held carrier step *Ch* = *C(s-1)* >> 8, taken as a signed 16-bit
+  step (0 at sample 0),
+* the sweep step *Rstep* = (``REF_FREQ`` x *D*) >> 14, modulo 2^24, with
+  the ``REF_FREQ`` value of that moment,
+* the sweep phase *R(s)* = 0, and *R(n+1)* = (*R(n)* + *Rstep*) mod 2^24.
+
+Phase history
+~~~~~~~~~~~~~
+
+``pnc_history`` writes ``phi(n)`` to bank *n* mod 4 at address
+(*n* div 4) mod 256. For sample *n* with *p* = *n* - *Dint* it reads the
+four taps ``phi(p+1)``, ``phi(p)``, ``phi(p-1)`` and ``phi(p-2)``, one
+from each bank, and rotates them from bank order into tap order with a
+4:1 multiplexer per bit behind the banks' capture registers. A tap of a
+sample before sample 0 reads as 0, so no output depends on memory
+contents from before the reset. The newest tap is at least three samples
+old, so it has been written before it is read.
+
+Interpolator
+~~~~~~~~~~~~
+
+``pnc_farrow`` interpolates the history at *n* - *D*, which lies between
+``phi(p)`` and ``phi(p-1)`` at the fraction *mu* from ``phi(p)``. The taps
+ramp by the carrier step, which may be near half a turn, so consecutive
+differences are unwrapped around the held carrier step *Ch* first (18-bit
+results)::
+
+    u(x)  = Ch + wrap16(x - Ch)
+    e1 = u(phi(p-1) - phi(p-2));  e2 = u(phi(p) - phi(p-1));  e3 = u(phi(p+1) - phi(p))
+    y0 = e3;  y2 = -e2;  y3 = -(e1 + e2)          (taps relative to phi(p))
+
+The cubic Lagrange interpolator through the points at -1, 0, 1 and 2
+(y0, 0, y2, y3), evaluated at *t* = *mu* / 2^14, is computed in Farrow
+form, scaled by six, with three multiplications in Horner order::
+
+    C1 = -2*y0 + 6*y2 - y3
+    C2 =  3*y0 + 3*y2
+    C3 = -y0 - 3*y2 + y3
+    h2 = ((C3 * mu) >> 14) + C2
+    h1 = ((h2 * mu) >> 14) + C1
+    h0 =  (h1 * mu) >> 14
+    delta = (h0 * 21845 + 65536) >> 17          (h0 / 6, rounded)
+    phid(n) = wrap16(phi(p) + delta)
+
+The values need at most 22 bits (|C1| < 10 x 2^16), and no step
+overflows. One multiplier serves the three products, one a cycle.
+
+Rotator
+~~~~~~~
+
+``pnc_rotator`` delays the beat sample (*bI*, *bQ*) to meet its phases and
+rotates it by minus the angle::
+
+    theta(n) = wrap16(phi(n) - phid(n) + (R(n) >> 8))
+
+with a rotating CORDIC of 14 iterations on 16-bit values::
+
+    X = 4*bI;  Y = 4*bQ;  Z = wrap16(-theta)
+    if Z >= 16384 or Z < -16384:  X = -X;  Y = -Y;  Z = wrap16(Z - 32768)
+    for i in 0..13:
+        if Z >= 0:  X, Y, Z = X - (Y >> i), Y + (X >> i), Z - T[i]
+        else:       X, Y, Z = X + (Y >> i), Y - (X >> i), Z + T[i]
+    rotated sample = (X, Y)
+
+The result is 16-bit I/Q with a gain of 4 x 1.6468 over the input, and
+never more than 19,079 in magnitude. It goes to the input ring with the
+sample's stream-break mark.
+
+Deskew
+~~~~~~
+
+The rotated samples of one stream are numbered *s* = 0, 1, ... from its
+first sample, and *r(s)* = 0 for *s* < 0. Block *k* holds the 256 samples
+``x[i] = r(192k - 64 + i)``, *i* = 0..255, so its first 64 samples repeat
+the end of block *k* - 1, and the first block of a stream starts with 64
+zeros. Each block is transformed forward, weighted by bin, and
+transformed back, and samples 32 to 223 of the result are output as
+output samples 192k to 192k + 191 of the stream::
+
+    X = FFT(x);  Y[m] = weight(X[m], m);  y = IFFT(Y)
+    output(192k + j) = y[32 + j],  j = 0..191
+
+Output sample *q* therefore belongs to rotated sample *q* - 32, and the
+first 32 outputs of a stream are the filter's response to its leading
+zeros.
+
+FFT engine arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine is a radix-2^2 single-path delay-feedback pipeline of eight
+butterfly levels with decimation in frequency. It takes a pass's 256
+samples in natural order and gives them in bit-reversed order. Between
+levels the data is 16-bit I/Q.
+
+A forward pass is the following recursion, applied to the whole block
+with *M* = 256 (levels 0 and 1) and then to each quarter with *M* = 64
+(levels 2 and 3), 16 (levels 4 and 5) and 4 (levels 6 and 7). The delay
+lines of the eight levels hold 128, 64, 32, 16, 8, 4, 2 and 1 samples. ``S_L(v)`` is the
+result of level *L*: with bit *L* of the pass's scale set it is
+``sat16((v + 1) >> 1)``, otherwise ``sat16(v)``, on each of I and Q::
+
+    first level:   for n in 0..M/2-1:
+                       u[n]       = S_L(x[n] + x[n + M/2])
+                       u[n + M/2] = S_L(x[n] - x[n + M/2])
+    second level:  for h in 0,1 and n in 0..M/4-1, with b = h*M/2:
+                       q = u[b + n + M/4], times -j when h = 1   (exact: (qI, qQ) -> (qQ, -qI))
+                       v[b + n]        = S_L+1(u[b + n] + q)
+                       v[b + n + M/4]  = S_L+1(u[b + n] - q)
+    twiddle:       for h, g in 0,1 and n in 0..M/4-1, with i = h*M/2 + g*M/4 + n:
+                       w[i] = tw(v[i], W_M^(n*(h + 2g)))        (not for M = 4)
+    recursion:     each quarter w[q*M/4 .. q*M/4 + M/4 - 1], q = 2h + g, is the input for M/4
+
+With ``LOG2_LEN`` = 7 (*N* = 128) the recursion runs with *M* = 128, 32
+and 8 (levels 0 to 5) and ends with one radix-2 level (level 6) on pairs,
+``u[0] = S_6(x[0] + x[1])`` and ``u[1] = S_6(x[0] - x[1])``. The delay
+lines then hold 64, 32, 16, 8, 4, 2 and 1 samples, the overlap is 32
+samples, a block brings 96 new samples, the frame is 288 cycles, and the
+kept samples are 16 to 111. The text below gives the figures for 256.
+
+Quarter *i* = *h*M/2 + g*M/4* carries the frequencies *k* with *k* mod 4 =
+*h* + 2*g*, which is why the output comes in bit-reversed order. The sums
+and the -j product are exact before ``S``. The twiddle is a complex
+product with a 16-bit factor in which 16,384 is 1.0::
+
+    W_M^e = (round(16384 cos(2 pi e / M)), round(-16384 sin(2 pi e / M)))
+    tw(v, W) = (sat16((vI*WI - vQ*WQ + 8192) >> 14),
+                sat16((vI*WQ + vQ*WI + 8192) >> 14))
+
+An inverse pass swaps I and Q of every input sample, runs the forward
+recursion with the inverse scale, and swaps I and Q of every output
+sample. Bits 7:0 of ``SCALE`` are the forward scale and bits 15:8 the
+inverse scale. The default (forward halving at every level, inverse at
+none) keeps a full-scale block in range and returns it at its input
+amplitude.
+
+Weighting
+~~~~~~~~~
+
+With ``DESKEW_EN`` set, bin *m* of each forward result is multiplied by
+weight *m* (``WEIGHT[m]``, 16-bit real and imaginary, 16,384 for 1.0)
+with the rounding and saturation of ``tw``. With ``DESKEW_EN`` clear the
+bin passes unchanged. ``DESKEW_EN`` and ``SCALE`` are taken at the start
+of each pass and hold for the whole pass.
+
+Deskew schedule
+---------------
+
+Cycles are counted from the forward start of block *k*. The forward pass
+of block *k* reads its 256 samples from the input ring at one a cycle,
+starting at most 4 cycles after the block's last new sample is written to
+the ring. The engine then runs, in each 576-cycle frame, the forward pass
+of block *k* (cycles 0 to 255), the inverse pass of block *k* - 1 (cycles
+256 to 511) and 64 cycles without a pass. The inverse pass of block *k*
+needs the whole weighted spectrum, which is complete about 540 cycles
+after the forward start, so it takes the next inverse slot, at cycle 832.
+
+The engine's results leave only while data follows them in, so the
+engine is clocked in every cycle of a frame and its delay lines shift in
+every cycle. Each stage takes its control from a pass marker that travels
+with the data and carries the pass's direction and scale, because 576 is
+not a multiple of the stages' periods. A slot with no block (the inverse
+slot of a stream's first frame, and the slots after its last block) runs
+a pass of zeros whose results are discarded. Frames continue until the
+last real pass has left the engine, and the engine's clock is gated off
+after that.
+
+A new frame starts when a block is complete. In a continuous stream this
+is exactly 576 cycles after the previous frame started. When a stream
+stops, the frames go on with zero passes until the last block's inverse
+pass has left the engine.
+
+The forward result is weighted and written, in bit-reversed order, to one
+bank of the spectrum reorder. The inverse pass reads it in natural order
+256 cycles later. The inverse result is written, in bit-reversed order,
+to one bank of the output reorder, and ``pnc_out`` takes samples 32 to
+223 from it in natural order, each as soon as it has been written and the
+sink is ready. A block's first outputs therefore come with gaps, the
+block is drained about 414 cycles after its first inverse output, the
+stream averages one sample every three cycles, and a short stall of the
+sink is made up.
+
+Latency
+~~~~~~~
+
+From the input port cycle of a block's last new beat sample to the output
+port cycle of that block's first sample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - phase path, port to ring write
+     - 30 at most
+   * - ring write to forward start
+     - 4 at most
+   * - forward start to inverse start
+     - 832
+   * - inverse fill (*N* - 1)
+     - 255
+   * - engine pipeline registers of the inverse pass
+     - 24 at most
+   * - reorder write and read
+     - 4 at most
+   * - bit-reversed slot of kept sample 32
+     - 4
+   * - output stage
+     - 2 at most
+   * - total
+     - 1,155 at most, against 1,200
+
+Stream restart
+~~~~~~~~~~~~~~
+
+A sample marked as a stream break drops the block being collected. Blocks
+whose forward pass has started are completed and output. Rotated samples
+are then discarded until the engine is idle, and the first rotated sample
+that reaches the ring after that starts a new stream, with a first block
+of 64 zeros of overlap. The decision is made when a sample reaches the
+ring, about 30 cycles after it is taken at the port. The phase path is
+not restarted: the integrator, history, carrier estimate and chirp state
+carry on.
+
+Output overflow
+~~~~~~~~~~~~~~~
+
+The output reorder has two banks, used in turn by the blocks that are
+written. When an inverse pass of a real block starts and the next bank
+still holds samples of its block that have not been transferred, the
+block is dropped whole, the ``OVERFLOW`` bit is set, and the bank stays
+free for the next block. Every block that is output is therefore whole
+and in order, and a sink that stalls for less than about 400 cycles at a
+time in a steady stream loses nothing.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Use
+     - Port A
+     - Port B
+   * - ``u_hist_bank0`` .. ``3``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - phase history
+     - write, 1 in 12 cycles
+     - read, 1 in 3
+   * - ``u_ring0``, ``u_ring1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - input ring, 512 samples
+     - write, 1 in 3
+     - read, 256 in 576
+   * - ``u_delay128``, ``u_delay64``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - engine delay lines
+     - write, every cycle
+     - read, every cycle
+   * - ``u_spec0``, ``u_spec1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - spectrum reorder
+     - write
+     - read
+   * - ``u_outro0``, ``u_outro1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - output reorder
+     - write
+     - read, up to 1 a cycle
+   * - ``u_weights``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - weights
+     - engine read, register write and read
+     -
+
+The bit order of ``BIST_RESULT`` follows this table: bits 0 to 3 the
+history banks, 4 and 5 the ring, 6 ``u_delay128``, 7 ``u_delay64``, 8 and
+9 the spectrum reorder, 10 and 11 the output reorder, 12 the weights.
+
+Every macro stands in a wrapper (``pnc_sram_2p_256x16``,
+``pnc_sram_2p_256x32``, ``pnc_sram_1p_256x32``) with the macro instance
+``u_mem``. Port A of a two-port wrapper only writes and port B only
+reads. The wrapper registers every macro input and captures every macro
+output in a register beside the pins, with no logic ahead of it but the
+test bypass multiplexer. The macro's read takes 5.1 to 5.3 ns at the
+slow corner, which leaves no time for logic in that cycle. A read
+presented to the wrapper in cycle *c* is therefore available in cycle
+*c* + 3, and a write presented in cycle *c* is seen by a read presented in
+cycle *c* + 1 or later. A read presented in the same cycle as a write to
+the same address returns undefined data. ``A_DLY`` and ``B_DLY`` are tied
+high and the bit masks to all ones.
+
+While ``bist_mode`` is high the wrapper holds every functional ``MEN``
+low, and in test mode it holds every ``MEN`` low and loads each capture
+register from the registered write data in place of ``DOUT``. It folds
+every registered macro input by XOR into one observe register, which
+``OBSERVE`` reads.
+
+Unit boundaries
+---------------
+
+The units that the top connects, and the signals between them, are fixed
+here so that each unit can be written and tested alone. A strobe is high
+for one cycle. All are on ``clk`` and the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``pnc_regs``
+     - data path
+     - ``ref_freq[23:0]``, ``scale_forward[7:0]``, ``scale_inverse[7:0]``,
+       ``deskew_enable``
+   * - phase path (``pnc_rotator``)
+     - ``pnc_ring``, ``pnc_deskew_ctrl``
+     - ``rotated_valid`` (strobe), ``rotated_data[31:0]`` (I in 31:16),
+       ``rotated_break`` (with the strobe)
+   * - ``pnc_sample_in``, ``pnc_window``, ``pnc_phase_acc``
+     - ``pnc_regs``
+     - ``cadence_event`` and ``clamp_event`` (strobes),
+       ``sample_count[31:0]``, ``delay_now[23:0]``, ``carrier[23:0]``
+   * - ``pnc_deskew_ctrl``
+     - ``pnc_fft``
+     - ``fft_in_data[31:0]`` (every cycle), ``fft_in_start`` (strobe on
+       sample 0 of a pass), ``fft_in_inverse`` and ``fft_in_scale[7:0]``
+       (with the start), ``fft_run`` (clock enable)
+   * - ``pnc_fft``
+     - ``pnc_weight``, ``pnc_deskew_ctrl``
+     - ``fft_out_data[31:0]``, ``fft_out_start``, ``fft_out_inverse``,
+       with a fixed latency ``FFT_LATENCY`` from input to output start
+   * - ``pnc_weight``
+     - ``pnc_regs``
+     - weight access: ``weight_req``, ``weight_write``,
+       ``weight_addr[7:0]``, ``weight_wdata[31:0]`` in, ``weight_done``
+       (strobe) and ``weight_rdata[31:0]`` out
+   * - ``pnc_deskew_ctrl``, ``pnc_out``
+     - ``pnc_regs``
+     - ``overflow_event`` and ``block_event`` (strobes)
+   * - ``pnc_mbist``
+     - every wrapper
+     - ``mbist_cmd[15:0]``, out ``mbist_fail`` and ``observe`` of each
+   * - ``pnc_mbist``
+     - ``pnc_regs``, ports
+     - ``bist_active``, ``bist_done``, ``bist_fail``,
+       ``bist_result[12:0]``
+
+``mbist_cmd`` is, from bit 15 down: ``enable`` (high for the whole test),
+``port_b``, ``men``, ``wen``, ``ren``, ``data`` (the background bit,
+copied to every data bit), ``compare``, ``expect`` (the bit expected in
+every data bit of the capture register), and ``addr[7:0]``. The wrapper
+retimes it by one register before the macro, and compares in the cycle in
+which the retimed ``compare`` is high. The controller therefore raises
+``compare`` two cycles after the read command.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.407 ns (functional and self-test), 40 ns in scan shift
+     - everything but the register port handshake
+   * - ``reg_clk``
+     - 20 ns, asynchronous
+     - register port handshake and holding registers; on ``clk`` in test
+       mode through ``pnc_clock_mux``
+
+The ``reg_clk`` domain holds only the port's handshake flops and its
+holding registers for address, write flag, write data and a request tag.
+Register reads and writes happen in the ``clk`` domain. The request and
+the acknowledge each pass through a two-flop synchronizer (``pnc_sync``).
+Address, data and both tags are held stable by the handshake and are
+qualified crossings. The core copies address and data when it takes a
+request, because a weight access can wait about 260 cycles.
+
+The request tag toggles with every request taken on ``reg_clk`` and is
+never reset. The core returns it with its acknowledge, and the
+``reg_clk`` side completes a request only on an acknowledge carrying its
+own tag. The core also watches the synchronized request during an access.
+If it falls, the access is finished without an acknowledge and the next
+request is taken as new. After its own reset ends, the ``reg_clk`` side
+keeps the request low for two cycles, so that the core always sees it
+fall.
+
+Each reset is asserted asynchronously and released through a two-flop
+reset synchronizer (``pnc_reset_sync``) in its own domain. A core reset
+also reaches the ``reg_clk`` side through a synchronizer on ``reg_clk``,
+and clears the handshake flops and ``rp_ack`` synchronously, so that
+``rp_ack`` never changes between two ``reg_clk`` edges. In test mode both
+reset synchronizers are bypassed and ``rst_n`` resets every register.
+
+Every crossing path is bounded by a maximum delay of one core period
+(7.407 ns), with no hold check.
+
+Test
+----
+
+Scan is full, in eight chains balanced within 5%, shifted at 25 MHz on
+``clk``. ``test_mode`` is static in test. It puts the ``reg_clk`` domain
+on ``clk``, bypasses the reset synchronizers, disables every macro and
+turns on the macro bypass. The scan ports stand in the RTL with
+``scan_out`` tied low. The flow swaps flops for scan flops after the
+floorplan and stitches the chains by location after the first global
+placement, so that no chain ends on a synchronizer's first stage.
+
+Clock gates are ``pnc_clock_gate`` instances around ``sg13g2_slgcp_1``,
+with ``scan_en`` on the test enable. They gate the sample-rate registers
+(on one cycle in three), the engine (off once the last pass has left
+it), the ring, reorder and schedule control, the register file and the
+self-test controller.
+
+With ``bist_mode`` high, ``pnc_mbist`` runs March C- after reset on every
+macro in parallel through port A and then port B, with a solid
+background of zeros and ones. ``BIST_EN`` of both ports rises once at the
+start and stays high, so neither port takes functional accesses during the
+test. The test takes about 5,500 cycles. The wrappers retime the
+controller's command and compare locally, so the controller's fan-out
+does not cross the die in one cycle.
+
+Compensation residual
+---------------------
+
+The rotation removes the laser phase noise exactly for a target at the
+window delay. For a target *d* samples away it leaves the residual
+``phi(n - D) - phi(n - D - d)``, which the all-pass deskew moves in time
+but does not remove. Removing it would need the delayed phase taken off
+after the deskew, and so a history of about 1,240 samples at 2 km, against
+the 1,024 that the requirements fix. The residual stays an open question
+for the customer. The reference model reports it.

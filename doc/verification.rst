@@ -1,0 +1,103 @@
+Verification plan
+=================
+
+The block is verified against a bit-exact reference model of the data
+path (``model/pnc_model.py``), written from the specification. The model
+generates the stimulus and the expected output stream of each case into
+``tests/cases/``, and the self-checking testbench (``tb/pnc_tb.sv``)
+drives the ports from those files and compares every output sample. The
+testbench is written from the specification and the interface document,
+and runs the same in Verilator and in the four-state simulator.
+
+Case files
+----------
+
+Each case is a folder ``tests/cases/NAME/`` of hexadecimal files for
+``$readmemh``. The first word of every file is the number of entries that
+follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entry
+     - Meaning
+   * - ``regs.mem``
+     - 64 bits: address (63:32), data (31:0)
+     - register writes made before the first sample, in order
+   * - ``weights.mem``
+     - 32 bits
+     - the 256 weights, written before the first sample (count 0 for none)
+   * - ``samples.mem``
+     - 48 bits: ``ref_i``, ``ref_q``, ``beat_i``, ``beat_q`` from the top
+     - one entry a sample, sent one every three cycles
+   * - ``delays.mem``
+     - 64 bits: sample index (63:32), delay (23:0)
+     - the delay is transferred after the sample before that index and
+       before the sample of that index
+   * - ``breaks.mem``
+     - 32 bits: sample index
+     - the input pauses for 3,000 cycles before that sample, which then
+       starts a new stream
+   * - ``expect.mem``
+     - 32 bits: I (31:16), Q (15:0)
+     - the output stream, every stream in order
+   * - ``expect_alt.mem``
+     - as ``expect.mem``
+     - where a case changes weights mid-stream, the stream with the new
+       weights from the start (count 0 otherwise)
+   * - ``trace.mem``
+     - 64 bits: ``phi`` (63:48), ``phid`` (47:32), rotated sample (31:0)
+     - the model's internal values a sample, for debugging only
+
+The generator is ``model/make_cases.py``. ``make cases`` rebuilds every
+case, and the committed files must equal its output.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=workload``
+     - full-scale noise-like inputs, weights loaded and deskew on, engine
+       at full duty, every sample compared; prints
+       ``FIGURE cycles_per_sample`` and ``FIGURE latency_cycles``
+   * - ``+test=backpressure``
+     - ``out_ready`` low in bursts below the overflow point with no block
+       lost, then held low past it with the dropped block and
+       ``OVERFLOW`` predicted exactly
+   * - ``+test=drain``
+     - the input stops after a block and every kept sample of the last
+       block comes out; the first block after reset
+   * - ``+test=carrier``
+     - constant carrier steps near 90 and 179 degrees with fractional
+       delays
+   * - ``+test=delays``
+     - window delays of 4.0 and 1,019.0, out of range on both sides
+       (``CLAMP``), a delay arriving mid-stream, ``wd_ready``
+   * - ``+test=cadence``
+     - a cadence break, ``CADENCE`` status, the completed blocks, and the
+       restarted stream
+   * - ``+test=weights``
+     - weights written and read back while the engine runs, each block
+       equal to the old or the new weights
+   * - ``+test=regreset``
+     - register port reset during a held-off weight write, an access in
+       the first ``reg_clk`` cycle after it, both addresses read back;
+       register port reset alone in mid-traffic
+   * - ``+test=corereset``
+     - core reset during a register read (``rp_ack`` and data), core reset
+       alone in mid-traffic, a sample, a delay and a request in the first
+       cycle after it
+   * - ``+test=bist``
+     - self-test with samples streaming and register accesses during it,
+       ``bist_done``, ``bist_fail`` and ``BIST_RESULT``
+   * - ``+test=registers``
+     - reset values, read and write of every register, reserved
+       addresses, ``STATUS`` clearing
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and
+the runs together take less than 40 seconds in Verilator.
