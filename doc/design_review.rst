@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second review of the plan added six
+cases (R2-1 to R2-6). Each row gives the failing case, its severity, the
+fix now in the specification or the reason for none, and the test or run
+that covers it. Cycles are ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Output read at one sample in three: the kept samples of a block are
+       written in bit-reversed order, so the last one is read at slot 780
+       and every later block starts about 203 cycles late (1,358 against
+       1,200). A cycle of ``out_ready`` low is never made up.
+     - serious
+     - The output reorder and ``pnc_out`` pass up to one sample a cycle as
+       soon as it is written and the sink is ready.
+     - ``+test=workload`` (``FIGURE latency_cycles`` over every block),
+       ``+test=backpressure``
+   * - 2
+     - Engine idle or gated in the 64-cycle gap: inverse results wait out
+       the gap (1,219 against 1,200), the last block never leaves, and
+       after reset the first spectrum bin is written only 2 cycles before
+       it is read.
+     - serious
+     - The engine is clocked in every cycle of a frame, empty slots run
+       zero passes, stages follow a pass marker, and the clock is gated
+       only after the last real pass has left.
+     - ``+test=drain`` (last block complete, first block after reset)
+   * - 3
+     - The west macro column does not fit: four face-to-face pairs take
+       about 1,500 um against 1,360 um, and the column is 713 um wide.
+     - serious
+     - Band heights follow from the stacks. The west column is about
+       1,500 um tall and the south band about 580 um.
+     - floorplan script and the floorplan check in CI
+   * - 4
+     - Macro input hold at the slow corner is up to 1.07 ns, and a
+       macro clock 0.4 ns early leaves every driven input 0.32 ns short.
+     - moderate
+     - Macro clocks are planned 0.8 ns early, and up to 1,600 hold cells
+       are allowed for in the cell count and the channels.
+     - hold at both corners after the clock tree and at sign-off
+   * - 5
+     - A register port reset during a held-off weight write, with a new
+       request in the first ``reg_clk`` cycle after it, finishes the old
+       write with the new address or data and acknowledges the new
+       request without doing it.
+     - serious
+     - The core copies address and data when it takes a request, and a
+       request tag that is never reset must return with the acknowledge.
+     - ``+test=regreset``
+   * - 6
+     - Port A stays live while port B is under memory test, so streaming
+       samples write into the macros and good macros fail. A weight
+       access during the test had no outcome.
+     - moderate
+     - ``BIST_EN`` of both ports rises once and stays, functional ``MEN``
+       is held low, samples are ignored, and a weight access is
+       acknowledged without effect and reads 0.
+     - ``+test=bist`` on the RTL and the final netlist
+   * - 7
+     - A core reset just after the acknowledge can tear the read data on
+       its way back, and ``rp_ack`` stayed high for up to three ``reg_clk``
+       cycles into a core reset.
+     - moderate
+     - A core reset clears the ``reg_clk`` handshake and ``rp_ack``, and
+       the core's read data register has no reset. A held request is taken
+       again after the reset.
+     - ``+test=corereset``
+   * - 8
+     - Interpolating on differences from one tap wraps when the carrier
+       step is near a quarter turn, and moves the phase by 22 degrees or
+       more.
+     - moderate
+     - The interpolator takes the three consecutive differences and
+       unwraps them before it interpolates (see also R2-2).
+     - ``+test=carrier`` (steps near 90 and 179 degrees)
+   * - 9
+     - Rotation before the deskew leaves the residual
+       ``phi(n-D) - phi(n-D-d)`` for a target *d* samples from the window
+       delay, and the deskew cannot remove it. The order that would needs
+       about 1,240 samples of history at 2 km against 1,024.
+     - serious
+     - None. The requirements fix the order, the depth and the range. The
+       specification states the residual as an open question for the
+       customer.
+     - the model's residual report (``model/residual.py``)
+   * - R2-1
+     - With the sweep taken out of the phase, each target keeps its own
+       beat frequency, so the window centre moves with the window delay
+       (bin 75 at 300 samples, bin 150 at 600), and one set of weights
+       cannot serve both chirps.
+     - serious
+     - The rotator also takes off the sweep of a target at the window
+       delay, a phase ramp of ``REF_FREQ`` times the delay a sample, set
+       at each chirp. The window centre is then always bin 0.
+     - ``+test=delays`` (delay changes, bit-exact against the model)
+   * - R2-2
+     - With a carrier step near half a turn, noise decides whether a
+       consecutive difference wraps, so the interpolated midpoint jumps
+       by half a turn and beat samples are inverted at random.
+     - serious
+     - A carrier step estimate, held for each chirp, is taken off each
+       difference before it is wrapped and added back after, in 18 bits.
+     - ``+test=carrier`` (step near 179 degrees with noise)
+   * - R2-3
+     - A register port reset during a long weight access leaves the core
+       acknowledging an old tag while the new request waits, so both
+       sides hang, and a third request can complete on the old
+       acknowledge.
+     - serious
+     - The core finishes an access whose request falls without
+       acknowledging it, and the ``reg_clk`` side keeps its request low
+       for two cycles after its reset.
+     - ``+test=regreset``
+   * - R2-4
+     - After a cadence error the restart was undefined, and a late block
+       could put its forward pass on top of a pending inverse pass.
+     - moderate
+     - Blocks already transformed are completed, the block being collected
+       is dropped, and a new stream with zero overlap starts only once the
+       engine is idle.
+     - ``+test=cadence``
+   * - R2-5
+     - A core reset alone cleared ``rp_ack`` asynchronously, in the setup
+       window of a host that is not in reset.
+     - serious
+     - The core reset reaches the ``reg_clk`` side through a synchronizer
+       and clears ``rp_ack`` on a ``reg_clk`` edge.
+     - ``+test=corereset``; the crossing check at sign-off
+   * - R2-6
+     - No mode timed the scan capture cycle, in which the two clock
+       domains run on ``clk`` through separate trees.
+     - moderate
+     - The shift mode leaves ``scan_en`` free and has no hold exception
+       between the domains, so capture paths are timed at 25 MHz with
+       hold.
+     - setup and hold of mode ``shift`` at sign-off
+
+Checked and found sound: the 832-cycle inverse offset, the engine duty of
+512 in 576, the 512-sample ring, the delay range against the history, the
+macro read path with a capture register beside the pins, the port
+budgets, the three-stage multipliers, the pin counts against the edges,
+and the grid's drop and tap current.
