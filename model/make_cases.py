@@ -92,7 +92,10 @@ def deskew_weights(span=32.0, sign=1):
 def noise_case(seed, count, delays, deskew=True, breaks=(), windows=None):
     rng = np.random.RandomState(seed)
     laser = Laser(rng, count, 1100)
-    carrier = rng.uniform(-0.5, 0.5)
+
+    # These cases send their first delay before sample 0, where the held carrier step is 0.
+    # Keep the carrier step well inside half a turn so that the tap differences unwrap.
+    carrier = rng.uniform(-0.4, 0.4)
     targets = []
     for window in windows or [delays[0][1]]:
         targets += scene(rng, window)
