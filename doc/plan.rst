@@ -134,7 +134,7 @@ Window delay
 
 ``pnc_window`` holds the window delay *D* (24 bits, 10 integer and 14
 fraction bits). A delay transferred on the ``wd_`` port is clamped to 4.0
-to 1,019.0 (raw 0x01_0000 to 0x3F_B000) and applied from the next sample
+to 1,019.0 (raw 0x01_0000 to 0xFE_C000) and applied from the next sample
 taken, as the interface document states. At the first sample *s* that
 uses a new delay (and at sample 0, with *D* = 4.0) the chirp state is set:
 
@@ -144,6 +144,12 @@ uses a new delay (and at sample 0, with *D* = 4.0) the chirp state is set:
 * the sweep step *Rstep* = (``REF_FREQ`` x *D*) >> 14, modulo 2^24, with
   the ``REF_FREQ`` value of that moment,
 * the sweep phase *R(s)* = 0, and *R(n+1)* = (*R(n)* + *Rstep*) mod 2^24.
+
+The carrier loop needs about 200 samples after reset to settle. A chirp
+whose delay applies before that (the default delay at sample 0 among them)
+holds a poor carrier step, so with a carrier step near half a turn its
+taps can be unwrapped wrongly. The range processor therefore sends the
+first window delay at least 256 samples after the start.
 
 Phase history
 ~~~~~~~~~~~~~
