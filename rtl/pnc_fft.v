@@ -128,9 +128,10 @@ module pnc_fft #(
     endgenerate
 
     // memory delay lines
-    // The wrappers run on the free clock for self-test. The pointers stop with
-    // the engine, and the reads issued before a stop only return samples that
-    // belong to no pass.
+    // The read pointer trails the write pointer by the delay less the
+    // wrapper's three-cycle read. The wrappers stay on the free clock for
+    // self-test, so the reads issued just before the engine stops land after
+    // it, but they only carry samples that belong to no pass.
     reg  [7:0]  long_write_addr;
     reg  [7:0]  long_read_addr;
     reg  [7:0]  short_write_addr;
