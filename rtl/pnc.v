@@ -51,7 +51,7 @@ module pnc #(
         .clk_out(port_clk)
     );
 
-    // In test mode the port domain is reset from rst_n as well, so that one
+    // in test mode the port domain is reset from rst_n as well, so that one
     // pin resets every register.
     wire port_reset_source = test_mode ? rst_n : reg_rst_n;
 

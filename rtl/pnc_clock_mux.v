@@ -5,7 +5,7 @@ module pnc_clock_mux (
     output clk_out
 );
 
-    // select must be static; the cell does not switch without glitches
+    // select must be static, because the cell does not switch without glitches
     sg13g2_mux2_2 u_mux (
         .A0(clk0),
         .A1(clk1),

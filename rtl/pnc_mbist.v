@@ -17,7 +17,7 @@ module pnc_mbist (
     localparam [2:0] DRAIN  = 3'd4;
     localparam [2:0] FINISH = 3'd5;
 
-    // The last compare reaches the wrappers three cycles after its read
+    // the last compare reaches the wrappers three cycles after its read
     // leaves here, and their fail flags come back one cycle later.
     localparam [2:0] SWITCH_WAIT = 3'd4;
     localparam [2:0] DRAIN_WAIT  = 3'd7;
@@ -42,7 +42,7 @@ module pnc_mbist (
     reg [7:0] addr;
     reg [2:0] wait_count;
 
-    // March C-, solid background:
+    // march C-, solid background
     // (w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) (r0)
     wire       single_op = (element == 3'd0) | (element == 3'd5);
     wire       is_write = (element == 3'd0) | second_op;
@@ -110,7 +110,7 @@ module pnc_mbist (
     end
 
     // command bus
-    // A read carries its expected value on the data bit, which comes back
+    // a read carries its expected value on the data bit, which comes back
     // as expect two cycles later together with compare.
     reg       cmd_enable;
     reg       cmd_port_b;

@@ -19,7 +19,7 @@ module pnc_regport (
 );
 
     // crossings
-    // The core reset is seen here through a synchronizer that the port reset
+    // the core reset is seen here through a synchronizer that the port reset
     // also clears. After either reset the port therefore waits two cycles
     // before it can raise a request, so the core always sees the request low.
     wire core_ready;
@@ -84,7 +84,7 @@ module pnc_regport (
     end
 
     // holding registers
-    // The tag has no reset, so that a request after a port reset never
+    // the tag has no reset, so that a request after a port reset never
     // carries the tag of an access the core may still be finishing. The
     // if/else form lets a four-state simulation leave X at the first request.
     always @(posedge reg_clk) begin

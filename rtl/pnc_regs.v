@@ -56,7 +56,7 @@ module pnc_regs (
     wire take = (state == IDLE) & request_seen;
 
     // own copy of the request
-    // Address and data are copied when the request is taken, because a
+    // address and data are copied when the request is taken, because a
     // weight access can outlive the request after a port reset.
     wire       request_clk;
     reg        copy_tag;
@@ -139,7 +139,7 @@ module pnc_regs (
     end
 
     // configuration registers
-    // These stay on the free-running clock. A simulator that starts every
+    // these stay on the free-running clock. A simulator that starts every
     // flop at zero sees no falling edge on the synchronized reset, and only
     // clock edges during reset then load the 0x00FF reset value of SCALE.
     reg        control_deskew;
@@ -217,7 +217,7 @@ module pnc_regs (
     end
 
     // read data
-    // No reset here, so that a core reset cannot change data that the
+    // no reset here, so that a core reset cannot change data that the
     // port side may be sampling under an acknowledge.
     wire       read_load = ~copy_write & (register_access | ((state == WEIGHT) & weight_done));
     wire       read_clk;

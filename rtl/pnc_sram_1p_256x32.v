@@ -43,7 +43,7 @@ module pnc_sram_1p_256x32 (
     end
 
     // self-test command, retimed beside the macro
-    // The single port is tested in both halves of the test, since port_b
+    // the single port is tested in both halves of the test, since port_b
     // has no meaning here.
     reg       bist_enable;
     reg       bist_men;
@@ -101,7 +101,7 @@ module pnc_sram_1p_256x32 (
     );
 
     // capture beside the pins
-    // The macro holds DOUT between reads (writes do not read through), so
+    // the macro holds DOUT between reads (writes do not read through), so
     // the capture register loads in every cycle.
     reg [WIDTH-1:0] read_capture;
 

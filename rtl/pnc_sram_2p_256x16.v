@@ -124,7 +124,7 @@ module pnc_sram_2p_256x16 (
     );
 
     // capture beside the pins
-    // The macro holds DOUT between reads, so the capture registers load in
+    // the macro holds DOUT between reads, so the capture registers load in
     // every cycle and need no enable in front of them.
     reg [WIDTH-1:0] read_capture;
     reg [WIDTH-1:0] port_a_capture;
