@@ -78,7 +78,6 @@ module pnc_fft #(
             wire [8:0]  level_marker;
 
             pnc_fft_butterfly #(
-                .LOG2_LEN(LOG2_LEN),
                 .LOG2_BLOCK(LOG2_BLOCK),
                 .ROTATE(ROTATE),
                 .LEVEL(level)
@@ -107,8 +106,8 @@ module pnc_fft #(
 
             if (ROTATE != 0 && LOG2_BLOCK >= 3) begin : gen_twiddle
                 pnc_fft_twiddle_mult #(
-                    .LOG2_LEN(LOG2_LEN),
-                    .LOG2_BLOCK(LOG2_BLOCK)
+                    .LOG2_BLOCK(LOG2_BLOCK),
+                    .NEXT_LEVEL(level + 1)
                 ) u_twiddle (
                     .clk(gated_clk),
                     .rst_n(rst_n),

@@ -1,5 +1,4 @@
 module pnc_fft_butterfly #(
-    parameter LOG2_LEN = 8,
     parameter LOG2_BLOCK = 8,
     parameter ROTATE = 0,
     parameter LEVEL = 0
@@ -20,32 +19,45 @@ module pnc_fft_butterfly #(
     localparam LATENCY = (1 << PHASE_BIT) + 1;
 
     // pass position
-    reg  [LOG2_LEN-1:0] count;
-    reg                 pending;
-    reg  [8:0]          marker;
-    wire [LOG2_LEN-1:0] index = in_start ? {LOG2_LEN{1'b0}} : count;
-    wire                combine = index[PHASE_BIT];
-    wire                swap = (ROTATE != 0) && index[LOG2_BLOCK-1];
-    wire                emit = pending && (index == LATENCY - 1);
-    wire                halve = marker[LEVEL];
+    reg  [LOG2_BLOCK-1:0] count;
+    reg                   pending;
+    wire [LOG2_BLOCK-1:0] index = in_start ? {LOG2_BLOCK{1'b0}} : count;
+    wire                  combine = index[PHASE_BIT];
+    wire                  swap = (ROTATE != 0) && index[LOG2_BLOCK-1];
+    wire                  emit = pending && (index == LATENCY - 1);
+    wire                  halve = out_marker[LEVEL];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= {LOG2_LEN{1'b0}};
+            count <= {LOG2_BLOCK{1'b0}};
             pending <= 1'b0;
-            marker <= 9'd0;
             out_start <= 1'b0;
         end else begin
             count <= index + 1'b1;
             pending <= in_start | (pending & ~emit);
             out_start <= emit;
-            if (in_start) begin
-                marker <= in_marker;
-            end
         end
     end
 
-    assign out_marker = marker;
+    // marker bits for this and later levels
+    genvar position;
+    generate
+        for (position = 0; position < 9; position = position + 1) begin : gen_marker
+            if (position >= LEVEL) begin : gen_held
+                reg held;
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        held <= 1'b0;
+                    end else if (in_start) begin
+                        held <= in_marker[position];
+                    end
+                end
+                assign out_marker[position] = held;
+            end else begin : gen_spent
+                assign out_marker[position] = 1'b0;
+            end
+        end
+    endgenerate
 
     // sums and differences
     // In the second half of a rotating level the new sample is taken times

@@ -1,6 +1,6 @@
 module pnc_fft_twiddle_mult #(
-    parameter LOG2_LEN = 8,
-    parameter LOG2_BLOCK = 8
+    parameter LOG2_BLOCK = 8,
+    parameter NEXT_LEVEL = 2
 ) (
     input             clk,
     input             rst_n,
@@ -12,28 +12,42 @@ module pnc_fft_twiddle_mult #(
     output     [8:0]  out_marker
 );
 
-    // pass position and marker
-    reg  [LOG2_LEN-1:0] count;
-    reg  [2:0]          start_delay;
-    reg  [8:0]          marker;
-    wire [LOG2_LEN-1:0] index = in_start ? {LOG2_LEN{1'b0}} : count;
+    // pass position
+    reg  [LOG2_BLOCK-1:0] count;
+    reg  [2:0]            start_delay;
+    wire [LOG2_BLOCK-1:0] index = in_start ? {LOG2_BLOCK{1'b0}} : count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= {LOG2_LEN{1'b0}};
+            count <= {LOG2_BLOCK{1'b0}};
             start_delay <= 3'd0;
-            marker <= 9'd0;
         end else begin
             count <= index + 1'b1;
             start_delay <= {start_delay[1:0], in_start};
-            if (in_start) begin
-                marker <= in_marker;
-            end
         end
     end
 
     assign out_start = start_delay[2];
-    assign out_marker = marker;
+
+    // marker bits for the later levels
+    genvar position;
+    generate
+        for (position = 0; position < 9; position = position + 1) begin : gen_marker
+            if (position >= NEXT_LEVEL) begin : gen_held
+                reg held;
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        held <= 1'b0;
+                    end else if (in_start) begin
+                        held <= in_marker[position];
+                    end
+                end
+                assign out_marker[position] = held;
+            end else begin : gen_spent
+                assign out_marker[position] = 1'b0;
+            end
+        end
+    endgenerate
 
     // exponent n * (h + 2g)
     wire [LOG2_BLOCK-3:0] column = index[LOG2_BLOCK-3:0];
