@@ -104,21 +104,22 @@ module pnc_weight #(
 
     // pipeline control
     reg [5:0] bin_stage;
-    reg [2:0] weighted_stage;
+    reg [3:0] weighted_stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bin_stage <= 6'd0;
-            weighted_stage <= 3'd0;
+            weighted_stage <= 4'd0;
         end else begin
             bin_stage <= {bin_stage[4:0], bin_active};
-            weighted_stage <= {weighted_stage[1:0], engine_read};
+            weighted_stage <= {weighted_stage[2:0], engine_read};
         end
     end
 
     // data pipeline
-    // The bin waits three cycles for its weight. An unweighted bin is
-    // multiplied by exactly 1.0, which returns it unchanged.
+    // The bin waits three cycles for its weight. An unweighted bin skips the
+    // products and rejoins at the sums, to keep the weight select out of the
+    // multiplier inputs.
     wire data_clk;
 
     pnc_clock_gate u_data_gate (
@@ -138,13 +139,12 @@ module pnc_weight #(
         bin_delay3 <= bin_delay2;
     end
 
-    wire [31:0]        weight = weighted_stage[2] ? weight_data : 32'h4000_0000;
     wire signed [15:0] x_i = bin_delay3[31:16];
     wire signed [15:0] x_q = bin_delay3[15:0];
-    wire signed [7:0]  w_i_high = weight[31:24];
-    wire signed [8:0]  w_i_low = {1'b0, weight[23:16]};
-    wire signed [7:0]  w_q_high = weight[15:8];
-    wire signed [8:0]  w_q_low = {1'b0, weight[7:0]};
+    wire signed [7:0]  w_i_high = weight_data[31:24];
+    wire signed [8:0]  w_i_low = {1'b0, weight_data[23:16]};
+    wire signed [7:0]  w_q_high = weight_data[15:8];
+    wire signed [8:0]  w_q_low = {1'b0, weight_data[7:0]};
 
     // stage 1, partial products on each byte of the weight
     reg signed [23:0] ii_high;
@@ -155,6 +155,7 @@ module pnc_weight #(
     reg signed [24:0] iq_low;
     reg signed [23:0] qi_high;
     reg signed [24:0] qi_low;
+    reg        [31:0] bin_bypass;
 
     always @(posedge data_clk) begin
         ii_high <= x_i * w_i_high;
@@ -165,6 +166,7 @@ module pnc_weight #(
         iq_low <= x_i * w_q_low;
         qi_high <= x_q * w_i_high;
         qi_low <= x_q * w_i_low;
+        bin_bypass <= bin_delay3;
     end
 
     // stage 2, complex sums with the rounding constant
@@ -178,8 +180,13 @@ module pnc_weight #(
     reg  signed [18:0] scaled_q;
 
     always @(posedge data_clk) begin
-        scaled_i <= rounded_i[32:14];
-        scaled_q <= rounded_q[32:14];
+        if (weighted_stage[3]) begin
+            scaled_i <= rounded_i[32:14];
+            scaled_q <= rounded_q[32:14];
+        end else begin
+            scaled_i <= {{3{bin_bypass[31]}}, bin_bypass[31:16]};
+            scaled_q <= {{3{bin_bypass[15]}}, bin_bypass[15:0]};
+        end
     end
 
     // stage 3, saturate
