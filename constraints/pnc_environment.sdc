@@ -1,0 +1,15 @@
+# uncertainty
+foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {0.03 * [get_property $clock period]}] $clock
+    set_clock_uncertainty -hold 0.05 $clock
+}
+
+# on-chip variation, macros included
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
