@@ -1,0 +1,51 @@
+#!/bin/bash
+# Proves the flow's placed netlist equal to the RTL with scan_en held low and the scan outputs taken off
+# both designs. usage: tools/equiv.sh NETLIST WORK_DIR THREADS RTL_FILES...
+set -eo pipefail
+
+netlist=$1
+work=$(realpath -m "$2")
+threads=$3
+shift 3
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+macros=()
+libraries="'$cells'"
+for macro in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist; do
+    macros+=(--lib "$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+    libraries+=", '$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib'"
+done
+
+# eqcheck refuses links and inputs in its own folder, so it runs in the real path with inputs one below
+rm -rf "$work"
+mkdir -p "$work/in"
+
+gatesyn ref --top pnc --lib "$cells" "${macros[@]}" --remove-port scan_out --threads "$threads" \
+    -o "$work/in/ref.v" --findings "$work/findings.txt" -y rtl "$@"
+
+# the candidate without its scan outputs, which the reference no longer has
+sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+    -e '/^module pnc/,/);/{s/\bscan_out\s*,//;s/,\s*scan_out\b//}' \
+    "$netlist" > "$work/in/net.v"
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pnc'
+verilog_design2_top: 'pnc'
+liberty_files: [$libraries]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'reg_clk']
+control_rule: off
+constants: {scan_en: 0}
+report_json: 'report.json'
+log_file: 'equiv.log'
+threads: $threads
+budget_wall_s: 900
+JOB
+
+cd "$work"
+eqcheck --config job.yaml

@@ -1,0 +1,7 @@
+# Commands of the tools that run each step. The flow's scripts keep to OpenROAD's commands, so another
+# place-and-route tool that takes them can stand in here.
+
+SYNTH = gatesyn tools/synth.tcl
+PNR = laypnr -exit -threads $(THREADS)
+PNR_HOOKS = tools/hooks
+EQUIV = tools/equiv.sh
