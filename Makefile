@@ -1,0 +1,130 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+include tools/tools.mk
+
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+STAMPS := $(FLOW_DIR)/stamps
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+export FLOW_RESULTS := $(FLOW_DIR)
+export FLOW_REPORTS := $(REPORTS)
+export FLOW_HOOKS := $(PNR_HOOKS)
+
+.PHONY: all synth floorplan place ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+
+all: place
+
+# A stage is redone only when the content of its inputs changes: each stamp holds their sums and is
+# rewritten only when these differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.hash: $(RTL_FILES) $(wildcard rtl/*.v) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(LOGS) $(REPORTS)
+	SYNTH_TOP=pnc SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/pnc_func.sdc SYNTH_OUT=$@ \
+	SYNTH_REPORTS=$(REPORTS)/synth SYNTH_THREADS=$(THREADS) $(SYNTH) > $(LOGS)/1_synth.log 2>&1
+	grep -E '^(cells|registers|area|worst slack)' $(LOGS)/1_synth.log
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(buf|tie)/ { logic += $$1 } $$3 ~ /^sg13g2_.*df/ { flops += $$1 } \
+	    END { printf "logic cells %d (buffers and ties aside), flops %d\n", logic, flops }' \
+	    $(REPORTS)/synth/cell_usage.rpt | tee $(REPORTS)/synth/cell_count.txt
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# layout stages, each from the database before it
+$(STAMPS)/floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	FLOW_NETLIST=$(FLOW_DIR)/1_synth.v $(PNR) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1
+
+$(STAMPS)/scan_swap.hash: $(FLOW_DIR)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan_swap.hash
+	FLOW_IN=$(FLOW_DIR)/2_floorplan.odb $(PNR) flow/scan_swap.tcl > $(LOGS)/2_scan.log 2>&1
+
+$(STAMPS)/pdn.hash: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
+	FLOW_IN=$(FLOW_DIR)/2_scan.odb $(PNR) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1
+
+$(STAMPS)/place.hash: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/4_1_place.odb: $(STAMPS)/place.hash
+	FLOW_IN=$(FLOW_DIR)/3_pdn.odb $(PNR) flow/place.tcl > $(LOGS)/4_1_place.log 2>&1
+
+$(STAMPS)/stitch.hash: $(FLOW_DIR)/4_1_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/4_2_stitch.odb: $(STAMPS)/stitch.hash
+	FLOW_IN=$(FLOW_DIR)/4_1_place.odb $(PNR) flow/scan_stitch.tcl > $(LOGS)/4_2_stitch.log 2>&1
+
+$(STAMPS)/place_timing.hash: $(FLOW_DIR)/4_2_stitch.odb flow/place_timing.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/4_place.odb: $(STAMPS)/place_timing.hash
+	FLOW_IN=$(FLOW_DIR)/4_2_stitch.odb $(PNR) flow/place_timing.tcl > $(LOGS)/4_place.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(LOGS)/4_place.log
+
+# Every endpoint must be timed in some mode, every constraint must find its objects, and the macros and
+# supplies must be legal.
+MODES := func bist shift
+ci-flow: $(FLOW_DIR)/4_place.odb
+	for mode in $(MODES); do \
+	    FLOW_IN=$< CHECK_SDC=constraints/pnc_$$mode.sdc CHECK_ENDPOINTS=$(REPORTS)/unconstrained_$$mode.txt \
+	        $(PNR) flow/check.tcl > $(LOGS)/check_$$mode.log 2>&1 || { tail -20 $(LOGS)/check_$$mode.log; exit 1; }; \
+	done
+	! grep -H -E 'STA-[0-9]+\] .*(not found|does nothing)' $(LOGS)/check_*.log $(LOGS)/4_place.log
+	sort $(REPORTS)/unconstrained_func.txt > $(REPORTS)/unconstrained.txt
+	for mode in $(filter-out func,$(MODES)); do \
+	    sort $(REPORTS)/unconstrained_$$mode.txt | comm -12 $(REPORTS)/unconstrained.txt - > $(REPORTS)/unconstrained.new; \
+	    mv $(REPORTS)/unconstrained.new $(REPORTS)/unconstrained.txt; \
+	done
+	if [ -s $(REPORTS)/unconstrained.txt ]; then \
+	    echo "$$(wc -l < $(REPORTS)/unconstrained.txt) endpoints are timed in no mode:"; head $(REPORTS)/unconstrained.txt; exit 1; \
+	fi
+
+# the placed netlist against the RTL, with scan held off
+ci-eqcheck: $(FLOW_DIR)/4_place.odb
+	$(EQUIV) $(FLOW_DIR)/4_place.v $(FLOW_DIR)/equiv $(THREADS) $(RTL_FILES) > $(LOGS)/equiv.log 2>&1 \
+	    || { tail -5 $(LOGS)/equiv.log; exit 1; }
+	tail -1 $(LOGS)/equiv.log
+
+# constraints and taps by the sign-off command, on the placed layout
+ci-early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/pnc.toml --early $(FLOW_DIR)/4_place.def
+
+# Floorplan and scan targets on the placed layout, then each bad case, which must fail its own check.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_check/*.sed)
+ci-floorplan: $(FLOW_DIR)/4_place.odb
+	python3 checks/floorplan.py $(FLOW_DIR)/4_place.def --settings flow/settings.tcl
+	for case in $(FLOORPLAN_CASES); do \
+	    name=$$(basename $$case .sed); check=$${name%%_*}; \
+	    sed -f $$case $(FLOW_DIR)/4_place.def > $(FLOW_DIR)/case.def; \
+	    if python3 checks/floorplan.py $(FLOW_DIR)/case.def --only $$check > $(LOGS)/case_$$name.log; then \
+	        echo "$$name: the $$check check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -q "^$$check *FAIL" $(LOGS)/case_$$name.log || { cat $(LOGS)/case_$$name.log; exit 1; }; \
+	    echo "$$name: $$check fails as it should"; \
+	done
+	rm -f $(FLOW_DIR)/case.def
+
+ci: ci-flow ci-eqcheck ci-early ci-floorplan
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/4_place.odb
+
+FORCE:
+
+clean:
+	rm -rf $(FLOW_DIR)

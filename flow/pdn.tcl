@@ -1,0 +1,115 @@
+source flow/setup.tcl
+load_stage $::env(FLOW_IN)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core ring, straps and rails
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset -add_connect
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+set tm1_spacing [expr {$tm1_strap_pitch / 2.0 - $tm1_strap_width}]
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_spacing \
+    -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4.0}] -extend_to_core_ring
+set tm2_spacing [expr {$tm2_strap_pitch / 2.0 - $tm2_strap_width}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $tm2_strap_width -spacing $tm2_spacing \
+    -pitch $tm2_strap_pitch -offset [expr {$tm2_strap_pitch / 4.0}] -extend_to_core_ring
+# Vias from the rails are held to four columns, so that each stack under a wide strap blocks few tracks.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
+
+# Metal5 straps over every macro, joining its Metal4 supply pins to TopMetal1
+define_pdn_grid -name macro_grid -macro -cells [join $macro_masters |] -voltage_domains CORE -halo 1.0
+set m5_spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}]
+add_pdn_stripe -grid macro_grid -layer Metal5 -width $m5_strap_width -spacing $m5_spacing \
+    -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4.0}]
+add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# Taps leave the south side of the ring on TopMetal2 for the die edge. The outer ring is cut where the
+# inner net's taps cross it, and every tap ends in a supply pin on the edge.
+set tap_current [expr {$power_estimate_mw * $power_margin / $supply_volts / $taps_per_rail}]
+set tap_width [expr {max($tap_min_width, $tap_current / ($current_use * $tm2_current_ma_per_um))}]
+set tap_width [expr {ceil($tap_width * 2.0) / 2.0}]
+puts [format "supply taps: %.1f mA each, %.1f um wide" $tap_current $tap_width]
+
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+proc south_side {net layer} {
+    set lowest ""
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getWireShapeType] ne "RING"} continue
+            if {$lowest eq "" || [$box yMin] < [$lowest yMin]} { set lowest $box }
+        }
+    }
+    return $lowest
+}
+set sides {}
+foreach name {VDD VSS} {
+    dict set sides $name [south_side [$block findNet $name] $tm2]
+}
+set outer [expr {[[dict get $sides VDD] yMin] < [[dict get $sides VSS] yMin] ? "VDD" : "VSS"}]
+set inner [expr {$outer eq "VDD" ? "VSS" : "VDD"}]
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set half [expr {round($tap_width * $dbu / 2.0)}]
+set clearance [expr {round(2.0 * $dbu)}]
+set span [expr {[$core dx] / $taps_per_rail}]
+set tap_places {}
+for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
+    set centre [expr {[$core xMin] + $span * $tap + $span / 4}]
+    dict lappend tap_places VDD [expr {$centre / 10 * 10}]
+    dict lappend tap_places VSS [expr {($centre + $span / 2) / 10 * 10}]
+}
+
+# cut the outer ring's south side around the inner taps
+set side_tops {}
+foreach name {VDD VSS} { dict set side_tops $name [[dict get $sides $name] yMax] }
+set outer_box [dict get $sides $outer]
+set outer_wire [$outer_box getSWire]
+set y0 [$outer_box yMin]
+set y1 [$outer_box yMax]
+set x_start [$outer_box xMin]
+set x_end [$outer_box xMax]
+odb::dbSBox_destroy $outer_box
+set x $x_start
+foreach centre [lsort -integer [dict get $tap_places $inner]] {
+    odb::dbSBox_create $outer_wire $tm2 $x $y0 [expr {$centre - $half - $clearance}] $y1 RING
+    set x [expr {$centre + $half + $clearance}]
+}
+odb::dbSBox_create $outer_wire $tm2 $x $y0 $x_end $y1 RING
+
+set pin_height [expr {round(2.0 * $dbu)}]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set side_top [dict get $side_tops $name]
+    set swire [lindex [$net getSWires] 0]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+        $bterm setIoType INOUT
+    }
+    foreach centre [dict get $tap_places $name] {
+        odb::dbSBox_create $swire $tm2 [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] $side_top STRIPE
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $tm2 [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] [expr {[$die yMin] + $pin_height}]
+        $pin setPlacementStatus FIRM
+        puts [format "tap %s TopMetal2 %.2f %.2f" $name [expr {$centre / double($dbu)}] [expr {[$die yMin] / double($dbu) + 1.0}]]
+    }
+}
+
+run_hook pdn
+save_stage 3_pdn

@@ -1,0 +1,30 @@
+source flow/setup.tcl
+load_stage $::env(FLOW_IN)
+
+# timing-driven placement of the stitched netlist
+global_placement -density $place_density -skip_io -timing_driven -incremental
+
+# ports and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# setup repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 \
+    > $::env(FLOW_REPORTS)/4_place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $::env(FLOW_REPORTS)/4_place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/4_place_drv.rpt
+
+run_hook place_timing
+save_stage 4_place
+write_verilog $::env(FLOW_RESULTS)/4_place.v

@@ -1,0 +1,103 @@
+# design
+set top pnc
+set sdc_file constraints/pnc_func.sdc
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the platform's technology and cell LEFs are the ones that sign-off reads the layout with
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macro_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+set site CoreSite
+
+# floorplan
+# Macros take 1.05 mm2 and the cells an estimated 0.65 mm2 after scan, tree and repair, so at 52% the
+# core is about 3.27 mm2. The die adds the ring margin on each side and is 1.4 times as tall as wide.
+set cell_area_estimate 650000.0
+set target_utilization 0.52
+set utilization_tolerance 0.04
+set die_aspect 1.4
+set die_margin 40.0
+set north_strip 60.0
+set macro_halo 10.0
+set pair_channel 80.0
+set lone_channel 60.0
+set pair_gap 20.0
+set mouth_depth 30.0
+
+# west column, north to south; each pair is {upper lower}, pins facing each other
+set west_pairs {
+    {*u_outro0?u_mem *u_outro1?u_mem}
+    {*u_ring0?u_mem *u_ring1?u_mem}
+    {*u_spec0?u_mem *u_spec1?u_mem}
+    {*u_delay128?u_mem *u_delay64?u_mem}
+}
+set west_master RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# east column under the sample pins
+set east_pairs {
+    {*bank*0*u_mem *bank*1*u_mem}
+    {*bank*2*u_mem *bank*3*u_mem}
+}
+set east_master RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# weight memory at the east end of the south band, pins facing north
+set weight_macro *u_weights?u_mem
+set weight_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# pins
+set north_layer Metal2
+set west_layer Metal3
+set pin_edge_margin 40.0
+set north_groups {
+    {interleave out_i out_q 16} {single out_valid out_ready}
+    {bus wd_delay 24} {single wd_valid wd_ready}
+    {interleave smp_ref_i smp_ref_q 12} {single smp_valid}
+    {interleave smp_beat_i smp_beat_q 12}
+}
+set west_groups {
+    {single rp_req rp_write} {bus rp_addr 10} {bus rp_wdata 32} {single rp_ack} {bus rp_rdata 32}
+    {single clk reg_clk rst_n reg_rst_n}
+    {single test_mode scan_en} {bus scan_in 8} {bus scan_out 8} {single bist_mode bist_done bist_fail}
+}
+
+# routing
+set min_signal_layer Metal1
+set max_signal_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# power grid
+# A tap carries a fifth of the rail's current: 80 mW times 1.25 at 1.2 V over five taps is about 17 mA,
+# and TopMetal2 allows 16 mA/um, so at 70% a tap needs 1.5 um; the layer's own minimum of 2 um binds.
+set supply_volts 1.2
+set power_estimate_mw 80.0
+set power_margin 1.25
+set taps_per_rail 5
+set current_use 0.7
+set tm2_current_ma_per_um 16.0
+set tap_min_width 2.0
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set tm1_strap_width 20.0
+set tm1_strap_pitch 100.0
+set tm2_strap_width 10.0
+set tm2_strap_pitch 200.0
+set rail_width 0.44
+# two straps of 2 um in every 20 um take 6 of the 48 Metal5 tracks each, leaving 75% to signals
+set m5_strap_width 2.0
+set m5_strap_pitch 20.0
+set m5_min_free_tracks 0.6
+
+# placement
+set place_density 0.62
+set scan_chains 8
+set scan_balance 0.05
+set sync_first_stage {*.meta$*}
+set scan_swap {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set setup_margin 0.0
+set hold_margin 0.1

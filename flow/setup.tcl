@@ -1,0 +1,43 @@
+source flow/settings.tcl
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+}
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macro_masters {
+    read_liberty $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        source $::env(FLOW_HOOKS)/$name.tcl
+    }
+}
+
+proc load_stage {database} {
+    read_db $database
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+proc save_stage {name} {
+    write_db $::env(FLOW_RESULTS)/$name.odb
+    write_def $::env(FLOW_RESULTS)/$name.def
+}
+
+proc find_macro {pattern master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $pattern of $master: [llength $found] found"
+    }
+    return [lindex $found 0]
+}

@@ -1,0 +1,1 @@
+/^    - rp_req /,/;/s/LAYER Metal3/LAYER TopMetal1/

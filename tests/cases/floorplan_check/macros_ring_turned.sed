@@ -1,0 +1,1 @@
+/u_ring1\.u_mem RM_/s/) FS /) N /
