@@ -103,23 +103,20 @@ module pnc_weight #(
     assign weight_rdata = weight_data;
 
     // pipeline control
-    reg [5:0] bin_stage;
-    reg [3:0] weighted_stage;
+    reg [6:0] bin_stage;
+    reg [2:0] weighted_stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_stage <= 6'd0;
-            weighted_stage <= 4'd0;
+            bin_stage <= 7'd0;
+            weighted_stage <= 3'd0;
         end else begin
-            bin_stage <= {bin_stage[4:0], bin_active};
-            weighted_stage <= {weighted_stage[2:0], engine_read};
+            bin_stage <= {bin_stage[5:0], bin_active};
+            weighted_stage <= {weighted_stage[1:0], engine_read};
         end
     end
 
     // data pipeline
-    // The bin waits three cycles for its weight. An unweighted bin skips the
-    // products and rejoins at the sums, to keep the weight select out of the
-    // multiplier inputs.
     wire data_clk;
 
     pnc_clock_gate u_data_gate (
@@ -139,54 +136,67 @@ module pnc_weight #(
         bin_delay3 <= bin_delay2;
     end
 
-    wire signed [15:0] x_i = bin_delay3[31:16];
-    wire signed [15:0] x_q = bin_delay3[15:0];
-    wire signed [7:0]  w_i_high = weight_data[31:24];
-    wire signed [8:0]  w_i_low = {1'b0, weight_data[23:16]};
-    wire signed [7:0]  w_q_high = weight_data[15:8];
-    wire signed [8:0]  w_q_low = {1'b0, weight_data[7:0]};
+    // operands of the three products
+    // (xi + j xq)(wi + j wq) takes wi (xi + xq) - xq (wi + wq) as its real part
+    // and wi (xi + xq) + xi (wq - wi) as its imaginary part. An unweighted bin
+    // gets exactly 1.0 here, which returns it unchanged.
+    wire signed [15:0] weight_i = weighted_stage[2] ? weight_data[31:16] : 16'sh4000;
+    wire signed [15:0] weight_q = weighted_stage[2] ? weight_data[15:0] : 16'sh0000;
+    wire signed [15:0] delayed_i = bin_delay3[31:16];
+    wire signed [15:0] delayed_q = bin_delay3[15:0];
 
-    // stage 1, partial products on each byte of the weight
-    reg signed [23:0] ii_high;
-    reg signed [24:0] ii_low;
-    reg signed [23:0] qq_high;
-    reg signed [24:0] qq_low;
-    reg signed [23:0] iq_high;
-    reg signed [24:0] iq_low;
-    reg signed [23:0] qi_high;
-    reg signed [24:0] qi_low;
-    reg        [31:0] bin_bypass;
+    reg signed [15:0] x_i;
+    reg signed [15:0] x_q;
+    reg signed [16:0] x_sum;
+    reg signed [15:0] w_i;
+    reg signed [16:0] w_sum;
+    reg signed [16:0] w_difference;
 
     always @(posedge data_clk) begin
-        ii_high <= x_i * w_i_high;
-        ii_low <= x_i * w_i_low;
-        qq_high <= x_q * w_q_high;
-        qq_low <= x_q * w_q_low;
-        iq_high <= x_i * w_q_high;
-        iq_low <= x_i * w_q_low;
-        qi_high <= x_q * w_i_high;
-        qi_low <= x_q * w_i_low;
-        bin_bypass <= bin_delay3;
+        x_i <= delayed_i;
+        x_q <= delayed_q;
+        x_sum <= delayed_i + delayed_q;
+        w_i <= weight_i;
+        w_sum <= weight_i + weight_q;
+        w_difference <= weight_q - weight_i;
+    end
+
+    // stage 1, partial products on each byte of the weight operands
+    wire signed [7:0] w_i_high = w_i[15:8];
+    wire signed [8:0] w_i_low = {1'b0, w_i[7:0]};
+    wire signed [8:0] w_sum_high = w_sum[16:8];
+    wire signed [8:0] w_sum_low = {1'b0, w_sum[7:0]};
+    wire signed [8:0] w_difference_high = w_difference[16:8];
+    wire signed [8:0] w_difference_low = {1'b0, w_difference[7:0]};
+
+    reg signed [24:0] common_high;
+    reg signed [25:0] common_low;
+    reg signed [24:0] real_high;
+    reg signed [24:0] real_low;
+    reg signed [24:0] imag_high;
+    reg signed [24:0] imag_low;
+
+    always @(posedge data_clk) begin
+        common_high <= x_sum * w_i_high;
+        common_low <= x_sum * w_i_low;
+        real_high <= x_q * w_sum_high;
+        real_low <= x_q * w_sum_low;
+        imag_high <= x_i * w_difference_high;
+        imag_low <= x_i * w_difference_low;
     end
 
     // stage 2, complex sums with the rounding constant
-    wire signed [32:0] ii = $signed({ii_high[23], ii_high, 8'd0}) + $signed({{8{ii_low[24]}}, ii_low});
-    wire signed [32:0] qq = $signed({qq_high[23], qq_high, 8'd0}) + $signed({{8{qq_low[24]}}, qq_low});
-    wire signed [32:0] iq = $signed({iq_high[23], iq_high, 8'd0}) + $signed({{8{iq_low[24]}}, iq_low});
-    wire signed [32:0] qi = $signed({qi_high[23], qi_high, 8'd0}) + $signed({{8{qi_low[24]}}, qi_low});
-    wire signed [32:0] rounded_i = ii - qq + 33'sd8192;
-    wire signed [32:0] rounded_q = iq + qi + 33'sd8192;
-    reg  signed [18:0] scaled_i;
-    reg  signed [18:0] scaled_q;
+    wire signed [33:0] common = $signed({common_high[24], common_high, 8'd0}) + $signed({{8{common_low[25]}}, common_low});
+    wire signed [33:0] real_part = $signed({real_high[24], real_high, 8'd0}) + $signed({{9{real_low[24]}}, real_low});
+    wire signed [33:0] imag_part = $signed({imag_high[24], imag_high, 8'd0}) + $signed({{9{imag_low[24]}}, imag_low});
+    wire signed [33:0] rounded_i = common - real_part + 34'sd8192;
+    wire signed [33:0] rounded_q = common + imag_part + 34'sd8192;
+    reg  signed [19:0] scaled_i;
+    reg  signed [19:0] scaled_q;
 
     always @(posedge data_clk) begin
-        if (weighted_stage[3]) begin
-            scaled_i <= rounded_i[32:14];
-            scaled_q <= rounded_q[32:14];
-        end else begin
-            scaled_i <= {{3{bin_bypass[31]}}, bin_bypass[31:16]};
-            scaled_q <= {{3{bin_bypass[15]}}, bin_bypass[15:0]};
-        end
+        scaled_i <= rounded_i[33:14];
+        scaled_q <= rounded_q[33:14];
     end
 
     // stage 3, saturate
@@ -194,16 +204,16 @@ module pnc_weight #(
     reg         [15:0] result_q;
 
     always @(posedge data_clk) begin
-        if (scaled_i > 19'sd32767) begin
+        if (scaled_i > 20'sd32767) begin
             result_i <= 16'h7fff;
-        end else if (scaled_i < -19'sd32768) begin
+        end else if (scaled_i < -20'sd32768) begin
             result_i <= 16'h8000;
         end else begin
             result_i <= scaled_i[15:0];
         end
-        if (scaled_q > 19'sd32767) begin
+        if (scaled_q > 20'sd32767) begin
             result_q <= 16'h7fff;
-        end else if (scaled_q < -19'sd32768) begin
+        end else if (scaled_q < -20'sd32768) begin
             result_q <= 16'h8000;
         end else begin
             result_q <= scaled_q[15:0];
@@ -216,12 +226,12 @@ module pnc_weight #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot <= {LOG2_LEN{1'b0}};
-        end else if (bin_stage[5]) begin
+        end else if (bin_stage[6]) begin
             write_slot <= write_slot + 1'b1;
         end
     end
 
-    assign spec_write_en = bin_stage[5] & pass_written;
+    assign spec_write_en = bin_stage[6] & pass_written;
     assign spec_write_bank = pass_bank;
     assign spec_write_addr = bit_reverse(write_slot);
     assign spec_write_data = {result_i, result_q};
