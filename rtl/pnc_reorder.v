@@ -36,7 +36,7 @@ module pnc_reorder #(
     wire [31:0] bank1_data;
 
     generate
-        if (OUTPUT_BANKS) begin : output_banks
+        if (OUTPUT_BANKS) begin : output_memories
             pnc_sram_2p_256x32 u_outro0 (
                 .clk(clk),
                 .rst_n(rst_n),
@@ -68,7 +68,7 @@ module pnc_reorder #(
                 .mbist_fail(mbist_fail[1]),
                 .observe(observe[1])
             );
-        end else begin : spectrum_banks
+        end else begin : spectrum_memories
             pnc_sram_2p_256x32 u_spec0 (
                 .clk(clk),
                 .rst_n(rst_n),
