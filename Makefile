@@ -121,6 +121,11 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 
 ci: ci-flow ci-eqcheck ci-early ci-floorplan
 
+# picture of the placed layout, drawn without a window
+doc/layout.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_HEIGHT=600 PICTURE_PNG=$@ \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
 
