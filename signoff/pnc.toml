@@ -35,3 +35,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 123.69, 1.00], ["TopMetal2", 457.20, 1.00], ["TopMetal2", 790.70, 1.00], ["TopMetal2", 1124.20, 1.00], ["TopMetal2", 1457.71, 1.00]]
+sources.VSS = [["TopMetal2", 290.44, 1.00], ["TopMetal2", 623.95, 1.00], ["TopMetal2", 957.45, 1.00], ["TopMetal2", 1290.96, 1.00], ["TopMetal2", 1624.46, 1.00]]
