@@ -786,13 +786,20 @@ module pnc_tb;
     check_counters(expect_count / BLOCK);
   endtask
 
-  // Both resets start high and fall after 1 ns, so that flops behind a stopped
-  // clock gate see a falling reset edge as they would in silicon.
+  // Both resets are pulsed twice at power-up. The reset synchronizers start
+  // low in a two-state simulator, so only the second pulse gives a falling
+  // reset edge to flops whose clock gate is closed during reset.
   task automatic power_up();
     #1.0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     drive_idle();
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     repeat (8) @(negedge clk);
     armed = 1'b1;
     fork
@@ -1101,9 +1108,6 @@ module pnc_tb;
     int n;
     logic [31:0] data;
     load_case("drain");
-    reg_write(ADDR_WEIGHT + 10'd7, 32'h1234_5678);
-    reg_expect(ADDR_WEIGHT + 10'd7, 32'h1234_5678, "weight before the self-test");
-
     core_reset_assert();
     bist_mode = 1'b1;
     repeat (6) @(negedge clk);
@@ -1155,8 +1159,11 @@ module pnc_tb;
     core_reset_release();
     repeat (20) @(negedge clk);
     if (bist_done !== 1'b0) fail("bist_done is high after a reset without self-test");
-    reg_expect(ADDR_WEIGHT + 10'd7, 32'h1234_5678, "weight written during the self-test");
     check_status(5'b00000, "after the reset that ends the self-test");
+
+    // the march leaves the weights overwritten, so only check that access works again
+    reg_write(ADDR_WEIGHT + 10'd7, 32'h1234_5678);
+    reg_expect(ADDR_WEIGHT + 10'd7, 32'h1234_5678, "weight after the self-test");
   endtask
 
   task automatic test_registers();
