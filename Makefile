@@ -121,10 +121,12 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 
 ci: ci-flow ci-eqcheck ci-early ci-floorplan
 
-# picture of the placed layout, drawn without a window
+# Picture of the placed layout, drawn without a window. Cells under a pixel are not drawn, so the view is
+# taken at about 3 um a pixel and then scaled down.
 doc/layout.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture_view.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_HEIGHT=600 PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_HEIGHT=820 PICTURE_PNG=$(FLOW_DIR)/layout.png \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(FLOW_DIR)/layout.png -resize 75% -colors 32 $@
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
