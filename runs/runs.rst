@@ -1,0 +1,92 @@
+Runs
+====
+
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates, 3% setup
+uncertainty and ideal clocks, on the placed database after repair. Hold at
+placement is read with ideal clocks and is not a target until the clock
+tree is built. No run has reached global routing, so overflow and DRC are
+not measured yet. Cell area excludes the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - temporary top, ports and macros of the block
+     - placement
+     - -4.50
+     - -375.52
+     - not read
+     - not run
+     - not run
+     - 326,079
+     - scan_enable_in_mission_mode.rst
+   * - 2
+     - temporary top, ports and macros of the block
+     - placement
+     - -1.66
+     - -9.53
+     - not read
+     - not run
+     - not run
+     - not read
+     - scan_enable_in_mission_mode.rst
+   * - 3
+     - temporary top with the finished units
+     - placement
+     - -1.29
+     - -7.34
+     - not read
+     - not run
+     - not run
+     - not read
+     - scan_data_checks.rst
+   * - 4
+     - temporary top with the finished units
+     - placement
+     - +0.56
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - not read
+     - scan_data_checks.rst
+   * - 5
+     - full RTL, 49,022 cells, 1,517 by 2,155 um core
+     - placement
+     - +0.68
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 954,434
+     - first_full_placement.rst
+   * - 6
+     - full RTL, 49,022 cells, 1,668 by 2,363 um core
+     - placement
+     - +0.75
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 954,409
+     - first_full_placement.rst
+   * - 7
+     - full RTL at 1f2b5a9, 48,921 cells
+     - placement
+     - +0.61
+     - 0.00
+     - -0.48
+     - not run
+     - not run
+     - 954,360
+     - placement_timing.rst
