@@ -8,6 +8,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 CHECKS = ["utilization", "halo", "pins", "macros", "scan", "layers"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -209,7 +210,7 @@ def expand(groups):
     return names
 
 
-def check_pins(design, settings, report, macros):
+def check_pins(design, settings, report, macros, sources):
     die = design["die"]
     pins = design["pins"]
     north = expand(settings["north_groups"])
@@ -254,6 +255,13 @@ def check_pins(design, settings, report, macros):
             width = tap["box"][2] - tap["box"][0]
             if width < least - 1e-6:
                 report.fault("pins", "%s tap at x %.1f is %.2f um wide, under %.2f" % (net, tap["x"], width, least))
+        if sources is not None:
+            given = sources.get(net, [])
+            for layer, x, y in given:
+                if not any(layer == t["layer"] and t["box"][0] <= x <= t["box"][2] and t["box"][1] <= y <= t["box"][3] for t in taps):
+                    report.fault("pins", "%s source at %.2f %.2f on %s lies on no tap" % (net, x, y, layer))
+            if len(given) != len(taps):
+                report.fault("pins", "%s has %d taps and %d sign-off sources" % (net, len(taps), len(given)))
 
 
 def find_macro(design, pattern, master):
@@ -376,6 +384,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--signoff", default="signoff/pnc.toml", help="configuration whose power sources must lie on the taps")
     parser.add_argument("--only", nargs="*", default=CHECKS, choices=CHECKS)
     args = parser.parse_args()
 
@@ -393,7 +402,11 @@ def main():
     if "halo" in args.only:
         check_halo(design, settings, sizes, report, macros)
     if "pins" in args.only:
-        check_pins(design, settings, report, macros)
+        sources = None
+        if args.signoff:
+            with open(args.signoff, "rb") as config:
+                sources = tomllib.load(config).get("power", {}).get("sources", {})
+        check_pins(design, settings, report, macros, sources)
     if "macros" in args.only:
         check_macros(design, settings, report, macros, core)
     if "scan" in args.only:
