@@ -33,7 +33,7 @@ set_keep_registers
 read_rtl -top $top -library_dir rtl {*}$::env(SYNTH_FILES)
 link_design $top
 
-# instantiated clock gates and the clock mux stay as written, enabled or not
+# instantiated clock gates stay as written, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
