@@ -141,9 +141,18 @@ module pnc_tb;
   string test_name;
   string case_root;
 
+  int sample_errors = 0;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 25) $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
+    if (errors - sample_errors <= 200) $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  // sample mismatches come in thousands once a stream is off, so print only the first few
+  function automatic void fail_sample(input string message);
+    sample_errors++;
+    errors++;
+    if (sample_errors <= 10) $display("ERROR [%s] cycle %0d: %s", test_name, cycle, message);
   endfunction
 
   task automatic finish_test();
@@ -579,9 +588,9 @@ module pnc_tb;
     case (check_mode)
       CHECK_STRICT: begin
         if (expect_base + out_index >= expect_count) begin
-          fail($sformatf("output %0d (0x%08x) beyond the %0d expected", out_index, word, expect_count - expect_base));
+          fail_sample($sformatf("output %0d (0x%08x) beyond the %0d expected", out_index, word, expect_count - expect_base));
         end else if (word !== expect_mem[1 + expect_base + out_index]) begin
-          fail($sformatf("output %0d is 0x%08x, expected 0x%08x", out_index, word, expect_mem[1 + expect_base + out_index]));
+          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x", out_index, word, expect_mem[1 + expect_base + out_index]));
         end
       end
       CHECK_DROPS, CHECK_WEIGHTS: begin
@@ -693,7 +702,7 @@ module pnc_tb;
     last = in_cycle[BLOCK * k + BLOCK - 1];
     is_old = block_equals(k, 1'b0);
     is_new = block_equals(k, 1'b1);
-    if (weights_change_start == 0 || last + 700 < weights_change_start) begin
+    if (weights_change_start == 0 || last + 700 <= weights_change_start) begin
       if (!is_old) fail($sformatf("block %0d, before the weight change, differs from the old weights at sample %0d", k, first_difference(k)));
       else blocks_old++;
     end else if (weights_change_end != 0 && last > weights_change_end) begin
@@ -1288,6 +1297,7 @@ module pnc_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case_root=%s", case_root)) case_root = "tests/cases";
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
     $display("test %s, cases from %s", test_name, case_root);
     power_up();
     if (test_name == "workload") test_workload();
