@@ -10,7 +10,6 @@ module pnc_farrow (
     input                    chirp,
     input             [13:0] fraction,
     input             [23:0] carrier,
-    output                   result_valid,
     output signed     [21:0] result
 );
 
@@ -159,7 +158,6 @@ module pnc_farrow (
         h_mu <= sum_mu;
     end
 
-    assign result_valid = h_valid & (h_step == 2'd3);
     assign result = h_value;
 
 endmodule

@@ -39,24 +39,24 @@ module pnc_phase_acc (
         end
     end
 
-    // nominal beat off, and the carrier loop error
-    reg  [23:0] nominal;
-    reg  [15:0] error;
-    wire [15:0] step_next = angle - nominal[23:8];
+    // nominal beat off
+    reg [23:0] nominal;
 
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             nominal <= 24'd0;
             step <= 16'd0;
-            error <= 16'd0;
         end else begin
             nominal <= nominal + ref_freq;
-            step <= step_next;
-            error <= step_next - carrier[23:8];
+            step <= angle - nominal[23:8];
         end
     end
 
-    // integrator and carrier estimate
+    // integrator and carrier loop
+    // Both recurrences close in one cycle, so a sample that comes early
+    // after a cadence error still leaves the state as the arithmetic gives it.
+    wire [15:0] error = step - carrier[23:8];
+
     always @(posedge phase_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= 16'd0;

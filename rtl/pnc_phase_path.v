@@ -150,7 +150,6 @@ module pnc_phase_path #(
     );
 
     // interpolator
-    wire        offset_valid;
     wire [21:0] offset;
 
     pnc_farrow u_farrow (
@@ -165,7 +164,6 @@ module pnc_phase_path #(
         .chirp(chirp_late),
         .fraction(fraction_late),
         .carrier(carrier),
-        .result_valid(offset_valid),
         .result(offset)
     );
 
@@ -183,7 +181,6 @@ module pnc_phase_path #(
         .sweep(sweep),
         .phase(phase),
         .step(step),
-        .offset_valid(offset_valid),
         .offset(offset),
         .rotated_valid(rotated_valid),
         .rotated_data(rotated_data),

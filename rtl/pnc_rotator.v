@@ -11,7 +11,6 @@ module pnc_rotator (
     input         [15:0] sweep,
     input         [15:0] phase,
     input         [15:0] step,
-    input                offset_valid,
     input  signed [21:0] offset,
     output reg           rotated_valid,
     output reg    [31:0] rotated_data,
@@ -58,21 +57,24 @@ module pnc_rotator (
     endfunction
 
     // beat samples and partial angles wait in eight slots
+    // Every stage here counts from the sample's own step strobe, not from the
+    // interpolator, so a sample that meets another in the shared multiplier
+    // after a cadence error spoils only its own value and never the order.
     reg [2:0]  beat_slot;
     reg [2:0]  angle_slot;
     reg [2:0]  read_slot;
     wire [24:0] beat_store [0:7];
     wire [15:0] angle_store [0:7];
-    reg [19:10] stage;
+    reg [20:10] stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_slot <= 3'd0;
             angle_slot <= 3'd0;
             read_slot <= 3'd0;
-            stage <= 10'd0;
+            stage <= 11'd0;
         end else begin
-            stage <= {stage[18:10], step_valid};
+            stage <= {stage[19:10], step_valid};
             if (issue) begin
                 beat_slot <= beat_slot + 3'd1;
             end
@@ -159,7 +161,7 @@ module pnc_rotator (
 
     pnc_clock_gate u_start_gate (
         .clk(clk),
-        .enable(offset_valid),
+        .enable(stage[20]),
         .scan_en(scan_en),
         .gated_clk(start_clk)
     );
@@ -181,7 +183,7 @@ module pnc_rotator (
             valid <= 7'd0;
             rotated_valid <= 1'b0;
         end else begin
-            valid <= {valid[6:1], offset_valid};
+            valid <= {valid[6:1], stage[20]};
             rotated_valid <= valid[7];
         end
     end
