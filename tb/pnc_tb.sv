@@ -288,6 +288,7 @@ module pnc_tb;
 
   // output bookkeeping
   int check_mode = CHECK_NONE;
+  bit use_alternate = 1'b0;
   int ready_mode = READY_ALWAYS;
   int out_index = 0;
   int expect_base = 0;
@@ -418,6 +419,11 @@ module pnc_tb;
   task automatic load_settings();
     int entry;
     for (entry = 0; entry < weights_count; entry++) reg_write(ADDR_WEIGHT + 10'(entry), weights_mem[1 + entry]);
+    load_registers();
+  endtask
+
+  task automatic load_registers();
+    int entry;
     for (entry = 0; entry < regs_count; entry++) reg_write(regs_mem[1 + entry][41:32], regs_mem[1 + entry][31:0]);
     for (entry = 0; entry < regs_count; entry++) reg_expect(regs_mem[1 + entry][41:32], regs_mem[1 + entry][31:0], "setting of the case");
   endtask
@@ -589,7 +595,9 @@ module pnc_tb;
       CHECK_STRICT: begin
         if (expect_base + out_index >= expect_count) begin
           fail_sample($sformatf("output %0d (0x%08x) beyond the %0d expected", out_index, word, expect_count - expect_base));
-        end else if (word !== expect_mem[1 + expect_base + out_index]) begin
+        end else if (use_alternate && word !== expect_alt_mem[1 + expect_base + out_index]) begin
+          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x with the second weight set", out_index, word, expect_alt_mem[1 + expect_base + out_index]));
+        end else if (!use_alternate && word !== expect_mem[1 + expect_base + out_index]) begin
           fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x", out_index, word, expect_mem[1 + expect_base + out_index]));
         end
       end
@@ -921,25 +929,35 @@ module pnc_tb;
     fork
       send_stream(0, samples_count);
       begin
-        // block 0 reads the old weights first
-        wait (samples_sent >= BLOCK);
-        while (cycle < in_cycle[BLOCK - 1] + 700) @(negedge clk);
+        // blocks 0 and 1 read the old weights first
+        wait (samples_sent >= 2 * BLOCK);
+        while (cycle < in_cycle[2 * BLOCK - 1] + 700) @(negedge clk);
         weights_change_start = cycle;
-        for (entry = 0; entry < 256; entry++) reg_write(ADDR_WEIGHT + 10'(entry), weights_alt_mem[1 + entry]);
-        weights_change_end = cycle;
-        $display("new weights written in cycles %0d to %0d", weights_change_start, weights_change_end);
         for (entry = 0; entry < 256; entry++) begin
+          reg_write(ADDR_WEIGHT + 10'(entry), weights_alt_mem[1 + entry]);
           reg_read(ADDR_WEIGHT + 10'(entry), data);
           if (data !== weights_alt_mem[1 + entry]) fail($sformatf("WEIGHT[%0d] reads 0x%08x, written 0x%08x", entry, data, weights_alt_mem[1 + entry]));
         end
+        weights_change_end = cycle;
+        $display("new weights written and read back in cycles %0d to %0d", weights_change_start, weights_change_end);
       end
     join
     wait_outputs(expect_count, 4000);
     expect_quiet(700);
     $display("blocks: %0d old, %0d new, %0d during the change", blocks_old, blocks_new, blocks_mixed);
-    if (blocks_old == 0) fail("no block used the old weights");
-    if (blocks_new == 0) fail("no block used the new weights");
+    if (blocks_old < 2) fail("fewer than two blocks used the old weights");
     check_status({2'b00, 1'b0, clamp_expected, cadence_expected}, "weights");
+    check_counters(blocks);
+
+    // the new set survives a core reset and gives every block of the second stream
+    core_reset(6);
+    load_registers();
+    start_checking(CHECK_STRICT);
+    use_alternate = 1'b1;
+    send_stream(0, samples_count);
+    wait_outputs(expect_count, 4000);
+    expect_quiet(700);
+    check_status({2'b00, 1'b0, clamp_expected, cadence_expected}, "second weight set");
     check_counters(blocks);
   endtask
 
