@@ -122,26 +122,69 @@ module pnc_history (
     // banks
     wire [15:0] bank_data [0:3];
 
-    genvar b;
-    generate
-        for (b = 0; b < 4; b = b + 1) begin : g_bank
-            pnc_sram_2p_256x16 u_hist_bank (
-                .clk(clk),
-                .rst_n(rst_n),
-                .test_mode(test_mode),
-                .bist_mode(bist_mode),
-                .write_en(write_en[b]),
-                .write_addr(write_addr),
-                .write_data(write_data),
-                .read_en(read_en),
-                .read_addr(read_addr[b]),
-                .read_data(bank_data[b]),
-                .mbist_cmd(mbist_cmd),
-                .mbist_fail(mbist_fail[b]),
-                .observe(observe[b])
-            );
-        end
-    endgenerate
+    pnc_sram_2p_256x16 u_hist_bank0 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .bist_mode(bist_mode),
+        .write_en(write_en[0]),
+        .write_addr(write_addr),
+        .write_data(write_data),
+        .read_en(read_en),
+        .read_addr(read_addr[0]),
+        .read_data(bank_data[0]),
+        .mbist_cmd(mbist_cmd),
+        .mbist_fail(mbist_fail[0]),
+        .observe(observe[0])
+    );
+
+    pnc_sram_2p_256x16 u_hist_bank1 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .bist_mode(bist_mode),
+        .write_en(write_en[1]),
+        .write_addr(write_addr),
+        .write_data(write_data),
+        .read_en(read_en),
+        .read_addr(read_addr[1]),
+        .read_data(bank_data[1]),
+        .mbist_cmd(mbist_cmd),
+        .mbist_fail(mbist_fail[1]),
+        .observe(observe[1])
+    );
+
+    pnc_sram_2p_256x16 u_hist_bank2 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .bist_mode(bist_mode),
+        .write_en(write_en[2]),
+        .write_addr(write_addr),
+        .write_data(write_data),
+        .read_en(read_en),
+        .read_addr(read_addr[2]),
+        .read_data(bank_data[2]),
+        .mbist_cmd(mbist_cmd),
+        .mbist_fail(mbist_fail[2]),
+        .observe(observe[2])
+    );
+
+    pnc_sram_2p_256x16 u_hist_bank3 (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .bist_mode(bist_mode),
+        .write_en(write_en[3]),
+        .write_addr(write_addr),
+        .write_data(write_data),
+        .read_en(read_en),
+        .read_addr(read_addr[3]),
+        .read_data(bank_data[3]),
+        .mbist_cmd(mbist_cmd),
+        .mbist_fail(mbist_fail[3]),
+        .observe(observe[3])
+    );
 
     // read data arrives in cycle 6
     wire rotate_clk;
