@@ -215,6 +215,7 @@ module pnc_history (
     // bank order to tap order
     wire [15:0] ordered [0:3];
 
+    genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_tap
             assign ordered[b] = {16{present_late[b]}} & bank_data[(rotation_late + b) % 4];
