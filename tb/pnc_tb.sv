@@ -129,11 +129,8 @@ module pnc_tb;
   end
 
   int cycle = 0;
-  int reg_cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
-
-  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
 
   // reporting
   int errors = 0;
@@ -260,7 +257,6 @@ module pnc_tb;
   // reset state seen by the checks
   bit armed = 1'b0;
   int core_release_cycle = 0;
-  int core_resets = 0;
 
   // The core leaves reset two rising edges after rst_n is released, through
   // its synchronizer, so cycles up to release + 1 still count as reset.
@@ -276,7 +272,6 @@ module pnc_tb;
   bit same_cycle_delays = 1'b0;
   int start_gap = 3;
   int delay_next = 0;
-  bit delay_offered = 1'b0;
   logic [23:0] delay_expected = DELAY_MIN;
   logic [23:0] delay_last_transfer = DELAY_MIN;
   bit clamp_expected = 1'b0;
@@ -307,7 +302,6 @@ module pnc_tb;
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b0;
-    core_resets++;
   endtask
 
   task automatic core_reset_release();
@@ -342,7 +336,6 @@ module pnc_tb;
 
   // register port host
   bit host_reading = 1'b0;
-  int reg_timeouts = 0;
   int last_access_cycles = 0;
 
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
@@ -364,14 +357,15 @@ module pnc_tb;
       @(negedge reg_clk);
       if (!reg_rst_n) begin
         rp_req = 1'b0;
+        host_reading = 1'b0;
         return;
       end
       if (rp_ack === 1'b1) break;
       waited++;
       if (waited > REG_TIMEOUT) begin
         fail($sformatf("no rp_ack for the %s of 0x%03x", write ? "write" : "read", addr));
-        reg_timeouts++;
         rp_req = 1'b0;
+        host_reading = 1'b0;
         return;
       end
     end
@@ -386,12 +380,15 @@ module pnc_tb;
     waited = 0;
     forever begin
       @(negedge reg_clk);
-      if (!reg_rst_n) return;
+      if (!reg_rst_n) begin
+        host_reading = 1'b0;
+        return;
+      end
       if (rp_ack === 1'b0) break;
       waited++;
       if (waited > REG_TIMEOUT) begin
         fail($sformatf("rp_ack stays high after the request for 0x%03x fell", addr));
-        reg_timeouts++;
+        host_reading = 1'b0;
         return;
       end
     end
@@ -739,6 +736,7 @@ module pnc_tb;
 
   always @(negedge reg_clk) begin
     #(0.5);
+    if (armed && !reg_rst_n && rp_ack !== 1'b0) fail("rp_ack is not low during a register port reset");
     if (armed && reg_rst_n && !rst_n && core_reset_reg_edges >= 3 && rp_ack !== 1'b0)
       fail("rp_ack is not low three reg_clk edges into a core reset");
   end
@@ -766,7 +764,6 @@ module pnc_tb;
 
   task automatic expect_quiet(input int cycles);
     int start;
-    int seen;
     start = out_index;
     repeat (cycles) @(negedge clk);
     if (out_index != start) fail($sformatf("%0d outputs after the last expected one", out_index - start));
@@ -1133,7 +1130,6 @@ module pnc_tb;
   task automatic test_bist();
     int start;
     int n;
-    logic [31:0] data;
     load_case("drain");
     core_reset_assert();
     bist_mode = 1'b1;
@@ -1196,7 +1192,6 @@ module pnc_tb;
   task automatic test_registers();
     int entry;
     int n;
-    logic [31:0] data;
     logic [9:0] reserved [0:9];
 
     // reset values
