@@ -309,6 +309,7 @@ module pnc_tb;
     rst_n = 1'b1;
     core_release_cycle = cycle;
     wd_pending = 1'b0;
+    // wd_ready comes from a register that is still held in the first cycle out of reset
     wd_free_cycle = cycle + 3;
     out_presented = 1'b0;
     samples_sent = 0;
@@ -546,8 +547,7 @@ module pnc_tb;
         end
         if (wd_pending && smp_valid) begin
           wd_pending = 1'b0;
-          // the port registers put the sample one cycle behind the pin
-          wd_free_cycle = cycle + 2;
+          wd_free_cycle = cycle + 1;
           delay_expected = clamp_delay(delay_last_transfer);
         end
         if (wd_valid && wd_ready === 1'b1) begin
