@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -128,8 +128,15 @@ doc/layout.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture_view.tcl
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 75% -colors 32 $@
 
+$(STAMPS)/cts.hash: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.hash
+	FLOW_IN=$(FLOW_DIR)/4_place.odb $(PNR) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(LOGS)/5_cts.log
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
 
 FORCE:
 

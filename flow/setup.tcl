@@ -6,9 +6,13 @@ foreach macro $macro_masters {
     read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
 }
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# setup at the slow corner, hold at both
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach macro $macro_masters {
-    read_liberty $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner slow $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit_dir/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
 proc run_hook {name} {
