@@ -286,7 +286,6 @@ module pnc_tb;
   bit use_alternate = 1'b0;
   int ready_mode = READY_ALWAYS;
   int out_index = 0;
-  int expect_base = 0;
   bit out_presented = 1'b0;
   int presented_cycle = 0;
   int first_seen [0:MAX_SAMPLES];
@@ -590,12 +589,12 @@ module pnc_tb;
     if (out_index < MAX_SAMPLES) first_seen[out_index] = presented_cycle;
     case (check_mode)
       CHECK_STRICT: begin
-        if (expect_base + out_index >= expect_count) begin
-          fail_sample($sformatf("output %0d (0x%08x) beyond the %0d expected", out_index, word, expect_count - expect_base));
-        end else if (use_alternate && word !== expect_alt_mem[1 + expect_base + out_index]) begin
-          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x with the second weight set", out_index, word, expect_alt_mem[1 + expect_base + out_index]));
-        end else if (!use_alternate && word !== expect_mem[1 + expect_base + out_index]) begin
-          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x", out_index, word, expect_mem[1 + expect_base + out_index]));
+        if (out_index >= expect_count) begin
+          fail_sample($sformatf("output %0d (0x%08x) beyond the %0d expected", out_index, word, expect_count));
+        end else if (use_alternate && word !== expect_alt_mem[1 + out_index]) begin
+          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x with the second weight set", out_index, word, expect_alt_mem[1 + out_index]));
+        end else if (!use_alternate && word !== expect_mem[1 + out_index]) begin
+          fail_sample($sformatf("output %0d is 0x%08x, expected 0x%08x", out_index, word, expect_mem[1 + out_index]));
         end
       end
       CHECK_DROPS, CHECK_WEIGHTS: begin
@@ -784,7 +783,6 @@ module pnc_tb;
   task automatic start_checking(input int mode);
     check_mode = mode;
     out_index = 0;
-    expect_base = 0;
     received_blocks = 0;
   endtask
 
