@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts global_route ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -134,9 +134,16 @@ $(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts.hash
 	FLOW_IN=$(FLOW_DIR)/4_place.odb $(PNR) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/5_cts.log
 
+$(STAMPS)/grt.hash: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_1_grt.odb: $(STAMPS)/grt.hash
+	FLOW_IN=$(FLOW_DIR)/5_cts.odb $(PNR) flow/route.tcl > $(LOGS)/6_1_grt.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_1_grt.log
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
+global_route: $(FLOW_DIR)/6_1_grt.odb
 
 FORCE:
 

@@ -108,4 +108,7 @@ set clock_max_skew 0.15
 set macro_clock_advance 1.3
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_buffer_delay 0.15
+
+# routing
+set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.1

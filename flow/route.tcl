@@ -1,0 +1,24 @@
+source flow/setup.tcl
+load_stage $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Capacity is held back most on Metal2, where the cells' pins crowd the tracks.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $::env(FLOW_REPORTS)/6_1_congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 \
+    > $::env(FLOW_REPORTS)/6_1_grt_paths.rpt
+
+run_hook route
+save_stage 6_1_grt
