@@ -11,8 +11,8 @@ failed on utilization::
     utilization  FAIL
 
 The outline had been sized from the specification's estimate of 0.65 mm2
-of cells after scan, tree and repair. The placement holds 0.954 mm2
-(``DPL-0007 Movable instances area: 954434.28 um^2``). The cell estimate
+of cells after scan, tree and repair. The placement holds 0.954 mm2 of
+movable cells (``tools/logs/first_full_placement.txt``). The cell estimate
 in the flow settings is now 1.0 mm2, which allows about 5% for the clock
 tree and hold cells. With the macros' 1.05 mm2 this sizes the core at
 3.94 mm2 for 52%, and the die at 1,748 by 2,446 um (1.399). The west

@@ -4,8 +4,10 @@ Runs
 Slack is at the slow corner (1.08 V, 125 C) with 5% derates, 3% setup
 uncertainty and ideal clocks, on the placed database after repair. Hold at
 placement is read with ideal clocks and is not a target until the clock
-tree is built. No run has reached global routing, so overflow and DRC are
-not measured yet. Cell area excludes the macros.
+tree is built, and from run 8 on hold is after repair at the slow and fast
+corners with a 0.1 ns margin. Overflow is counted in gcell edges after
+global routing. No run has been routed in detail, so DRC is not measured.
+Cell area excludes the macros.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +92,53 @@ not measured yet. Cell area excludes the macros.
      - not run
      - 954,360
      - placement_timing.rst
+   * - 8
+     - full RTL, clock tree with macros as sinks
+     - clock tree
+     - +0.05
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - macro_clock_advance.rst
+   * - 9
+     - full RTL, macro clock advance 0.8 ns
+     - clock tree
+     - +0.50
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - macro_clock_advance.rst
+   * - 10
+     - full RTL, macro clock advance 1.3 ns
+     - clock tree
+     - +0.62
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - macro_clock_advance.rst
+   * - 11
+     - full RTL, macro clock advance 1.8 ns
+     - clock tree
+     - -0.11
+     - not read
+     - -0.99
+     - not run
+     - not run
+     - not read
+     - macro_clock_advance.rst
+   * - 12
+     - full RTL, macro clock advance 1.3 ns
+     - global route
+     - +0.75
+     - 0.00
+     - -0.02
+     - 0
+     - not run
+     - not read
+     - global_route.rst

@@ -4,10 +4,10 @@ Scan enable in mission mode
 The first placement ran before the RTL was complete, on a temporary top
 with the block's ports and the thirteen macros behind their wrappers. In
 the mission-mode constraints ``scan_en`` was free, so every scan flop's
-``SCE`` pin was timed against the port's input delay at 135 MHz::
-
-    [INFO LPN-0116] The worst path runs from scan_en to u_regport.wdata_q\[8\]$_DFFE_PP_/SCE, with slack -4.503.
-    tns max -375.52
+``SCE`` pin was timed against the port's input delay at 135 MHz. The
+worst path ran from ``scan_en`` to the ``SCE`` pin of
+``u_regport.wdata_q[8]`` at -4.50 ns, and TNS was -375.52 ns (excerpt in
+``tools/logs/scan_enable_in_mission_mode.txt``).
 
 Scan shift is a mode of its own (``pnc_shift.sdc``, 25 MHz), so the
 mission and self-test modes now hold ``scan_en`` at 0 by case analysis.
