@@ -10,9 +10,12 @@ set_case_analysis 1 [get_ports bist_mode]
 
 # Scan shift is timed in its own mode, so the enable is held low here. The scan flops' checks on their
 # scan data do not depend on the enable, so they are switched off too: they would otherwise time the chain
-# between clk and reg_clk registers as a crossing.
+# between clk and reg_clk registers as a crossing. Scan flops come in after synthesis, which finds none.
 set_case_analysis 0 [get_ports scan_en]
-set_disable_timing -from CLK -to SCD [get_lib_cells {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}]
+set scan_flops [get_cells -quiet * -filter {ref_name =~ sg13g2_sdfrbp*}]
+if {[llength $scan_flops]} {
+    set_disable_timing -from CLK -to SCD $scan_flops
+}
 
 source constraints/pnc_environment.sdc
 source constraints/pnc_clk_ports.sdc
