@@ -1,5 +1,5 @@
 module pnc #(
-    parameter LOG2_LEN = 8
+    parameter LOG2_LEN = 7
 ) (
     output [15:0] out_i,
     output [15:0] out_q,
