@@ -203,7 +203,7 @@ Output stream
 
 A sample is transferred in a cycle in which ``out_valid`` and
 ``out_ready`` are both high. ``out_valid`` stays high, and the sample
-unchanged, until it is transferred. The stream carries 192 samples a block
+unchanged, until it is transferred. The stream carries 96 samples a block (192 at a transform length of 256)
 in order, as the specification describes, and ``out_valid`` may fall
 between samples. ``out_valid`` is low while the core is in reset.
 
@@ -309,7 +309,7 @@ ignore writes.
      - RW
      - none
      - weight of bin *m*: bits 31:16 real, bits 15:0 imaginary, 16384
-       for 1.0
+       for 1.0; a transform of 128 points uses *m* = 0 to 127
 
 Every access is idempotent: a read has no side effect, and a write of
 the same value twice leaves the same state as one write. ``STATUS`` bits
@@ -364,7 +364,7 @@ forward transform has already started are completed and output. Samples
 are then still taken by the phase path, which keeps its state, but are not
 passed to the deskew until the transform engine is idle. The first sample
 taken after that starts a new stream, exactly as after reset: its first
-block has 64 zero samples of overlap. When the input stops, the last
+block has 32 zero samples of overlap (64 at a transform length of 256). When the input stops, the last
 blocks are completed in the same way. The engine is idle at most 1,800
 cycles after the last sample of a stream.
 

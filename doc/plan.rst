@@ -11,9 +11,9 @@ delay is interpolated from the history, and each beat sample is rotated by
 the difference between the current and the delayed phase, and by the
 sweep of a target at the window delay. This removes the phase noise
 exactly for a target at the window delay and moves that target to zero
-frequency. A deskew filter then aligns in time every range bin within 32
-samples of the window delay. It is an overlap-save filter on 256-point
-blocks, built on one pipelined FFT engine that alternates forward and
+frequency. A deskew filter then aligns in time every range bin within
+*N*/8 samples of the window delay, where *N* is the transform length. It
+is an overlap-save filter on *N*-point blocks, built on one pipelined FFT engine that alternates forward and
 inverse transforms around a weighting by the spectrum's bin.
 
 The block is hardened flat in IHP SG13G2 as the level ``pnc``. Everything
@@ -26,37 +26,60 @@ a cycle. The ports and registers are given in the interface document
 Sizes
 -----
 
+The transform length *N* is the sizing parameter (``LOG2_LEN``). The
+requirements accept 128 to 256 points, with the overlap and the deskew
+window scaling with it, and the plan takes the length whose first
+synthesis comes nearest 31,000 cells. The first synthesis gave 45,153
+logic cells at 128 points and 47,556 at 256 (buffers and ties aside, the
+runs record), so the block is built at 128 points. Every figure below that
+depends on *N* is given for both lengths, and the RTL and the reference
+model take either.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - *N* = 128 (built)
+     - *N* = 256
      - Derivation
    * - core clock
      - 135 MHz, 7.407 ns
+     - 135 MHz, 7.407 ns
      - three times the 45 MSa/s sample rate
-   * - transform length *N*
-     - 256 (``LOG2_LEN`` = 8)
-     - the size that comes nearest 31,000 cells (128 is allowed)
    * - overlap
+     - 32 samples
      - 64 samples
      - *N*/4
-   * - new samples a block
+   * - new samples a block, *B*
+     - 96
      - 192
      - *N* minus the overlap
-   * - frame
+   * - kept samples of a block
+     - 16 to 111
+     - 32 to 223
+     - *N*/8 to *N*/8 + *B* - 1
+   * - frame, *F*
+     - 288 cycles
      - 576 cycles
-     - 192 samples at three cycles each
+     - *B* samples at three cycles each
    * - engine duty
+     - 256 of 288 cycles
      - 512 of 576 cycles
      - one forward and one inverse pass of *N* cycles a frame
+   * - inverse start after forward start
+     - 416 cycles
+     - 832 cycles
+     - *F* + *N*, the next inverse slot
    * - deskew window
+     - ±16 samples
      - ±32 samples
      - *N*/8, half the overlap
    * - history
      - 1,024 samples
+     - 1,024 samples
      - four banks of 256
    * - window delay
+     - 4.0 to 1,019.0 samples
      - 4.0 to 1,019.0 samples
      - newest tap 3 samples back, oldest tap 1,021 back
 
@@ -217,30 +240,31 @@ Deskew
 ~~~~~~
 
 The rotated samples of one stream are numbered *s* = 0, 1, ... from its
-first sample, and *r(s)* = 0 for *s* < 0. Block *k* holds the 256 samples
-``x[i] = r(192k - 64 + i)``, *i* = 0..255, so its first 64 samples repeat
-the end of block *k* - 1, and the first block of a stream starts with 64
-zeros. Each block is transformed forward, weighted by bin, and
-transformed back, and samples 32 to 223 of the result are output as
-output samples 192k to 192k + 191 of the stream::
+first sample, and *r(s)* = 0 for *s* < 0. With *B* = 3*N*/4 new samples a
+block and *E* = *N*/8, block *k* holds the *N* samples
+``x[i] = r(B*k - N/4 + i)``, *i* = 0..N-1, so its first *N*/4 samples
+repeat the end of block *k* - 1, and the first block of a stream starts
+with *N*/4 zeros. Each block is transformed forward, weighted by bin, and
+transformed back, and samples *E* to *E* + *B* - 1 of the result are
+output as output samples *B*k* to *B*k* + *B* - 1 of the stream::
 
     X = FFT(x);  Y[m] = weight(X[m], m);  y = IFFT(Y)
-    output(192k + j) = y[32 + j],  j = 0..191
+    output(B*k + j) = y[E + j],  j = 0..B-1
 
-Output sample *q* therefore belongs to rotated sample *q* - 32, and the
-first 32 outputs of a stream are the filter's response to its leading
-zeros.
+Output sample *q* therefore belongs to rotated sample *q* - *E*, and the
+first *E* outputs of a stream are the filter's response to its leading
+zeros. At 128 points, *B* = 96 and *E* = 16.
 
 FFT engine arithmetic
 ~~~~~~~~~~~~~~~~~~~~~
 
-The engine is a radix-2^2 single-path delay-feedback pipeline of eight
-butterfly levels with decimation in frequency. It takes a pass's 256
-samples in natural order and gives them in bit-reversed order. Between
+The engine is a radix-2^2 single-path delay-feedback pipeline of
+``LOG2_LEN`` butterfly levels with decimation in frequency. It takes a
+pass's *N* samples in natural order and gives them in bit-reversed order. Between
 levels the data is 16-bit I/Q.
 
-A forward pass is the following recursion, applied to the whole block
-with *M* = 256 (levels 0 and 1) and then to each quarter with *M* = 64
+At 256 points a forward pass is the following recursion, applied to the
+whole block with *M* = 256 (levels 0 and 1) and then to each quarter with *M* = 64
 (levels 2 and 3), 16 (levels 4 and 5) and 4 (levels 6 and 7). The delay
 lines of the eight levels hold 128, 64, 32, 16, 8, 4, 2 and 1 samples. ``S_L(v)`` is the
 result of level *L*: with bit *L* of the pass's scale set it is
@@ -260,9 +284,7 @@ result of level *L*: with bit *L* of the pass's scale set it is
 With ``LOG2_LEN`` = 7 (*N* = 128) the recursion runs with *M* = 128, 32
 and 8 (levels 0 to 5) and ends with one radix-2 level (level 6) on pairs,
 ``u[0] = S_6(x[0] + x[1])`` and ``u[1] = S_6(x[0] - x[1])``. The delay
-lines then hold 64, 32, 16, 8, 4, 2 and 1 samples, the overlap is 32
-samples, a block brings 96 new samples, the frame is 288 cycles, and the
-kept samples are 16 to 111. The text below gives the figures for 256.
+lines then hold 64, 32, 16, 8, 4, 2 and 1 samples.
 
 Quarter *i* = *h*M/2 + g*M/4* carries the frequencies *k* with *k* mod 4 =
 *h* + 2*g*, which is why the output comes in bit-reversed order. The sums
@@ -292,39 +314,38 @@ of each pass and hold for the whole pass.
 Deskew schedule
 ---------------
 
-Cycles are counted from the forward start of block *k*. The forward pass
-of block *k* reads its 256 samples from the input ring at one a cycle,
-starting at most 4 cycles after the block's last new sample is written to
-the ring. The engine then runs, in each 576-cycle frame, the forward pass
-of block *k* (cycles 0 to 255), the inverse pass of block *k* - 1 (cycles
-256 to 511) and 64 cycles without a pass. The inverse pass of block *k*
-needs the whole weighted spectrum, which is complete about 540 cycles
-after the forward start, so it takes the next inverse slot, at cycle 832.
+Cycles are counted from the forward start of block *k*, and the figures
+are for 128 points (256 points in parentheses). The forward pass of block
+*k* reads its *N* samples from the input ring at one a cycle, starting at
+most 4 cycles after the block's last new sample is written to the ring.
+The engine then runs, in each frame of *F* = 288 (576) cycles, the forward
+pass of block *k* (cycles 0 to *N* - 1), the inverse pass of block *k* - 1
+(cycles *N* to 2*N* - 1) and *F* - 2*N* = 32 (64) cycles without a pass.
+The inverse pass of block *k* needs the whole weighted spectrum, which is
+complete about *N* + 30 cycles after the forward start plus the engine's
+pipeline, so it takes the next inverse slot, at cycle *F* + *N* = 416
+(832).
 
 The engine's results leave only while data follows them in, so the
 engine is clocked in every cycle of a frame and its delay lines shift in
 every cycle. Each stage takes its control from a pass marker that travels
-with the data and carries the pass's direction and scale, because 576 is
-not a multiple of the stages' periods. A slot with no block (the inverse
-slot of a stream's first frame, and the slots after its last block) runs
-a pass of zeros whose results are discarded. Frames continue until the
-last real pass has left the engine, and the engine's clock is gated off
-after that.
+with the data and carries the pass's direction and scale, because the
+frame is not a multiple of the stages' periods. A slot with no block (the
+inverse slot of a stream's first frame) runs a pass of zeros whose results
+are discarded. After the last block of a stream the engine is clocked
+with zeros until the last real pass has left it, and its clock is gated
+off after that.
 
 A new frame starts when a block is complete. In a continuous stream this
-is exactly 576 cycles after the previous frame started. When a stream
-stops, the frames go on with zero passes until the last block's inverse
-pass has left the engine.
+is exactly *F* cycles after the previous frame started.
 
 The forward result is weighted and written, in bit-reversed order, to one
-bank of the spectrum reorder. The inverse pass reads it in natural order
-256 cycles later. The inverse result is written, in bit-reversed order,
-to one bank of the output reorder, and ``pnc_out`` takes samples 32 to
-223 from it in natural order, each as soon as it has been written and the
-sink is ready. A block's first outputs therefore come with gaps, the
-block is drained about 414 cycles after its first inverse output, the
-stream averages one sample every three cycles, and a short stall of the
-sink is made up.
+bank of the spectrum reorder. The inverse pass reads it in natural order.
+The inverse result is written, in bit-reversed order, to one bank of the
+output reorder, and ``pnc_out`` takes the kept samples from it in natural
+order, each as soon as it has been written and the sink is ready. A
+block's first outputs therefore come with gaps, the stream averages one
+sample every three cycles, and a short stall of the sink is made up.
 
 Latency
 ~~~~~~~
@@ -336,24 +357,34 @@ port cycle of that block's first sample:
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Cycles at 128 points
+     - at 256 points
    * - phase path, port to ring write
+     - 30 at most
      - 30 at most
    * - ring write to forward start
      - 4 at most
+     - 4 at most
    * - forward start to inverse start
+     - 416
      - 832
    * - inverse fill (*N* - 1)
+     - 127
      - 255
    * - engine pipeline registers of the inverse pass
      - 24 at most
+     - 24 at most
    * - reorder write and read
      - 4 at most
-   * - bit-reversed slot of kept sample 32
+     - 4 at most
+   * - bit-reversed slot of the first kept sample
+     - 4
      - 4
    * - output stage
      - 2 at most
+     - 2 at most
    * - total
+     - 611 at most
      - 1,155 at most, against 1,200
 
 Stream restart
@@ -363,7 +394,7 @@ A sample marked as a stream break drops the block being collected. Blocks
 whose forward pass has started are completed and output. Rotated samples
 are then discarded until the engine is idle, and the first rotated sample
 that reaches the ring after that starts a new stream, with a first block
-of 64 zeros of overlap. The decision is made when a sample reaches the
+of *N*/4 zeros of overlap. The decision is made when a sample reaches the
 ring, about 30 cycles after it is taken at the port. The phase path is
 not restarted: the integrator, history, carrier estimate and chirp state
 carry on.
@@ -376,8 +407,7 @@ written. When an inverse pass of a real block starts and the next bank
 still holds samples of its block that have not been transferred, the
 block is dropped whole, the ``OVERFLOW`` bit is set, and the bank stays
 free for the next block. Every block that is output is therefore whole
-and in order, and a sink that stalls for less than about 400 cycles at a
-time in a steady stream loses nothing.
+and in order.
 
 Memories
 --------
@@ -399,10 +429,10 @@ Memories
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - input ring, 512 samples
      - write, 1 in 3
-     - read, 256 in 576
+     - read, *N* in *F* cycles
    * - ``u_delay128``, ``u_delay64``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - engine delay lines
+     - engine delay lines (64 and 32 samples at 128 points)
      - write, every cycle
      - read, every cycle
    * - ``u_spec0``, ``u_spec1``
