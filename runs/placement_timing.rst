@@ -71,6 +71,10 @@ routing than at placement. The weight access path wants a local copy of
 the engine's output start beside the weight wrapper, or a grant decided
 one cycle earlier.
 
+The equivalence target was seen to fail once: a copy of the placed netlist
+with one AND gate turned into an OR gave no proof, which the target counts
+as a failure (``tools/logs/equivalence.txt``).
+
 Hold was read with ideal clocks only (-0.48 ns, TNS -124.04 ns, most of it
 at macro inputs) and is not judged before the clock tree. The clock tree,
 routing, hold repair and every post-route check have not been run.
