@@ -8,6 +8,8 @@ import numpy as np
 
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
+LOG2_LEN = 7
+
 DELAY_MIN = 4 << 14
 DELAY_MAX = 1019 << 14
 DEFAULT_SCALE = 0x00FF
@@ -271,7 +273,7 @@ def natural_order(data, log2_len):
 # deskew
 
 class Deskew:
-    def __init__(self, log2_len=8, scale=DEFAULT_SCALE, enable=False, weights=None):
+    def __init__(self, log2_len=LOG2_LEN, scale=DEFAULT_SCALE, enable=False, weights=None):
         if log2_len not in (7, 8):
             raise ValueError("LOG2_LEN must be 7 or 8")
         self.log2_len = log2_len
@@ -307,7 +309,7 @@ def weight_pair(word):
 
 
 def run(samples, delays=(), breaks=(), ref_freq=0, scale=DEFAULT_SCALE, enable=False,
-        weights=None, log2_len=8):
+        weights=None, log2_len=LOG2_LEN):
     path = PhasePath(ref_freq)
     delay_at = dict(delays)
     break_at = set(breaks)
@@ -333,7 +335,8 @@ def run(samples, delays=(), breaks=(), ref_freq=0, scale=DEFAULT_SCALE, enable=F
 # case files
 
 def read_mem(path):
-    words = [int(token, 16) for token in Path(path).read_text().split()]
+    text = "\n".join(line.split("//")[0] for line in Path(path).read_text().splitlines())
+    words = [int(token, 16) for token in text.split()]
     if not words or words[0] != len(words) - 1:
         raise ValueError(f"{path}: count word does not match the entries")
     return words[1:]
@@ -347,7 +350,7 @@ def pack_trace(phi, phid, rotated):
     return ((phi & 0xFFFF) << 48) | ((phid & 0xFFFF) << 32) | pack_iq(*rotated)
 
 
-def run_case_folder(folder, log2_len=8):
+def run_case_folder(folder, log2_len=LOG2_LEN):
     folder = Path(folder)
     settings = {REG_REF_FREQ: 0, REG_SCALE: DEFAULT_SCALE, REG_CONTROL: 0}
     for word in read_mem(folder / "regs.mem"):
@@ -458,7 +461,7 @@ def main():
                         help="run the self-test against deliberately corrupted references")
     parser.add_argument("--case", action="append", default=[],
                         help="rerun a case folder and compare it with its expected files")
-    parser.add_argument("--log2-len", type=int, default=8, choices=(7, 8))
+    parser.add_argument("--log2-len", type=int, default=LOG2_LEN, choices=(7, 8))
     args = parser.parse_args()
 
     failures = 0
