@@ -13,8 +13,8 @@ Case files
 ----------
 
 Each case is a folder ``tests/cases/NAME/`` of hexadecimal files for
-``$readmemh``. The first word of every file is the number of entries that
-follow it.
+``$readmemh``. Each file opens with a comment line that names its
+generator, and its first word is the number of entries that follow it.
 
 .. list-table::
    :header-rows: 1
