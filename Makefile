@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts global_route ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts global_route flow-check-cases ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -93,6 +93,23 @@ ci-flow: $(FLOW_DIR)/4_place.odb
 	if [ -s $(REPORTS)/unconstrained.txt ]; then \
 	    echo "$$(wc -l < $(REPORTS)/unconstrained.txt) endpoints are timed in no mode:"; head $(REPORTS)/unconstrained.txt; exit 1; \
 	fi
+	$(MAKE) --no-print-directory flow-check-cases
+
+# Each bad case must trip the check: two edit the database, one constraint file names an object that
+# is not there, and one leaves the clk ports without their budgets.
+FLOW_CASES := tests/cases/flow_check
+flow-check-cases: $(FLOW_DIR)/4_place.odb
+	for edit in macro_overlap supply_open; do \
+	    if FLOW_IN=$< CHECK_SDC=constraints/pnc_func.sdc CHECK_EDIT=$(FLOW_CASES)/$$edit.tcl CHECK_ENDPOINTS=/dev/null \
+	        $(PNR) flow/check.tcl > $(LOGS)/case_$$edit.log 2>&1; then echo "$$edit: the check passed a bad case"; exit 1; fi; \
+	    echo "$$edit: $$(grep -m1 '^check: ' $(LOGS)/case_$$edit.log)"; \
+	done
+	FLOW_IN=$< CHECK_SDC=$(FLOW_CASES)/unknown_object.sdc CHECK_ENDPOINTS=/dev/null \
+	    $(PNR) flow/check.tcl > $(LOGS)/case_unknown_object.log 2>&1
+	grep -m1 -E 'STA-[0-9]+\] .*(not found|does nothing)' $(LOGS)/case_unknown_object.log
+	FLOW_IN=$< CHECK_SDC=$(FLOW_CASES)/ports_undelayed.sdc CHECK_ENDPOINTS=$(REPORTS)/case_ports_undelayed.txt \
+	    $(PNR) flow/check.tcl > $(LOGS)/case_ports_undelayed.log 2>&1
+	grep -m1 "^out_i" $(REPORTS)/case_ports_undelayed.txt
 
 # the placed netlist against the RTL, with scan held off
 ci-eqcheck: $(FLOW_DIR)/4_place.odb

@@ -1,5 +1,11 @@
 source flow/setup.tcl
 read_db $::env(FLOW_IN)
+
+# the check's own bad cases edit the database here
+if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+}
+
 read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
