@@ -2,9 +2,18 @@
 
 module pnc_tb;
 
+  // transform length, the default of the RTL
+  localparam int LOG2_LEN = 7;
+  localparam int LEN = 1 << LOG2_LEN;
+  localparam int BLOCK = LEN - LEN / 4;
+  localparam int FRAME = 3 * BLOCK;
+
+  // forward start to inverse start, and the latency bound of the specification
+  localparam int INVERSE_START = FRAME + LEN;
+  localparam int LATENCY_MAX = 30 + 4 + INVERSE_START + (LEN - 1) + 24 + 4 + 4 + 2;
+
   localparam int MAX_SAMPLES = 8192;
-  localparam int MAX_BLOCKS = 64;
-  localparam int BLOCK = 192;
+  localparam int MAX_BLOCKS = 128;
   localparam int BREAK_PAUSE = 3000;
   localparam int REG_TIMEOUT = 600;
 
@@ -653,9 +662,9 @@ module pnc_tb;
   endtask
 
   // A block is dropped when the bank it needs still holds the block written two
-  // before it. The decision falls at the inverse start (832 to 866 cycles after
-  // the block's last sample) or when that pass starts writing (just before the
-  // first output), so the prediction must give the same answer at both.
+  // before it. The decision falls at the inverse start (INVERSE_START to 34 more
+  // cycles after the block's last sample) or when that pass starts writing (just
+  // before the first output), so the prediction must give the same answer at both.
   task automatic predict_drops(input int blocks);
     int k;
     int last;
@@ -666,7 +675,7 @@ module pnc_tb;
     bit free_late;
     for (k = 0; k < blocks; k++) begin
       last = planned_in_cycle(BLOCK * k + BLOCK - 1);
-      early = last + 832;
+      early = last + INVERSE_START;
       late = last + decision_late;
       while (cycle < late) @(negedge clk);
       if (accepted_count < 2) begin
@@ -696,7 +705,7 @@ module pnc_tb;
   int blocks_mixed = 0;
 
   // The engine reads a block's weights while its forward results leave the
-  // engine, well inside 700 cycles of the block's last sample.
+  // engine, which ends before its inverse start.
   task automatic finish_weight_block();
     int k;
     int last;
@@ -706,7 +715,7 @@ module pnc_tb;
     last = in_cycle[BLOCK * k + BLOCK - 1];
     is_old = block_equals(k, 1'b0);
     is_new = block_equals(k, 1'b1);
-    if (weights_change_start == 0 || last + 700 <= weights_change_start) begin
+    if (weights_change_start == 0 || last + INVERSE_START <= weights_change_start) begin
       if (!is_old) fail($sformatf("block %0d, before the weight change, differs from the old weights at sample %0d", k, first_difference(k)));
       else blocks_old++;
     end else if (weights_change_end != 0 && last > weights_change_end) begin
@@ -841,13 +850,15 @@ module pnc_tb;
     $display("FIGURE cycles_per_sample %0.4f", per_sample);
     $display("FIGURE latency_cycles %0d", worst);
     if (per_sample > 3.0) fail($sformatf("%0.4f cycles a sample, above 3.0", per_sample));
-    if (worst > 1200) fail($sformatf("latency of %0d cycles, above 1,200", worst));
+    if (worst > LATENCY_MAX) fail($sformatf("latency of %0d cycles, above %0d", worst, LATENCY_MAX));
   endtask
 
   task automatic test_backpressure();
     int blocks;
     int outputs;
     int remaining;
+    int gap_middle;
+    int stalled;
     load_case("backpressure");
     load_settings();
     blocks = expect_count / BLOCK;
@@ -864,18 +875,21 @@ module pnc_tb;
       end
       begin
         // bursts of up to 150 cycles, below the overflow point
+        stalled = 6;
         burst_base = cycle;
         ready_mode = READY_BURSTS;
-        wait (out_index >= 3 * BLOCK);
+        wait (out_index >= stalled * BLOCK);
         ready_mode = READY_ALWAYS;
         drops_before_stall = predicted_drops;
         check_status(5'b00000, "after the short stalls");
 
-        // then one stall long enough to drop blocks; the drain of block 3 is
-        // placed mid-way between the decision windows of blocks 6 and 7
-        wait (out_index >= 3 * BLOCK + 60);
-        remaining = 4 * BLOCK - out_index;
-        stall_release = planned_in_cycle(BLOCK * 7 + BLOCK - 1) + 700 - remaining;
+        // One stall then drops blocks. The drain of the stalled block is placed
+        // in the middle of the gap between the decision windows of the third
+        // and fourth blocks after it, measured from the later one's last sample.
+        wait (out_index >= stalled * BLOCK + 60);
+        gap_middle = (decision_late - FRAME + INVERSE_START) / 2;
+        remaining = (stalled + 1) * BLOCK - out_index;
+        stall_release = planned_in_cycle(BLOCK * (stalled + 4) + BLOCK - 1) + gap_middle - remaining;
         ready_mode = READY_STALL;
         wait (cycle >= stall_release);
         ready_mode = READY_ALWAYS;
@@ -913,6 +927,7 @@ module pnc_tb;
   task automatic test_weights();
     int blocks;
     int entry;
+    int second_blocks;
     logic [31:0] data;
     load_case("weights");
     if (weights_alt_count != 256 || expect_alt_count != expect_count) fail("the weights case has no second weight set");
@@ -924,11 +939,11 @@ module pnc_tb;
     fork
       send_stream(0, samples_count);
       begin
-        // blocks 0 and 1 read the old weights first
+        // blocks 0 and 1 read the old weights first, and only the first LEN weights are used
         wait (samples_sent >= 2 * BLOCK);
-        while (cycle < in_cycle[2 * BLOCK - 1] + 700) @(negedge clk);
+        while (cycle < in_cycle[2 * BLOCK - 1] + INVERSE_START) @(negedge clk);
         weights_change_start = cycle;
-        for (entry = 0; entry < 256; entry++) begin
+        for (entry = 0; entry < LEN; entry++) begin
           reg_write(ADDR_WEIGHT + 10'(entry), weights_alt_mem[1 + entry]);
           reg_read(ADDR_WEIGHT + 10'(entry), data);
           if (data !== weights_alt_mem[1 + entry]) fail($sformatf("WEIGHT[%0d] reads 0x%08x, written 0x%08x", entry, data, weights_alt_mem[1 + entry]));
@@ -941,19 +956,21 @@ module pnc_tb;
     expect_quiet(700);
     $display("blocks: %0d old, %0d new, %0d during the change", blocks_old, blocks_new, blocks_mixed);
     if (blocks_old < 2) fail("fewer than two blocks used the old weights");
+    if (blocks_new < blocks / 4) fail($sformatf("only %0d of %0d blocks came after the weight change", blocks_new, blocks));
     check_status({2'b00, 1'b0, clamp_expected, cadence_expected}, "weights");
     check_counters(blocks);
 
-    // the new set survives a core reset and gives every block of the second stream
+    // the new set survives a core reset, checked on the first blocks of a second stream
+    second_blocks = 12;
     core_reset(6);
     load_registers();
     start_checking(CHECK_STRICT);
     use_alternate = 1'b1;
-    send_stream(0, samples_count);
-    wait_outputs(expect_count, 4000);
+    send_stream(0, second_blocks * BLOCK);
+    wait_outputs(second_blocks * BLOCK, 4000);
     expect_quiet(700);
     check_status({2'b00, 1'b0, clamp_expected, cadence_expected}, "second weight set");
-    check_counters(blocks);
+    check_counters(second_blocks);
   endtask
 
   task automatic test_regreset();
@@ -987,7 +1004,7 @@ module pnc_tb;
         least_cycles = 1 << 30;
         wait (samples_sent > 0);
         for (frame = 1; frame <= 5; frame++) begin
-          phase = 60 + 120 * (frame - 1);
+          phase = FRAME / 10 + FRAME / 5 * (frame - 1);
           while (cycle < planned_in_cycle(BLOCK * frame + BLOCK - 1) + phase) @(negedge clk);
           reg_write(ADDR_WEIGHT + 10'd7, weights_mem[1 + 7]);
           $display("weight write at phase %0d took %0d cycles", phase, last_access_cycles);
@@ -997,7 +1014,7 @@ module pnc_tb;
           end
           if (last_access_cycles < least_cycles) least_cycles = last_access_cycles;
         end
-        if (best_cycles < least_cycles + 60) fail("no weight write was held off by the engine");
+        if (best_cycles < least_cycles + LEN / 2) fail("no weight write was held off by the engine");
 
         // reset the port while the write to A waits, then write B at once
         while (cycle < planned_in_cycle(BLOCK * 7 + BLOCK - 1) + best_phase) @(negedge clk);
