@@ -95,11 +95,11 @@ ci-flow: $(FLOW_DIR)/4_place.odb
 	fi
 	$(MAKE) --no-print-directory flow-check-cases
 
-# Each bad case must trip the check: two edit the database, one constraint file names an object that
+# Each bad case must trip the check: three edit the database, one constraint file names an object that
 # is not there, and one leaves the clk ports without their budgets.
 FLOW_CASES := tests/cases/flow_check
 flow-check-cases: $(FLOW_DIR)/4_place.odb
-	for edit in macro_overlap supply_open; do \
+	for edit in macro_overlap supply_open supply_short; do \
 	    if FLOW_IN=$< CHECK_SDC=constraints/pnc_func.sdc CHECK_EDIT=$(FLOW_CASES)/$$edit.tcl CHECK_ENDPOINTS=/dev/null \
 	        $(PNR) flow/check.tcl > $(LOGS)/case_$$edit.log 2>&1; then echo "$$edit: the check passed a bad case"; exit 1; fi; \
 	    echo "$$edit: $$(grep -m1 '^check: ' $(LOGS)/case_$$edit.log)"; \

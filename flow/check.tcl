@@ -60,5 +60,34 @@ foreach net {VDD VSS} {
     if {[catch { check_power_grid -net $net } connected] || !$connected} { fault "grid $net is not connected" }
 }
 
+# no shape of one supply on a layer that a shape or via of the other covers
+proc supply_shapes {net} {
+    set shapes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+                    lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } else {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+set ground [supply_shapes [$block findNet VSS]]
+foreach shape [supply_shapes [$block findNet VDD]] {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ni {TopMetal1 TopMetal2}} continue
+    foreach other $ground {
+        lassign $other other_layer u0 v0 u1 v1
+        if {$other_layer eq $layer && $x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+            fault "VDD and VSS meet on $layer at [expr {$x0 / double([$block getDefUnits])}] [expr {$y0 / double([$block getDefUnits])}]"
+        }
+    }
+}
+
 puts "check: $faults faults"
 if {$faults} { exit 1 }

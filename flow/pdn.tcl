@@ -62,16 +62,30 @@ foreach name {VDD VSS} {
 set outer [expr {[[dict get $sides VDD] yMin] < [[dict get $sides VSS] yMin] ? "VDD" : "VSS"}]
 set inner [expr {$outer eq "VDD" ? "VSS" : "VDD"}]
 
+# Each tap stands under a TopMetal1 strap of its own net, so that it meets none of the other net's vias
+# down to the ring, and the taps spread evenly along the edge.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set half [expr {round($tap_width * $dbu / 2.0)}]
 set clearance [expr {round(2.0 * $dbu)}]
-set span [expr {[$core dx] / $taps_per_rail}]
 set tap_places {}
-for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
-    set centre [expr {[$core xMin] + $span * $tap + $span / 4}]
-    dict lappend tap_places VDD [expr {$centre / 10 * 10}]
-    dict lappend tap_places VSS [expr {($centre + $span / 2) / 10 * 10}]
+foreach name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getWireShapeType] ne "STRIPE"} continue
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set straps [lsort -integer -unique $straps]
+    set span [expr {[$core dx] / $taps_per_rail}]
+    set offset [expr {$name eq "VDD" ? $span / 4 : 3 * $span / 4}]
+    for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
+        set wanted [expr {[$core xMin] + $span * $tap + $offset}]
+        set nearest [lindex [lsort -integer -index 1 [lmap x $straps { list $x [expr {abs($x - $wanted)}] }]] 0 0]
+        dict lappend tap_places $name [expr {$nearest / 10 * 10}]
+    }
 }
 
 # cut the outer ring's south side around the inner taps
