@@ -39,5 +39,5 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them
 [power]
 mode = "func"
-sources.VDD = [["TopMetal2", 123.69, 1.00], ["TopMetal2", 457.20, 1.00], ["TopMetal2", 790.70, 1.00], ["TopMetal2", 1124.20, 1.00], ["TopMetal2", 1457.71, 1.00]]
-sources.VSS = [["TopMetal2", 290.44, 1.00], ["TopMetal2", 623.95, 1.00], ["TopMetal2", 957.45, 1.00], ["TopMetal2", 1290.96, 1.00], ["TopMetal2", 1624.46, 1.00]]
+sources.VDD = [["TopMetal2", 115.32, 1.00], ["TopMetal2", 415.32, 1.00], ["TopMetal2", 815.32, 1.00], ["TopMetal2", 1115.32, 1.00], ["TopMetal2", 1415.32, 1.00]]
+sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 665.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1665.32, 1.00]]
