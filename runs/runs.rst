@@ -142,3 +142,33 @@ Cell area excludes the macros.
      - not run
      - not read
      - global_route.rst
+   * - 13
+     - RTL at 188ab00, 128 points, 45,153 logic cells
+     - placement
+     - +0.64
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 868,925
+     - transform_length_128.rst
+   * - 14
+     - RTL at 188ab00, macro clock advance 1.3 ns
+     - clock tree
+     - +0.56
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - transform_length_128.rst
+   * - 15
+     - RTL at 188ab00
+     - global route
+     - +0.54
+     - 0.00
+     - +0.01
+     - 2
+     - not run
+     - not read
+     - transform_length_128.rst

@@ -1,0 +1,41 @@
+Transform length of 128 points
+==============================
+
+With ``LOG2_LEN`` set to 7 the RTL synthesizes to 45,153 logic cells and
+6,939 flops, against 47,556 and 8,026 at 256 points. On the unchanged
+outline the placed design holds 0.869 mm2 of cells, and the floorplan
+check reads 48.7%, inside the tolerance of 4 points around 52%. The eight
+chains hold 867 or 868 flops each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Hold cells
+     - Overflow
+   * - placement (run 13)
+     - +0.64
+     - not judged
+     - none
+     - not routed
+   * - clock tree (run 14)
+     - +0.56
+     - +0.10
+     - 1,120
+     - not routed
+   * - global route (run 15)
+     - +0.54
+     - +0.01
+     - none added
+     - 2 gcell edges
+
+The clock stage needed 1,120 hold cells with the same 1.3 ns advance,
+against 189 at 256 points, so the advance is to be tuned again on this
+netlist. Global routing leaves one track too many on two gcell edges, at
+(756, 1346) beside the west column's east edge and at (1260, 1728) beside
+the east column's west edge, both at channel mouths
+(``tools/logs/global_route.txt``). Neither has been looked at further. The
+outline was not resized for the smaller design, which is left to RTL
+freeze.
