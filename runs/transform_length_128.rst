@@ -33,9 +33,9 @@ chains hold 867 or 868 flops each.
 
 The clock stage needed 1,120 hold cells with the same 1.3 ns advance,
 against 189 at 256 points, so the advance is to be tuned again on this
-netlist. Global routing leaves one track too many on two gcell edges, at
-(756, 1346) beside the west column's east edge and at (1260, 1728) beside
-the east column's west edge, both at channel mouths
+netlist. Global routing leaves one track too many on two gcell edges, both in a
+macro's halo just under the mouth of its pair's channel: at (756, 1346)
+beside ``u_spec1`` and at (1260, 1728) beside ``u_hist_bank3``
 (``tools/logs/global_route.txt``). Neither has been looked at further. The
 outline was not resized for the smaller design, which is left to RTL
 freeze.
