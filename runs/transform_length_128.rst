@@ -31,6 +31,14 @@ chains hold 867 or 868 flops each.
      - none added
      - 2 gcell edges
 
+Timed after electrical repair only, the stitched placement misses by
+0.40 ns (TNS -4.11 ns, 39 endpoints). The level 0 butterfly
+(``gen_marker[0].gen_held.held`` into ``out_data``, 29 cells) leads at
+-0.40 ns, then the ``u_delay64`` capture registers (macro output, bypass
+gate and a long wire, -0.27 ns), two ``u_farrow`` ends and one ``u_ctrl``
+end. The weight access path of the 256-point run no longer appears. Timing
+repair closes all of them.
+
 The clock stage needed 1,120 hold cells with the same 1.3 ns advance,
 against 189 at 256 points, so the advance is to be tuned again on this
 netlist. Global routing leaves one track too many on two gcell edges, both in a
