@@ -24,7 +24,7 @@ set lone_channel 60.0
 set pair_gap 20.0
 set mouth_depth 30.0
 
-# west column, north to south; each pair is {upper lower}, pins facing each other
+# west column from north to south, each pair as {upper lower} with the pins facing
 set west_pairs {
     {*u_outro0?u_mem *u_outro1?u_mem}
     {*u_ring0?u_mem *u_ring1?u_mem}
@@ -35,8 +35,8 @@ set west_master RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # east column under the sample pins
 set east_pairs {
-    {*bank*0*u_mem *bank*1*u_mem}
-    {*bank*2*u_mem *bank*3*u_mem}
+    {*u_hist_bank0?u_mem *u_hist_bank1?u_mem}
+    {*u_hist_bank2?u_mem *u_hist_bank3?u_mem}
 }
 set east_master RM_IHPSG13_2P_256x16_c2_bm_bist
 
