@@ -268,9 +268,10 @@ module pnc_tb;
   int core_release_cycle = 0;
 
   // The core leaves reset two rising edges after rst_n is released, through
-  // its synchronizer, so cycles up to release + 1 still count as reset.
+  // its synchronizer, so cycles up to release + 1 still count as reset. Test
+  // mode bypasses the synchronizer.
   function automatic bit core_held();
-    return !rst_n || cycle <= core_release_cycle + 1;
+    return !rst_n || (!test_mode && cycle <= core_release_cycle + 1);
   endfunction
 
   // stream bookkeeping
@@ -347,14 +348,20 @@ module pnc_tb;
   bit host_reading = 1'b0;
   int last_access_cycles = 0;
 
+  // in test mode the port domain runs on clk, so the host does too
+  task automatic host_edge();
+    if (test_mode) @(negedge clk);
+    else @(negedge reg_clk);
+  endtask
+
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
     int waited;
     int start;
     done = 1'b0;
     rdata = 'x;
-    @(negedge reg_clk);
-    while (!reg_rst_n) @(negedge reg_clk);
+    host_edge();
+    while (!reg_rst_n) host_edge();
     rp_addr = addr;
     rp_write = write;
     rp_wdata = wdata;
@@ -363,7 +370,7 @@ module pnc_tb;
     start = cycle;
     waited = 0;
     forever begin
-      @(negedge reg_clk);
+      host_edge();
       if (!reg_rst_n) begin
         rp_req = 1'b0;
         host_reading = 1'b0;
@@ -388,7 +395,7 @@ module pnc_tb;
     rp_wdata = ~wdata;
     waited = 0;
     forever begin
-      @(negedge reg_clk);
+      host_edge();
       if (!reg_rst_n) begin
         host_reading = 1'b0;
         return;
@@ -729,17 +736,23 @@ module pnc_tb;
   endtask
 
   // register port checks
-  realtime reg_edge_time = 0;
+  realtime port_edge_time = 0;
   int core_reset_reg_edges = 0;
 
   always @(posedge reg_clk) begin
-    reg_edge_time = $realtime;
+    if (!test_mode) port_edge_time = $realtime;
     if (!rst_n) core_reset_reg_edges++;
     else core_reset_reg_edges = 0;
   end
 
+  always @(posedge clk) begin
+    if (test_mode) port_edge_time = $realtime;
+  end
+
+  // In test mode rst_n clears the port at once, so only a port out of reset is held to its clock edges.
   always @(rp_ack) begin
-    if (armed && reg_rst_n && $realtime != reg_edge_time) fail("rp_ack changed between reg_clk edges");
+    if (armed && (test_mode ? rst_n : reg_rst_n) && $realtime != port_edge_time)
+      fail($sformatf("rp_ack changed between rising edges of %s", test_mode ? "clk in test mode" : "reg_clk"));
   end
 
   always @(negedge reg_clk) begin
@@ -1142,15 +1155,29 @@ module pnc_tb;
     run_case("drain");
   endtask
 
-  task automatic test_bist();
-    int start;
+  // March C- makes ten accesses a word, (w0) up(r0,w1) up(r1,w0) down(r0,w1)
+  // down(r1,w0) (r0), through port A and then port B. The rest of the time from
+  // the release of rst_n to bist_done is a constant of the controller, measured.
+  localparam int MARCH_ACCESSES = 10;
+  localparam int MACRO_WORDS = 256;
+  localparam int BIST_OVERHEAD = 18;
+  localparam int BIST_CYCLES = 2 * MARCH_ACCESSES * MACRO_WORDS + BIST_OVERHEAD;
+
+  int bist_done_cycle = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) bist_done_cycle = 0;
+    else if (bist_done === 1'b1 && bist_done_cycle == 0) bist_done_cycle = cycle;
+  end
+
+  // Runs the self-test from a core reset with samples, a window delay and
+  // register accesses going on, and checks when bist_done rises.
+  task automatic run_self_test(input int expected_cycles);
     int n;
-    load_case("drain");
     core_reset_assert();
     bist_mode = 1'b1;
     repeat (6) @(negedge clk);
     core_reset_release();
-    start = cycle;
     out_seen_in_bist = 1'b0;
     stream_stop = 1'b0;
     fork
@@ -1175,19 +1202,40 @@ module pnc_tb;
         reg_expect(ADDR_WEIGHT + 10'd7, 32'h0, "weight read during the self-test");
         if (bist_done === 1'b1) fail("the self-test finished before the register accesses");
         check_status(5'b00000, "during the self-test");
-        while (bist_done !== 1'b1 && cycle - start < 20000) @(negedge clk);
+        while (bist_done !== 1'b1 && cycle - core_release_cycle < 4 * BIST_CYCLES) @(negedge clk);
         stream_stop = 1'b1;
       end
     join
-    if (bist_done !== 1'b1) fail("bist_done did not rise within 20,000 cycles");
-    $display("self-test took %0d cycles", cycle - start);
-    if (bist_fail !== 1'b0) fail("bist_fail is high on good memories");
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist_done did not rise within %0d cycles", 4 * BIST_CYCLES));
+    end else begin
+      $display("self-test took %0d cycles from the release of rst_n", bist_done_cycle - core_release_cycle);
+      if (bist_done_cycle - core_release_cycle != expected_cycles)
+        fail($sformatf("bist_done rose %0d cycles after the release of rst_n, expected %0d", bist_done_cycle - core_release_cycle, expected_cycles));
+    end
     if (out_seen_in_bist) fail("out_valid rose during the self-test");
     repeat (200) @(negedge clk);
     if (bist_done !== 1'b1) fail("bist_done fell before the next reset");
+    reg_expect(ADDR_SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after samples during the self-test");
+  endtask
+
+  task automatic test_bist();
+    // enter the self-test from live traffic, so that the macros' outputs hold data
+    load_case("drain");
+    load_settings();
+    start_checking(CHECK_STRICT);
+    fork
+      send_stream(0, samples_count);
+      begin
+        wait (out_index >= 40);
+        stream_stop = 1'b1;
+        check_mode = CHECK_NONE;
+      end
+    join
+    run_self_test(BIST_CYCLES);
+    if (bist_fail !== 1'b0) fail("bist_fail is high on good memories");
     check_status(5'b01000, "after the self-test");
     reg_expect(ADDR_BIST_RESULT, 32'h0, "BIST_RESULT");
-    reg_expect(ADDR_SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after samples during the self-test");
 
     core_reset_assert();
     bist_mode = 1'b0;
@@ -1202,6 +1250,27 @@ module pnc_tb;
     // the march leaves the weights overwritten, so only check that access works again
     reg_write(ADDR_WEIGHT + 10'd7, 32'h1234_5678);
     reg_expect(ADDR_WEIGHT + 10'd7, 32'h1234_5678, "weight after the self-test");
+
+    // test mode: the port domain runs on clk and rst_n acts without synchronizers
+    core_reset_assert();
+    test_mode = 1'b1;
+    repeat (6) @(negedge clk);
+    core_reset_release();
+    reg_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    reg_write(ADDR_SCALE, 32'h0000_3C5A);
+    reg_expect(ADDR_SCALE, 32'h0000_3C5A, "SCALE in test mode");
+
+    // a disabled weight memory returns the last weight written, at any address
+    reg_write(ADDR_WEIGHT + 10'd3, 32'h0F1E_2D3C);
+    reg_write(ADDR_WEIGHT + 10'd77, 32'h8796_A5B4);
+    reg_expect(ADDR_WEIGHT + 10'd3, 32'h8796_A5B4, "weight read in test mode");
+
+    // No march can pass on disabled macros, so every macro must fail. The
+    // reset synchronizer is bypassed, which takes its two cycles off the time.
+    run_self_test(BIST_CYCLES - 2);
+    if (bist_fail !== 1'b1) fail("bist_fail is low after a self-test on disabled macros");
+    check_status(5'b11000, "after the self-test in test mode");
+    reg_expect(ADDR_BIST_RESULT, 32'h0000_1FFF, "BIST_RESULT in test mode");
   endtask
 
   task automatic test_registers();
@@ -1310,6 +1379,7 @@ module pnc_tb;
     reg_write(ADDR_STATUS, 32'h3);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing both");
     reg_expect(ADDR_SAMPLE_COUNT, 32'd6, "SAMPLE_COUNT");
+
 
     // a core reset returns every register but the weights to its reset value
     core_reset(6);
