@@ -918,6 +918,20 @@ module pnc_tb;
     check_counters(received_blocks);
   endtask
 
+  // full-scale samples with SCALE set so that the engine and the weighting saturate
+  task automatic test_saturation();
+    int j;
+    int full;
+    full = 0;
+    load_case("saturation");
+    for (j = 0; j < expect_count; j++) begin
+      if (expect_mem[1 + j][31:16] == 16'h7FFF || expect_mem[1 + j][31:16] == 16'h8000) full++;
+      if (expect_mem[1 + j][15:0] == 16'h7FFF || expect_mem[1 + j][15:0] == 16'h8000) full++;
+    end
+    if (full == 0) fail("the saturation case has no output at full scale");
+    run_case("saturation");
+  endtask
+
   task automatic test_drain();
     run_case("drain");
   endtask
@@ -1409,6 +1423,7 @@ module pnc_tb;
     else if (test_name == "corereset") test_corereset();
     else if (test_name == "bist") test_bist();
     else if (test_name == "registers") test_registers();
+    else if (test_name == "saturation") test_saturation();
     else fail($sformatf("unknown test %s", test_name));
     finish_test();
   end
