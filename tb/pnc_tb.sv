@@ -948,7 +948,25 @@ module pnc_tb;
   endtask
 
   task automatic test_cadence();
+    int stop;
     run_case("cadence");
+
+    // A late sample in the middle of block 2, while the engine works on block 1,
+    // drops block 2. Blocks 0 and 1 come out whole and nothing follows.
+    core_reset(6);
+    load_case("drain");
+    load_settings();
+    start_checking(CHECK_STRICT);
+    stop = 2 * BLOCK + BLOCK / 2;
+    send_stream(0, stop);
+    @(negedge clk);
+    drive_sample(stop);
+    @(negedge clk);
+    drive_idle();
+    wait_outputs(2 * BLOCK, 4000);
+    expect_quiet(2000);
+    check_status(5'b00001, "after a late sample while the engine is busy");
+    check_counters(2);
   endtask
 
   task automatic test_weights();
@@ -1001,6 +1019,8 @@ module pnc_tb;
   endtask
 
   task automatic test_regreset();
+    int offset;
+    logic [31:0] previous;
     int frame;
     int phase;
     int best_phase;
@@ -1089,6 +1109,32 @@ module pnc_tb;
     expect_quiet(700);
     check_status({2'b00, 1'b0, clamp_expected, cadence_expected}, "after the port reset");
     check_counters(expect_count / BLOCK);
+
+    // A port reset up to 8 ns after the port takes a write withdraws the request
+    // while the core may have seen it for one cycle. The write then completes or
+    // is lost, and is never acknowledged.
+    previous = regs_mem[1][31:0];
+    for (offset = 1; offset <= 16; offset++) begin
+      value_a = 32'h0000_4400 + offset;
+      fork
+        reg_access(1'b1, ADDR_REF_FREQ, value_a, data, done);
+        begin
+          wait (rp_req === 1'b1);
+          @(posedge reg_clk);
+          @(posedge reg_clk);
+          #(0.5 * offset);
+          reg_rst_n = 1'b0;
+          repeat (2) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+        end
+      join
+      if (done) fail($sformatf("write acknowledged through a port reset %0.1f ns after it was taken", 0.5 * offset));
+      repeat (3) @(negedge reg_clk);
+      reg_read(ADDR_REF_FREQ, data);
+      if (data !== previous && data !== value_a)
+        fail($sformatf("REF_FREQ is 0x%08x after a write cut off by a port reset, not 0x%08x or 0x%08x", data, previous, value_a));
+      previous = data;
+    end
   endtask
 
   task automatic test_corereset();
@@ -1291,6 +1337,7 @@ module pnc_tb;
     int entry;
     int n;
     logic [9:0] reserved [0:9];
+    int spacings [0:3] = '{1, 2, 4, 5};
 
     // reset values
     reg_expect(ADDR_ID, ID_VALUE, "reset value");
@@ -1394,6 +1441,24 @@ module pnc_tb;
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing both");
     reg_expect(ADDR_SAMPLE_COUNT, 32'd6, "SAMPLE_COUNT");
 
+    // samples closer and further apart than three cycles are all taken
+    @(negedge clk);
+    drive_sample(6);
+    for (n = 7; n < 11; n++) begin
+      repeat (spacings[n - 7] - 1) begin
+        @(negedge clk);
+        drive_idle();
+      end
+      @(negedge clk);
+      drive_sample(n);
+    end
+    @(negedge clk);
+    drive_idle();
+    repeat (40) @(negedge clk);
+    reg_expect(ADDR_SAMPLE_COUNT, 32'd11, "SAMPLE_COUNT after samples 1, 2, 4 and 5 cycles apart");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after samples 1, 2, 4 and 5 cycles apart");
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing CADENCE");
 
     // a core reset returns every register but the weights to its reset value
     core_reset(6);
