@@ -105,7 +105,7 @@ set setup_margin 0.0
 # clock tree
 # hold margin held in reserve at the macro inputs until the wires are extracted
 set clock_max_skew 0.15
-set macro_clock_advance 1.3
+set macro_clock_advance 1.0
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_buffer_delay 0.15
 

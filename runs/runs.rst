@@ -172,3 +172,23 @@ Cell area excludes the macros.
      - not run
      - not read
      - transform_length_128.rst
+   * - 16
+     - RTL at 188ab00, macro clock advance 1.0 ns
+     - clock tree
+     - +0.55
+     - 0.00
+     - +0.10
+     - not run
+     - not run
+     - not read
+     - transform_length_128.rst
+   * - 17
+     - RTL at 188ab00, macro clock advance 1.0 ns
+     - global route
+     - +0.72
+     - 0.00
+     - +0.04
+     - 1
+     - not run
+     - not read
+     - transform_length_128.rst

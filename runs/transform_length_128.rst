@@ -39,9 +39,46 @@ gate and a long wire, -0.27 ns), two ``u_farrow`` ends and one ``u_ctrl``
 end. The weight access path of the 256-point run no longer appears. Timing
 repair closes all of them.
 
-The clock stage needed 1,120 hold cells with the same 1.3 ns advance,
-against 189 at 256 points, so the advance is to be tuned again on this
-netlist. Global routing leaves one track too many on two gcell edges, both in a
+The clock stage needed 1,120 hold cells with the 1.3 ns advance that
+served at 256 points, where it had needed 189. The advance was tried again
+on this netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Advance asked (ns)
+     - Hold cells
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - 0.8
+     - 376
+     - +0.60
+     - +0.10
+   * - 1.0
+     - 358
+     - +0.55
+     - +0.10
+   * - 1.15
+     - 1,114
+     - +0.61
+     - +0.10
+   * - 1.3
+     - 1,120
+     - +0.56
+     - +0.10
+   * - 1.5
+     - 1,017
+     - +0.58
+     - +0.10
+
+Asked for 1.15 ns and more, every macro is hung on the same tree net, at
+0.74 ns, and hold repair then needs over a thousand cells. Where they went
+was not looked at. The flow now asks for 1.0 ns, which hangs the
+macros on three nets at 0.97 to 1.01 ns. Rows 14 and 15 of the run table
+were taken at 1.3 ns, and rows 16 and 17 at 1.0 ns. At 1.0 ns global
+routing leaves one gcell edge one track over.
+
+Global routing leaves one track too many on two gcell edges, both in a
 macro's halo just under the mouth of its pair's channel: at (756, 1346)
 beside ``u_spec1`` and at (1260, 1728) beside ``u_hist_bank3``
 (``tools/logs/global_route.txt``). Neither has been looked at further. The
