@@ -53,11 +53,13 @@ registers' mean arrival less the advance. Four advances were tried.
 
 Hold WNS is measured against the 0.1 ns margin of the repair. With 1.8 ns
 the macro outputs reach their capture registers too early at the fast
-corner, and hold fails the other way. The flow keeps 1.3 ns. In run 10 the
-registers' mean arrival is 2.45 ns at the slow corner and 1.21 ns at the
-fast one, and the macro clock pins see 1.14 to 1.50 ns and 0.58 to 0.85 ns,
-so the advance that results is 1.0 to 1.3 ns at the slow corner and 0.4 to
-0.6 ns at the fast one, against the 0.8 ns that the specification plans.
+corner, and hold fails the other way. At 256 points the flow kept 1.3 ns
+(the 128-point RTL was tuned again, see transform_length_128.rst). In run
+10 the registers' mean arrival is 2.45 ns at the slow corner and 1.21 ns
+at the fast one, and the macro clock pins see 1.14 to 1.50 ns and 0.58 to
+0.85 ns, so the advance that results is 1.0 to 1.3 ns at the slow corner
+and 0.4 to 0.6 ns at the fast one, against the 0.8 ns that the
+specification plans.
 
 All thirteen macros were hung on one tree net (``clknet_leaf_0_clk``),
 because its arrival came nearest the target and the distance term was
