@@ -1441,24 +1441,39 @@ module pnc_tb;
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing both");
     reg_expect(ADDR_SAMPLE_COUNT, 32'd6, "SAMPLE_COUNT");
 
-    // samples closer and further apart than three cycles are all taken
-    @(negedge clk);
-    drive_sample(6);
-    for (n = 7; n < 11; n++) begin
-      repeat (spacings[n - 7] - 1) begin
-        @(negedge clk);
-        drive_idle();
-      end
-      @(negedge clk);
-      drive_sample(n);
+    // A steady train with CADENCE cleared, then one sample 1, 2, 4 or 5 cycles
+    // after the one before it, which must be taken and set CADENCE.
+    for (entry = 0; entry < 4; entry++) begin
+      fork
+        begin
+          for (n = 0; n < 60; n++) begin
+            repeat (2) begin
+              @(negedge clk);
+              drive_idle();
+            end
+            @(negedge clk);
+            drive_sample(6 + n % 8);
+          end
+          repeat (spacings[entry] - 1) begin
+            @(negedge clk);
+            drive_idle();
+          end
+          @(negedge clk);
+          drive_sample(6);
+          @(negedge clk);
+          drive_idle();
+        end
+        begin
+          repeat (12) @(negedge clk);
+          reg_write(ADDR_STATUS, 32'h1);
+          reg_expect(ADDR_STATUS, 32'h0, "STATUS during a steady train");
+        end
+      join
+      repeat (40) @(negedge clk);
+      reg_expect(ADDR_STATUS, 32'h1, $sformatf("STATUS after a sample %0d cycles after the one before", spacings[entry]));
     end
-    @(negedge clk);
-    drive_idle();
-    repeat (40) @(negedge clk);
-    reg_expect(ADDR_SAMPLE_COUNT, 32'd11, "SAMPLE_COUNT after samples 1, 2, 4 and 5 cycles apart");
-    reg_expect(ADDR_STATUS, 32'h1, "STATUS after samples 1, 2, 4 and 5 cycles apart");
+    reg_expect(ADDR_SAMPLE_COUNT, 32'd250, "SAMPLE_COUNT after the trains");
     reg_write(ADDR_STATUS, 32'h1);
-    reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing CADENCE");
 
     // a core reset returns every register but the weights to its reset value
     core_reset(6);
