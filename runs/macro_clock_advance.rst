@@ -52,8 +52,9 @@ registers' mean arrival less the advance. Four advances were tried.
      - 54.0%
 
 Hold WNS is measured against the 0.1 ns margin of the repair. With 1.8 ns
-the macro outputs reach their capture registers too early at the fast
-corner, and hold fails the other way. At 256 points the flow kept 1.3 ns
+hold still fails by 0.99 ns after 8,502 cells. Its failing ends were not
+looked at, but a macro clocked that early leaves its outputs' capture
+registers the least hold time. At 256 points the flow kept 1.3 ns
 (the 128-point RTL was tuned again, see transform_length_128.rst). In run
 10 the registers' mean arrival is 2.45 ns at the slow corner and 1.21 ns
 at the fast one, and the macro clock pins see 1.14 to 1.50 ns and 0.58 to
