@@ -17,7 +17,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts global_route flow-check-cases ci ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts global_route flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -136,7 +136,27 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 	done
 	rm -f $(FLOW_DIR)/case.def
 
-ci: ci-flow ci-eqcheck ci-early ci-floorplan
+# function: the locked limits, the design's description, the bench on the RTL and its mutants
+ci-function:
+	signoff run signoff/pnc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
+
+# The model checks itself, fails on a corrupted reference, and rebuilds the committed cases exactly.
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+ci-model:
+	python3 model/pnc_model.py --selftest
+	! python3 model/pnc_model.py --selftest-bad > /dev/null
+	python3 model/check_window_centre.py
+	! python3 model/check_window_centre.py --no-sweep > /dev/null
+	rm -rf build/cases && mkdir -p build/cases
+	python3 model/make_cases.py --out build/cases > /dev/null
+	for folder in build/cases/*/; do \
+	    name=$$(basename $$folder); \
+	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
+	done
+
+ci: ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan
 
 # Picture of the placed layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
