@@ -16,13 +16,13 @@ the slow corner, with every register kept by name.
      - Flops
      - Worst slack, synthesis estimate (ns)
    * - 256 (``LOG2_LEN`` = 8)
-     - 1a6ab20
+     - 188ab00 with the parameter set to 8
      - 47,556
      - 49,000
      - 8,026
      - -1.10
    * - 128 (``LOG2_LEN`` = 7)
-     - 1a6ab20 with the parameter set to 7
+     - 188ab00
      - 45,153
      - 46,549
      - 6,939
@@ -35,7 +35,8 @@ points and 17,900 at 128 against the 15,000 planned, the phase path about
 and the twelve two-port wrappers about 5,000 against 2,200. By the rule,
 128 points is the nearer length, and the requirements accept 128 to 256
 with the overlap and the deskew window scaling with it. ``LOG2_LEN`` was
-therefore set to 7 at 188ab00, which halves the deskew window to ±16
+therefore set to 7 at 188ab00, whose RTL differs from the one counted at
+256 points only in that default, which halves the deskew window to ±16
 samples. The size target stays missed, and the closing notes of the
 runs list it as open.
 
