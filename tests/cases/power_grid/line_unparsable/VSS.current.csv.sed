@@ -1,0 +1,2 @@
+# a current that is not a number
+3s/,[^,]*$/,nan/
