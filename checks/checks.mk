@@ -1,0 +1,124 @@
+# scan shift, reset simulation, power grid and clock tree checks, each with its bad cases
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+FLOW_DIR ?= build/flow
+SIGNOFF_RUN ?= build/signoff/pnc
+CHECK_SIMULATE := tools/simulate.sh
+
+# The checks judge the latest database that the flow has left, and never start the flow themselves, so
+# the databases are not prerequisites.
+newest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
+SCAN_STAGE ?= $(call newest_stage,6_final 6_1_grt 5_cts 4_place)
+CLOCK_STAGE ?= $(call newest_stage,6_final 6_1_grt 5_cts)
+SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
+CLOCK_DATABASE = $(FLOW_DIR)/$(CLOCK_STAGE).odb
+
+.PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
+    check-clock check-clock-cases scan-netlist
+
+checks: check-scan check-reset check-power check-clock
+
+# scan shift on the netlist written from the database
+scan-netlist: THREADS = $(CHECK_THREADS)
+scan-netlist:
+	@test -n "$(SCAN_STAGE)" || { echo "no layout database in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan
+	if [ ! $(SCAN_NETLIST) -nt $(FLOW_DIR)/$(SCAN_STAGE).odb ]; then \
+	    CHECK_DATABASE=$(FLOW_DIR)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_NETLIST) \
+	        $(PNR) checks/write_netlist.tcl > $(CHECKS_DIR)/scan/$(SCAN_STAGE).log 2>&1; \
+	fi
+
+check-scan: scan-netlist
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/scan_shift.py $(SCAN_NETLIST) --out $(CHECKS_DIR)/scan/$(SCAN_STAGE) \
+	    --simulator $(CHECK_SIMULATE)
+
+# Each edit breaks one chain of the same netlist, and the check must fail on it.
+SCAN_CASES := $(wildcard tests/cases/scan_shift/*.sed)
+check-scan-cases: scan-netlist
+	for case in $(SCAN_CASES); do \
+	    name=$$(basename $$case .sed); netlist=$(CHECKS_DIR)/scan/case_$$name.v; \
+	    sed -f $$case $(SCAN_NETLIST) > $$netlist; \
+	    if cmp -s $(SCAN_NETLIST) $$netlist; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	    if SIM_THREADS=$(CHECK_THREADS) python3 checks/scan_shift.py $$netlist --out $(CHECKS_DIR)/scan/case_$$name \
+	        --simulator $(CHECK_SIMULATE) > $(CHECKS_DIR)/scan/case_$$name.log; then \
+	        echo "$$name: the scan check passed a broken chain"; exit 1; \
+	    fi; \
+	    echo "$$name: $$(grep -m1 'scan shift: FAIL' $(CHECKS_DIR)/scan/case_$$name.log)"; \
+	done
+
+# both resets on the RTL
+check-reset:
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset --simulator $(CHECK_SIMULATE)
+
+RESET_CASES := $(wildcard tests/cases/reset_sim/*.args)
+check-reset-cases:
+	for case in $(RESET_CASES); do \
+	    name=$$(basename $$case .args); \
+	    if SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset_$$name \
+	        --simulator $(CHECK_SIMULATE) -- $$(cat $$case) > $(CHECKS_DIR)/reset_$$name.log; then \
+	        echo "$$name: the reset check passed"; exit 1; \
+	    fi; \
+	    echo "$$name: $$(grep -m1 'reset simulation: FAIL' $(CHECKS_DIR)/reset_$$name.log)"; \
+	done
+
+# drop and current density from the sign-off run's IR results
+check-power:
+	python3 checks/power_grid.py $(SIGNOFF_RUN)
+
+# Each case copies the run with one file edited or removed. It must add a failure that the run itself does
+# not have, so that a run which already fails still tests the case.
+POWER_CASES := $(wildcard tests/cases/power_grid/*)
+check-power-cases:
+	@test -d $(SIGNOFF_RUN)/ir || { echo "no sign-off run with IR results in $(SIGNOFF_RUN)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/power
+	python3 checks/power_grid.py $(SIGNOFF_RUN) > $(CHECKS_DIR)/power/run.log || true
+	for case in $(POWER_CASES); do \
+	    name=$$(basename $$case); work=$(CHECKS_DIR)/power/case_$$name; \
+	    rm -rf $$work; mkdir -p $$work/ir; \
+	    ln -s $$(realpath $(SIGNOFF_RUN)/layout) $$work/layout; \
+	    for file in $(SIGNOFF_RUN)/ir/*.csv; do ln -s $$(realpath $$file) $$work/ir/; done; \
+	    for edit in $$(ls $$case/*.sed 2>/dev/null); do \
+	        file=$$(basename $$edit .sed); rm $$work/ir/$$file; sed -f $$edit $(SIGNOFF_RUN)/ir/$$file > $$work/ir/$$file; \
+	    done; \
+	    for gone in $$(ls $$case/*.remove 2>/dev/null); do rm $$work/ir/$$(basename $$gone .remove); done; \
+	    if python3 checks/power_grid.py $$work > $$work.log; then echo "$$name: the power check passed"; exit 1; fi; \
+	    new=$$(grep FAIL $$work.log | grep -v -x -F -f <(grep FAIL $(CHECKS_DIR)/power/run.log) | head -1); \
+	    if [ -z "$$new" ]; then echo "$$name: no failure beyond the run's own"; exit 1; fi; \
+	    echo "$$name: $$new"; \
+	done
+
+# skew, insertion and macro clock advance on the database after the tree, with the sign-off run's
+# parasitics once that run is of the final database
+SLOW_SPEF = $(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/slow_*.spef))
+TYPICAL_SPEF = $(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/typ_*.spef))
+CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(if $(SLOW_SPEF),CHECK_SPEF_SLOW=$(SLOW_SPEF)) \
+    $(if $(TYPICAL_SPEF),CHECK_SPEF_TYPICAL=$(TYPICAL_SPEF)))
+
+check-clock: THREADS = $(CHECK_THREADS)
+check-clock:
+	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_ARRIVALS=$(CHECKS_DIR)/clock/$(CLOCK_STAGE).tsv $(CLOCK_SPEF) \
+	    $(PNR) checks/clock_tree.tcl > $(CHECKS_DIR)/clock/$(CLOCK_STAGE).log 2>&1
+	python3 checks/clock_tree.py $(CHECKS_DIR)/clock/$(CLOCK_STAGE).tsv
+
+# Each edit moves clock pins in the loaded database before the measurement, and must add a failure.
+CLOCK_CASES := $(wildcard tests/cases/clock_tree/*.tcl)
+check-clock-cases: THREADS = $(CHECK_THREADS)
+check-clock-cases:
+	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_ARRIVALS=$(CHECKS_DIR)/clock/run.tsv $(CLOCK_SPEF) \
+	    $(PNR) checks/clock_tree.tcl > $(CHECKS_DIR)/clock/run.log 2>&1
+	python3 checks/clock_tree.py $(CHECKS_DIR)/clock/run.tsv > $(CHECKS_DIR)/clock/run.txt || true
+	for case in $(CLOCK_CASES); do \
+	    name=$$(basename $$case .tcl); work=$(CHECKS_DIR)/clock/case_$$name; \
+	    CHECK_EDIT=$$case CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_ARRIVALS=$$work.tsv $(CLOCK_SPEF) \
+	        $(PNR) checks/clock_tree.tcl > $$work.log 2>&1; \
+	    if python3 checks/clock_tree.py $$work.tsv > $$work.txt; then echo "$$name: the clock check passed"; exit 1; fi; \
+	    new=$$(awk 'NR == FNR { if (/FAIL/) seen[$$1 " " $$2]; next } /FAIL/ && !(($$1 " " $$2) in seen)' \
+	        $(CHECKS_DIR)/clock/run.txt $$work.txt | head -1); \
+	    if [ -z "$$new" ]; then echo "$$name: no failure beyond the database's own"; exit 1; fi; \
+	    echo "$$name: $$new"; \
+	done
