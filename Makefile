@@ -4,6 +4,7 @@ SHELL := bash
 
 THREADS ?= 8
 include tools/tools.mk
+include checks/checks.mk
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -17,7 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts global_route flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts global_route route gds final eco flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -156,7 +157,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan
+ci: ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
 
 # Picture of the placed layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -177,10 +178,17 @@ $(FLOW_DIR)/6_1_grt.odb: $(STAMPS)/grt.hash
 	FLOW_IN=$(FLOW_DIR)/5_cts.odb $(PNR) flow/route.tcl > $(LOGS)/6_1_grt.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_1_grt.log
 
+$(STAMPS)/route.hash: $(FLOW_DIR)/6_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.hash
+	FLOW_IN=$(FLOW_DIR)/6_1_grt.odb $(PNR) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1
+	grep -E 'DRT-0199|ANT-0002' $(LOGS)/6_2_route.log | tail -3
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_1_grt.odb
+route: $(FLOW_DIR)/6_2_route.odb
 
 FORCE:
 

@@ -101,3 +101,33 @@ Runs
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and
 the runs together take less than 40 seconds in Verilator.
+
+Own checks
+----------
+
+These scripts cover what the sign-off command does not measure. Each is
+run by ``make checks`` (or its own target) and is seen to fail on the bad
+inputs in ``tests/cases/`` by its ``-cases`` target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``check-scan``
+     - scan shift through every chain of the latest layout's netlist, in
+       the four-state simulator with the kit's cell models
+       (``checks/scan_shift.sv``)
+   * - ``check-reset``
+     - a short four-state simulation of the RTL in which no control
+       output is unknown after both resets (``tb/pnc_reset_tb.sv``)
+   * - ``check-power``
+     - static drop per rail and current density of every supply wire and
+       via at 1.25 times the workload's power, from the sign-off run's
+       drop analysis, against 2% and 70% of the LEF's DC limits
+   * - ``check-clock``
+     - skew and insertion delay by clock, and the macro clock advance
+       against 0.6 to 1.0 ns
+   * - ``ci-floorplan``
+     - utilization, halos, pin sides and order, macro orientation, scan
+       chain count and balance, and routing layers of the placed layout
