@@ -936,10 +936,24 @@ module pnc_tb;
     run_case("drain");
   endtask
 
+  // The carrier loop averages the step noise of these cases (uniform, +-200)
+  // over about 64 samples, so its estimate lies well within 100 of the step.
+  task automatic check_carrier(input int step, input string name);
+    logic [31:0] data;
+    logic signed [15:0] error;
+    reg_read(ADDR_CARRIER, data);
+    error = 16'(data[23:8] - step);
+    $display("%s: carrier step estimate %0d", name, data[23:8]);
+    if (data[31:24] !== 8'd0 || error > 100 || error < -100)
+      fail($sformatf("%s: CARRIER reads 0x%08x, a step of %0d, expected %0d", name, data, data[23:8], step));
+  endtask
+
   task automatic test_carrier();
     run_case("carrier90");
+    check_carrier(16400, "carrier90");
     core_reset(6);
     run_case("carrier179");
+    check_carrier(32586, "carrier179");
   endtask
 
   task automatic test_delays();
@@ -1338,6 +1352,8 @@ module pnc_tb;
     int n;
     logic [9:0] reserved [0:9];
     int spacings [0:3] = '{1, 2, 4, 5};
+    logic [31:0] observe_first;
+    logic [31:0] observe_second;
 
     // reset values
     reg_expect(ADDR_ID, ID_VALUE, "reset value");
@@ -1407,6 +1423,15 @@ module pnc_tb;
     // every weight
     for (entry = 0; entry < 256; entry++) reg_write(ADDR_WEIGHT + 10'(entry), {8'(entry), 8'(~entry), 8'(entry * 37), 8'(entry ^ 8'h5A)});
     for (entry = 0; entry < 256; entry++) reg_expect(ADDR_WEIGHT + 10'(entry), {8'(entry), 8'(~entry), 8'(entry * 37), 8'(entry ^ 8'h5A)}, "weight");
+
+    // OBSERVE folds the registered inputs of each macro, so a second write to
+    // the same word with one data bit changed flips the weight memory's bit alone
+    reg_write(ADDR_WEIGHT + 10'd9, 32'h1357_9BDE);
+    reg_read(ADDR_OBSERVE, observe_first);
+    reg_write(ADDR_WEIGHT + 10'd9, 32'h1357_9BDF);
+    reg_read(ADDR_OBSERVE, observe_second);
+    if ((observe_first ^ observe_second) !== 32'h0000_1000)
+      fail($sformatf("OBSERVE is 0x%08x and then 0x%08x after writes one weight bit apart", observe_first, observe_second));
 
     // status events: a late sample and clamped delays
     reg_write(ADDR_SCALE, SCALE_RESET);
