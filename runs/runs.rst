@@ -6,8 +6,9 @@ uncertainty and ideal clocks, on the placed database after repair. Hold at
 placement is read with ideal clocks and is not a target until the clock
 tree is built, and from run 8 on hold is after repair at the slow and fast
 corners with a 0.1 ns margin. Overflow is counted in gcell edges after
-global routing. No run has been routed in detail, so DRC is not measured.
-Cell area excludes the macros.
+global routing. DRC counts the router's own markers after detailed
+routing, until sign-off's deck has been run. Cell area excludes the macros
+and fill.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +193,13 @@ Cell area excludes the macros.
      - not run
      - not read
      - transform_length_128.rst
+   * - 18
+     - RTL at 188ab00, outline set for 52%
+     - global route
+     - +0.68
+     - 0.00
+     - +0.03
+     - 1
+     - not run
+     - 895,933
+     - outline_at_rtl_freeze.rst
