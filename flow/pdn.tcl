@@ -37,6 +37,51 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Where a rail ends under a TopMetal1 strap at a macro's halo, its via stack can land on the macro strap's
+# own via to TopMetal1, and the two arrays break the cut spacing. Such a stack is taken out, because the
+# rail is joined at every other strap it crosses.
+proc via_layers {box} {
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+set strap_height [expr {round($m5_strap_width * $dbu)}]
+foreach name {VDD VSS} {
+    set stacks {}
+    set strap_vias {}
+    set lower_vias {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            if {[via_layers $box] eq {Metal5 TopMetal1}} {
+                if {[$box getDY] < $strap_height} { lappend stacks $box } else { lappend strap_vias $box }
+            } else {
+                lappend lower_vias $box
+            }
+        }
+    }
+    set doomed {}
+    foreach stack $stacks {
+        set clash 0
+        foreach other $strap_vias {
+            if {[$stack xMin] < [$other xMax] && [$other xMin] < [$stack xMax] &&
+                [$stack yMin] < [$other yMax] && [$other yMin] < [$stack yMax]} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash} continue
+        lappend doomed $stack
+        foreach lower $lower_vias {
+            if {[$lower xMin] >= [$stack xMin] && [$lower xMax] <= [$stack xMax] &&
+                [$lower yMin] >= [$stack yMin] && [$lower yMax] <= [$stack yMax]} {
+                lappend doomed $lower
+            }
+        }
+    }
+    foreach box $doomed { odb::dbSBox_destroy $box }
+    puts "rail stacks on macro strap vias: [llength $doomed] vias of $name removed"
+}
+
 # Taps leave the south side of the ring on TopMetal2 for the die edge. The outer ring is cut where the
 # inner net's taps cross it, and every tap ends in a supply pin on the edge.
 set tap_current [expr {$power_estimate_mw * $power_margin / $supply_volts / $taps_per_rail}]
