@@ -184,11 +184,38 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.hash
 	FLOW_IN=$(FLOW_DIR)/6_1_grt.odb $(PNR) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1
 	grep -E 'DRT-0199|ANT-0002' $(LOGS)/6_2_route.log | tail -3
 
+$(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
+	FLOW_IN=$(FLOW_DIR)/6_2_route.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
+
+# Repair on the routed database: it reroutes only the nets whose cells changed, and copies the database
+# through when nothing fails.
+$(STAMPS)/eco.hash: $(FLOW_DIR)/6_3_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_4_eco.odb: $(STAMPS)/eco.hash
+	FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef $(PNR) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1
+	grep '^eco: ' $(LOGS)/6_4_eco.log
+
+$(STAMPS)/final.hash: $(FLOW_DIR)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
+	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
+	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_final.log
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(LOGS)/6_final_gds.log 2>&1 \
+	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
+	tail -1 $(LOGS)/6_final_gds.log
+
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
+eco: $(FLOW_DIR)/6_4_eco.odb
+gds: $(FLOW_DIR)/6_final.gds
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 FORCE:
 

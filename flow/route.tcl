@@ -11,6 +11,10 @@ foreach {layer share} $route_adjustments {
 }
 global_route -congestion_report_file $::env(FLOW_REPORTS)/6_1_congestion.rpt -allow_congestion -verbose
 
+# antenna diodes on the global routes
+repair_antennas -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_wns
 report_tns

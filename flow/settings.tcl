@@ -111,3 +111,10 @@ set macro_clock_buffer_delay 0.15
 # routing
 set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.1
+# The global routes are repaired against 70% of the kit's antenna ratios, because detailed routing
+# lengthens some nets beyond their estimate.
+set antenna_ratio_margin 30
+
+# detailed routing, fill and stream
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
