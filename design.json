@@ -78,7 +78,8 @@
       "+test=regreset",
       "+test=corereset",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

@@ -79,7 +79,7 @@ def scene(rng, window, count=20, spread=30.0):
     return targets
 
 
-def deskew_weights(log2_len, sign=1):
+def deskew_weights(log2_len, sign=1, gain=1.0):
     # quadratic phase whose group delay runs linearly to +-N/8 samples at the band edges
     size = 1 << log2_len
     span = size / 8
@@ -90,8 +90,8 @@ def deskew_weights(log2_len, sign=1):
             continue
         bin_signed = m - size if m >= size // 2 else m
         phase = sign * math.pi * span * bin_signed * bin_signed / (size // 2 * size)
-        real = math.floor(16384 * math.cos(phase) + 0.5)
-        imag = math.floor(16384 * math.sin(phase) + 0.5)
+        real = math.floor(16384 * gain * math.cos(phase) + 0.5)
+        imag = math.floor(16384 * gain * math.sin(phase) + 0.5)
         weights.append(((real & 0xFFFF) << 16) | (imag & 0xFFFF))
     return weights
 
@@ -149,6 +149,13 @@ def build_cases(log2_len):
     cases["weights"] = noise_case(8, block * (MAX_SAMPLES // block), [(0, 600.3125)])
     cases["weights"]["alternate"] = deskew_weights(log2_len, sign=-1)
 
+    # Full-scale samples with little halving and weights of gain 1.9 drive the butterflies,
+    # twiddle products and weighting into saturation in both passes.
+    cases["saturation"] = noise_case(9, 768, [(0, 150.25)])
+    cases["saturation"]["samples"] = [(ri, rq, max(-2048, min(2047, 3 * bi)), max(-2048, min(2047, 3 * bq)))
+                                      for ri, rq, bi, bq in cases["saturation"]["samples"]]
+    cases["saturation"].update(scale=0x1510, weight_gain=1.9)
+
     cases["registers"] = dict(samples=[], delays=[], breaks=[], deskew=False, registers_only=True)
     return cases
 
@@ -177,14 +184,15 @@ def write_mem(path, values, digits):
 
 def write_case(folder, case, log2_len):
     folder.mkdir(parents=True, exist_ok=True)
-    weights = deskew_weights(log2_len) if case["deskew"] else []
+    weights = deskew_weights(log2_len, gain=case.get("weight_gain", 1.0)) if case["deskew"] else []
+    scale = case.get("scale", model.DEFAULT_SCALE)
     registers = []
     if not case.get("registers_only"):
-        registers = [(model.REG_REF_FREQ, REF_FREQ), (model.REG_SCALE, model.DEFAULT_SCALE),
+        registers = [(model.REG_REF_FREQ, REF_FREQ), (model.REG_SCALE, scale),
                      (model.REG_CONTROL, int(case["deskew"]))]
 
     options = dict(delays=case["delays"], breaks=case["breaks"], ref_freq=REF_FREQ,
-                   scale=model.DEFAULT_SCALE, enable=case["deskew"], log2_len=log2_len)
+                   scale=scale, enable=case["deskew"], log2_len=log2_len)
     output, trace, _ = model.run(case["samples"], weights=weights, **options)
     alternate = []
     if "alternate" in case:
