@@ -36,6 +36,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.pending", "u_regs.request_ack"]
+reason = "request and acknowledge of the register port handshake, each into a two-flop pnc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stable"]
+reason = "the core reset reaches the reg_clk side only through u_regport.u_core_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.tag", "u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata"]
+to = ["u_regs.copy_tag", "u_regs.copy_write", "u_regs.copy_addr", "u_regs.copy_wdata"]
+reason = "held from the taken request until its acknowledge, and copied by the core only once its synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.copy_tag"]
+to = ["u_regport.rdata_out", "u_regport.pending", "u_regport.ack_out"]
+reason = "read data and returned tag are held stable by the handshake, and are taken only while the synchronized acknowledge is high"
+
 # five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them
 [power]
 mode = "func"
