@@ -597,7 +597,10 @@ With ``bist_mode`` high, ``pnc_mbist`` runs March C- after reset on every
 macro in parallel through port A and then port B, with a solid
 background of zeros and ones. ``BIST_EN`` of both ports rises once at the
 start and stays high, so neither port takes functional accesses during the
-test. The test takes about 5,500 cycles. The wrappers retime the
+test. The test takes 5,138 cycles from the release of ``rst_n``: two
+marches of ten accesses on 256 words, and 18 cycles of start and
+hand-over. In test mode the macros are disabled, so a self-test then
+fails every macro. The wrappers retime the
 controller's command and compare locally, so the controller's fan-out
 does not cross the die in one cycle.
 

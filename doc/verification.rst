@@ -97,10 +97,18 @@ Runs
        ``bist_done``, ``bist_fail`` and ``BIST_RESULT``
    * - ``+test=registers``
      - reset values, read and write of every register, reserved
-       addresses, ``STATUS`` clearing
+       addresses, ``STATUS`` clearing, ``CARRIER`` and ``OBSERVE`` read
+       back
+   * - ``+test=saturation``
+     - full-scale beat samples with ``SCALE`` 0x1510 and weights of gain
+       1.9, so that the butterflies, twiddle products and weighting
+       saturate in both passes, compared bit for bit
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and
-the runs together take less than 40 seconds in Verilator.
+the runs together take less than 40 seconds in Verilator. The self-test
+run checks ``bist_done`` to the cycle (5,138 cycles after ``rst_n`` rises,
+5,136 in test mode), and its test-mode part checks that every disabled
+macro fails.
 
 Own checks
 ----------
