@@ -373,8 +373,8 @@ Memory self-test
 
 ``bist_mode`` is held static for a whole self-test. With it high, the
 self-test starts when the core leaves reset. It runs March C- on every
-macro in parallel, first through port A and then through port B, in about
-5,500 cycles. ``bist_done`` then rises and stays high until the next core
+macro in parallel, first through port A and then through port B.
+``bist_done`` rises 5,138 cycles after ``rst_n`` rises and stays high until the next core
 reset, and ``bist_fail`` is high if any macro failed. ``BIST_RESULT``
 gives one bit a macro. During the self-test, samples are ignored and
 ``out_valid`` and ``wd_ready`` stay low, and other registers may be read
