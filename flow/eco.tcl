@@ -86,11 +86,10 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_4_eco_drc.rpt -verbose 1
-if {[check_antennas -report_file $::env(FLOW_REPORTS)/6_4_eco_antenna.rpt]} {
-    repair_antennas
-    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-        -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_4_eco_drc.rpt -verbose 1
-}
+repair_antennas -ratio_margin $antenna_ratio_margin
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_4_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_REPORTS)/6_4_eco_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
