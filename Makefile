@@ -137,9 +137,9 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 	done
 	rm -f $(FLOW_DIR)/case.def
 
-# function: the locked limits, the design's description, the bench on the RTL and its mutants
+# function: the locked limits, the design's description, the bench on the RTL, its coverage and its mutants
 ci-function:
-	signoff run signoff/pnc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
+	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
 # The model checks itself, fails on a corrupted reference, and rebuilds the committed cases exactly.
 cases:
@@ -159,10 +159,10 @@ ci-model:
 
 ci: ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
 
-# Picture of the placed layout, drawn without a window. Cells under a pixel are not drawn, so the view is
+# Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
-doc/layout.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl flow/picture_view.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_HEIGHT=820 PICTURE_PNG=$(FLOW_DIR)/layout.png \
+doc/layout.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl flow/picture_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_HEIGHT=820 PICTURE_PNG=$(FLOW_DIR)/layout.png \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/layout.png -resize 75% -colors 32 $@
 
@@ -184,10 +184,24 @@ $(FLOW_DIR)/6_2_route.odb: $(STAMPS)/route.hash
 	FLOW_IN=$(FLOW_DIR)/6_1_grt.odb $(PNR) flow/detail_route.tcl > $(LOGS)/6_2_route.log 2>&1
 	grep -E 'DRT-0199|ANT-0002' $(LOGS)/6_2_route.log | tail -3
 
-$(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+# The router's own antenna check leaves out wire on a macro pin's own layer, so OpenROAD checks the routed
+# layout again, and each pin that it finds gets a diode.
+ANTENNA_CHECK = openroad -exit flow/antenna_check.tcl
+$(FLOW_DIR)/6_2_antenna_pins.txt: $(FLOW_DIR)/6_2_route.odb flow/antenna_check.tcl
+	ANTENNA_DEF=$(FLOW_DIR)/6_2_route.def ANTENNA_REPORT=$(REPORTS)/6_2_antenna_open.rpt ANTENNA_PINS=$@ \
+	    $(ANTENNA_CHECK) > $(LOGS)/6_2_antenna_check.log 2>&1
+	grep '^antenna check: ' $(LOGS)/6_2_antenna_check.log
+
+$(STAMPS)/antenna.hash: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_antenna_pins.txt flow/antenna_diodes.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_2_antenna.odb: $(STAMPS)/antenna.hash
+	FLOW_IN=$(FLOW_DIR)/6_2_route.odb ANTENNA_PINS=$(FLOW_DIR)/6_2_antenna_pins.txt \
+	    $(PNR) flow/antenna_diodes.tcl > $(LOGS)/6_2_antenna.log 2>&1
+
+$(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_antenna.odb flow/fill.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
-	FLOW_IN=$(FLOW_DIR)/6_2_route.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
+	FLOW_IN=$(FLOW_DIR)/6_2_antenna.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
 
 # Repair on the routed database: it reroutes only the nets whose cells changed, and copies the database
 # through when nothing fails.
@@ -202,6 +216,9 @@ $(STAMPS)/final.hash: $(FLOW_DIR)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON) FORC
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
 	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_final.log
+	ANTENNA_DEF=$(FLOW_DIR)/6_final.def ANTENNA_REPORT=$(REPORTS)/6_final_antenna_open.rpt \
+	    ANTENNA_PINS=$(REPORTS)/6_final_antenna_pins.txt $(ANTENNA_CHECK) > $(LOGS)/6_final_antenna_check.log 2>&1
+	grep '^antenna check: ' $(LOGS)/6_final_antenna_check.log
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(LOGS)/6_final_gds.log 2>&1 \
