@@ -614,3 +614,76 @@ but does not remove. Removing it would need the delayed phase taken off
 after the deskew, and so a history of about 1,240 samples at 2 km, against
 the 1,024 that the requirements fix. The residual stays an open question
 for the customer. The reference model reports it.
+
+Floorplan
+---------
+
+The macros take 1.05 mm2 and the placed 128-point design holds 0.869 mm2
+of cells after scan and repair, so a utilization of 52% needs a core of
+3.69 mm2. The ring takes about 40 um on each side, and with the die 1.4
+times as tall as wide its width *W* follows from
+(*W* - 80.64)(1.4 *W* - 83.16) = 3.69 mm2, so *W* = 1,693 um. Snapped to
+sites of 0.48 um and rows of 3.78 um, the core is 1,612.80 by 2,286.90 um
+and the die 1,693.44 by 2,370.06 um (1.400). The placed design fills
+52.0% of the core (run 18 of the run table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - north strip
+     - full width, top 60 um
+     - port registers of the four north interfaces
+   * - west column
+     - x 0 to 713 um, 1,500 um down from the north strip
+     - the eight 256x32 two-port macros in four face-to-face pairs,
+       north to south: output reorder, input ring, spectrum reorder,
+       delay lines
+   * - east column
+     - east edge, below the north strip
+     - the four history banks in two face-to-face pairs, under the sample
+       pins
+   * - centre
+     - between the columns
+     - phase path in the north, ring and reorder control further south
+   * - south band
+     - full width, about 715 um
+     - FFT engine, weighting with the weight macro at the east end facing
+       north, self-test controller, register port and clock entry at the
+       west end
+
+A face-to-face pair shares a channel of 80 um that holds its capture,
+address, observe and self-test registers and its hold cells, and pairs
+stand 20 um apart. Every macro keeps a halo of 10 um, and soft blockages
+30 um deep keep the channel mouths free for routing. The north pins sit on
+Metal2 and the west pins on Metal3, below the west column. Signals route
+on Metal1 to Metal5.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 (east and west, 10 um) and TopMetal2 (north
+and south). TopMetal1 straps of 20 um run north to south at a pitch of
+100 um for each rail, TopMetal2 straps of 10 um run east to west at
+200 um, and Metal5 straps of 2 um at a pitch of 20 um cross every macro
+and join its Metal4 supply pins, leaving 75% of the Metal5 tracks over it
+to signals. The Metal1 rails join TopMetal1 through via stacks. Five taps
+a rail leave the ring's south side on TopMetal2, each under a TopMetal1
+strap of its own net. At the plan's 80 mW times 1.25, a tap carries about
+17 mA, which needs 1.5 um of TopMetal2 at 70% of its DC limit, so the
+layer's minimum width of 2 um binds.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and is balanced to a skew of 150 ps at the
+register sinks. The macro clock pins are taken from their own buffers
+1.0 ns ahead of the register sinks, which gives the macro read path more
+time and leaves the macro input hold (up to 1.07 ns at the slow corner) to
+the channel registers' clock-to-output and a few hundred hold cells
+(runs macro_clock_advance and outline_at_rtl_freeze). ``reg_clk`` drives
+only the register port's handshake and holding registers. The constraints
+are read again after the tree is built, so that the port budgets count
+from the mean clock arrival.
