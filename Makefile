@@ -203,18 +203,27 @@ $(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_antenna.odb flow/fill.tcl $(FLOW_COMMON) FO
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
 	FLOW_IN=$(FLOW_DIR)/6_2_antenna.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
 
-# Repair on the routed database: it reroutes only the nets whose cells changed, and copies the database
-# through when nothing fails.
+# Repair on the routed database, the mission mode first and then scan shift, whose hold the earlier stages
+# never see. Each round reroutes only the nets whose cells changed, and copies the database through when
+# nothing fails.
 $(STAMPS)/eco.hash: $(FLOW_DIR)/6_3_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_4_eco.odb: $(STAMPS)/eco.hash
-	FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef $(PNR) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1
+	FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef ECO_MODE=func ECO_STAGE=6_4_eco \
+	    $(PNR) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1
 	grep '^eco: ' $(LOGS)/6_4_eco.log
 
-$(STAMPS)/final.hash: $(FLOW_DIR)/6_4_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco_shift.hash: $(FLOW_DIR)/6_4_eco.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_5_eco_shift.odb: $(STAMPS)/eco_shift.hash
+	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb FLOW_SPEF=$(FLOW_DIR)/6_4_eco.spef ECO_MODE=shift ECO_STAGE=6_5_eco_shift \
+	    $(PNR) flow/eco.tcl > $(LOGS)/6_5_eco_shift.log 2>&1
+	grep '^eco: ' $(LOGS)/6_5_eco_shift.log
+
+$(STAMPS)/final.hash: $(FLOW_DIR)/6_5_eco_shift.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
-	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
+	FLOW_IN=$(FLOW_DIR)/6_5_eco_shift.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_final.log
 	ANTENNA_DEF=$(FLOW_DIR)/6_final.def ANTENNA_REPORT=$(REPORTS)/6_final_antenna_open.rpt \
 	    ANTENNA_PINS=$(REPORTS)/6_final_antenna_pins.txt $(ANTENNA_CHECK) > $(LOGS)/6_final_antenna_check.log 2>&1
@@ -230,7 +239,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
-eco: $(FLOW_DIR)/6_4_eco.odb
+eco: $(FLOW_DIR)/6_5_eco_shift.odb
 gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 

@@ -1,4 +1,10 @@
 source flow/setup.tcl
+
+# one mode a round: the flow's other stages time the mission mode alone
+set mode $::env(ECO_MODE)
+set sdc_file constraints/pnc_$mode.sdc
+set hold_margin [dict get $eco_hold_margins $mode]
+set stage $::env(ECO_STAGE)
 load_stage $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -21,7 +27,8 @@ read_spef $::env(FLOW_SPEF)
 if {![violations]} {
     puts "eco: nothing to repair"
     run_hook eco
-    save_stage 6_4_eco
+    save_stage $stage
+    file copy -force $::env(FLOW_SPEF) $::env(FLOW_RESULTS)/$stage.spef
     exit
 }
 
@@ -85,19 +92,19 @@ puts "eco: [dict size $touched] nets touched, $rerouted rerouted"
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_4_eco_drc.rpt -verbose 1
+    -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/${stage}_drc.rpt -verbose 1
 repair_antennas -ratio_margin $antenna_ratio_margin
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_4_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(FLOW_REPORTS)/6_4_eco_antenna.rpt
+    -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $::env(FLOW_REPORTS)/${stage}_antenna.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 run_hook eco
-save_stage 6_4_eco
+save_stage $stage
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_RESULTS)/6_4_eco.spef
-read_spef $::env(FLOW_RESULTS)/6_4_eco.spef
+write_spef $::env(FLOW_RESULTS)/$stage.spef
+read_spef $::env(FLOW_RESULTS)/$stage.spef
 violations

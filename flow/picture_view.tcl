@@ -1,8 +1,9 @@
-# cells, macros and pins, without the supply grid that would cover them
+# cells, macros and pins, without the supply grid and fill that would cover them
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible false

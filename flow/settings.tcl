@@ -116,5 +116,11 @@ set hold_margin 0.1
 set antenna_ratio_margin 30
 
 # detailed routing, fill and stream
+set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
+
+# repair on the routed database
+# Sign-off read scan shift hold 0.04 ns worse than the flow's extraction, and a margin of 0.1 ns there took
+# 1,346 hold cells on the chains, so shift is repaired to 0.05 ns.
+set eco_hold_margins {func 0.1 shift 0.05}
