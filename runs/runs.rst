@@ -203,3 +203,23 @@ and fill.
      - not run
      - 895,933
      - outline_at_rtl_freeze.rst
+   * - 19
+     - RTL at 188ab00, routed in detail
+     - final
+     - +0.64
+     - 0.00
+     - +0.07
+     - 1
+     - 32, then 0
+     - 895,943
+     - first_detailed_route.rst
+   * - 20
+     - RTL at 188ab00, antenna diode and scan shift repair
+     - final
+     - +0.50
+     - 0.00
+     - +0.07
+     - 1
+     - 0
+     - 900,329
+     - first_detailed_route.rst
