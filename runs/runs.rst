@@ -5,7 +5,9 @@ Slack is at the slow corner (1.08 V, 125 C) with 5% derates, 3% setup
 uncertainty and ideal clocks, on the placed database after repair. Hold at
 placement is read with ideal clocks and is not a target until the clock
 tree is built, and from run 8 on hold is after repair at the slow and fast
-corners with a 0.1 ns margin. Overflow is counted in gcell edges after
+corners with a 0.1 ns margin. Runs 19 and 20 are timed on the flow's
+extraction of the routed wires, and run 21 gives sign-off's figures, the
+worst of every mode and corner. Overflow is counted in gcell edges after
 global routing. DRC counts the router's own markers after detailed
 routing, until sign-off's deck has been run. Cell area excludes the macros
 and fill.
@@ -223,3 +225,13 @@ and fill.
      - 0
      - 900,329
      - first_detailed_route.rst
+   * - 21
+     - run 20's layout, first full sign-off
+     - sign-off
+     - +0.40
+     - 0.00
+     - +0.061
+     - 1
+     - 0
+     - 900,329
+     - first_signoff.rst
