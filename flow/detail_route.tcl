@@ -8,9 +8,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_2_route_drc.rpt -verbose 1
 
-# The router repairs antennas up to the kit's ratio, which left a macro address pin at 202 against 200 by
-# sign-off's count, so the routed nets are repaired again with the margin of the global routes. Only the
-# nets that this changes are routed again.
+# The router repairs antennas only up to the kit's ratios, so the routed nets are repaired again with the
+# margin of the global routes. Only the nets that this changes are routed again.
 repair_antennas -ratio_margin $antenna_ratio_margin
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter $route_end_iteration -output_drc $::env(FLOW_REPORTS)/6_2_route_drc.rpt -verbose 1
