@@ -678,12 +678,17 @@ layer's minimum width of 2 um binds.
 Clock tree
 ----------
 
-``clk`` enters on the west edge and is balanced to a skew of 150 ps at the
-register sinks. The macro clock pins are taken from their own buffers
-1.0 ns ahead of the register sinks, which gives the macro read path more
-time and leaves the macro input hold (up to 1.07 ns at the slow corner) to
-the channel registers' clock-to-output and a few hundred hold cells
-(runs macro_clock_advance and outline_at_rtl_freeze). ``reg_clk`` drives
+``clk`` enters on the west edge, where a buffer drives a trunk to the
+root buffer at the centre of the core. The tree is built from there and
+balanced to a skew of 150 ps at the register sinks. The macro clock pins are taken off the clock before the
+tree is built and fed afterwards through two buffers each, 0.85 ns ahead of
+the register sinks' mean arrival at the slow corner. The first buffer
+stands beside the driver of the tree net that it taps, so the register
+tree carries only a short stub, and the second stands at the macro's clock
+pins. The advance gives the macro read path more time and leaves the
+macro input hold (up to 1.07 ns at the slow corner) to the channel
+registers' clock-to-output and a few hundred hold cells (runs
+macro_clock_advance, outline_at_rtl_freeze and macro_clock_feed). ``reg_clk`` drives
 only the register port's handshake and holding registers. The constraints
 are read again after the tree is built, so that the port budgets count
 from the mean clock arrival.

@@ -20,6 +20,31 @@ foreach inst [$block getInsts] {
     if {[llength $pins]} { lappend macro_clocks $inst $pins }
 }
 
+# The tree of clk is rooted at the core's centre: a buffer at the port drives the trunk to a buffer there,
+# which takes every sink of the port's net.
+set core [$block getCoreArea]
+set port_net [[$block findBTerm clk] getNet]
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster $clock_entry_buffer] clock_entry]
+$entry setLocation [$core xMin] [$port_box yMin]
+$entry setPlacementStatus PLACED
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_root]
+$root setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$root setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clock_trunk]
+$trunk_net setSigType CLOCK
+set root_net [odb::dbNet_create $block clock_centre]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm X] connect $trunk_net
+[$root findITerm A] connect $trunk_net
+[$root findITerm X] connect $root_net
+detailed_placement
+
 # Leaves of eight at most, because the kit's fanout limit binds the tree too.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_size 8 \
     -max_skew $clock_max_skew
@@ -39,8 +64,7 @@ proc slow_arrival {pin} {
 }
 
 # the buffers of each macro's clock net, found from its root through buffers alone
-set target [expr {[mean_clock_arrival clk slow] - $macro_clock_advance - $macro_clock_buffer_delay}]
-puts [format "macro clocks: registers at %.3f ns, macros aimed at %.3f ns" [mean_clock_arrival clk slow] $target]
+set target [expr {[mean_clock_arrival clk slow] - $macro_clock_advance}]
 set taps {}
 foreach {inst pins} $macro_clocks {
     foreach entry $pins {
@@ -64,29 +88,121 @@ foreach {inst pins} $macro_clocks {
     }
 }
 
-set index 0
+# Each macro is fed by two buffers: one beside the driver of the tap that it takes, so that the register
+# tree's net carries only a short stub, and one at the macro's clock pins. A tap is picked by the arrival
+# that it would give at the pins, with the trunk wire between the buffers counted. Macros within
+# macro_clock_share of each other share the first buffer.
+proc pick_tap {candidates x0 y0 bias} {
+    global macro_clock_buffer_delay macro_clock_wire_delay target dbu
+    set best ""
+    foreach entry $candidates {
+        lassign $entry out arrival
+        lassign [[$out getInst] getLocation] bx by
+        set length [expr {(abs($bx - $x0) + abs($by - $y0)) / double($dbu) / 1000.0}]
+        set expected [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $length + $bias}]
+        set cost [expr {abs($expected - $target) + 0.05 * $length}]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list [$out getNet] $cost $expected] }
+    }
+    if {$best eq ""} { error "macro clocks: no tap found" }
+    return $best
+}
+
+set groups {}
 foreach {inst pins} $macro_clocks {
     set pin_box [[lindex $pins 0 0] getBBox]
     set x0 [$pin_box xMin]
     set y0 [$pin_box yMin]
-    set best ""
-    foreach entry [dict get $taps [[lindex $pins 0 1] getName]] {
-        lassign $entry out arrival
-        lassign [[$out getInst] getLocation] bx by
-        set cost [expr {abs($arrival - $target) + 0.0002 * (abs($bx - $x0) + abs($by - $y0)) / double($dbu)}]
-        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $out $cost $arrival] }
+    set candidates [dict get $taps [[lindex $pins 0 1] getName]]
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy group_candidates members
+        if {abs($gx - $x0) + abs($gy - $y0) < $macro_clock_share * $dbu && $group_candidates eq $candidates} {
+            lappend members [list $inst $pins]
+            lset groups $i [list $gx $gy $group_candidates $members]
+            set joined 1
+            break
+        }
     }
-    set source [expr {$best eq "" ? [lindex $pins 0 1] : [[lindex $best 0] getNet]}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_buffer_$index]
-    $buffer setLocation $x0 $y0
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block macro_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    foreach entry $pins { [lindex $entry 0] connect $net }
-    puts [format "macro clocks: %s from %s at %.3f ns" [$inst getName] [$source getName] [lindex $best 2]]
-    incr index
+    if {!$joined} { lappend groups [list $x0 $y0 $candidates [list [list $inst $pins]]] }
+}
+
+set root_master [[ord::get_db] findMaster $macro_clock_root_buffer]
+set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
+set trunks {}
+set leaf 0
+foreach group $groups {
+    lassign $group gx gy candidates members
+    set index [llength $trunks]
+    lassign [pick_tap $candidates $gx $gy 0.0] tap cost expected
+    set root [odb::dbInst_create $block $root_master macro_clock_root_$index]
+    set trunk_net [odb::dbNet_create $block macro_clock_trunk_$index]
+    $trunk_net setSigType CLOCK
+    [$root findITerm X] connect $trunk_net
+    foreach member $members {
+        lassign $member inst pins
+        set pin_box [[lindex $pins 0 0] getBBox]
+        set buffer [odb::dbInst_create $block $leaf_master macro_clock_buffer_$leaf]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block macro_clock_$leaf]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $trunk_net
+        [$buffer findITerm X] connect $net
+        foreach entry $pins { [lindex $entry 0] connect $net }
+        incr leaf
+    }
+    lappend trunks [list $root $tap $expected $gx $gy $candidates]
+}
+
+proc hang_trunk {root tap} {
+    set iterm [$root findITerm A]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    foreach driver [$tap getITerms] {
+        if {[$driver isOutputSignal]} { lassign [[$driver getInst] getLocation] x y }
+    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    $iterm connect $tap
+}
+
+proc trunk_arrival {root} {
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {$buffer eq $root} continue
+        foreach pin [[[$buffer findITerm X] getNet] getITerms] {
+            if {[$pin getInst] ne $buffer} {
+                return [slow_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
+            }
+        }
+    }
+    return ""
+}
+
+foreach trunk $trunks { hang_trunk [lindex $trunk 0] [lindex $trunk 1] }
+estimate_parasitics -placement
+
+# The trunk's real delay differs from the estimate by its route and loads, so each trunk is moved once
+# to the tap that its measured error calls for.
+set target [expr {[mean_clock_arrival clk slow] - $macro_clock_advance}]
+set corrected {}
+foreach trunk $trunks {
+    lassign $trunk root tap expected gx gy candidates
+    set bias [expr {[trunk_arrival $root] - $expected}]
+    lassign [pick_tap $candidates $gx $gy $bias] tap cost expected
+    hang_trunk $root $tap
+    lset trunk 1 $tap
+    lset trunk 2 $expected
+    lappend corrected $trunk
+}
+set trunks $corrected
+estimate_parasitics -placement
+
+set target [expr {[mean_clock_arrival clk slow] - $macro_clock_advance}]
+puts [format "macro clocks: registers at %.3f ns, macros aimed at %.3f ns" [mean_clock_arrival clk slow] $target]
+foreach trunk $trunks {
+    lassign $trunk root tap expected
+    puts [format "macro clocks: %s from %s, expected at %.3f ns, reached at %.3f ns" [$root getName] [$tap getName] \
+        $expected [trunk_arrival $root]]
 }
 global_connect
 detailed_placement

@@ -104,9 +104,15 @@ set setup_margin 0.0
 # clock tree
 # hold margin held in reserve at the macro inputs until the wires are extracted
 set clock_max_skew 0.15
-set macro_clock_advance 1.0
+set clock_entry_buffer sg13g2_buf_16
+set clock_root_buffer sg13g2_buf_16
+set macro_clock_advance 0.85
+set macro_clock_root_buffer sg13g2_buf_8
 set macro_clock_buffer sg13g2_buf_8
-set macro_clock_buffer_delay 0.15
+# the two buffers, and the trunk wire in ns a mm, at the slow corner
+set macro_clock_buffer_delay 0.25
+set macro_clock_wire_delay 0.3
+set macro_clock_share 250
 
 # routing
 set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

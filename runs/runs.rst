@@ -235,3 +235,23 @@ and fill.
      - 0
      - 900,329
      - first_signoff.rst
+   * - 22
+     - run 20's flow rebuilt
+     - final
+     - +0.50
+     - 0.00
+     - +0.07
+     - 1
+     - 0
+     - not read
+     - macro_clock_feed.rst
+   * - 23
+     - two-buffer macro clock feed, tree rooted at the centre
+     - final
+     - +0.65
+     - 0.00
+     - +0.07
+     - 1
+     - 0
+     - not read
+     - macro_clock_feed.rst
