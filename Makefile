@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts global_route route gds final eco flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -233,6 +233,30 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(LOGS)/6_final_gds.log 2>&1 \
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
+
+# the whole sign-off: the layout from committed files, the sign-off command, then the project's own checks
+SIGNOFF_THREADS ?= 8
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) | tee $(LOGS)/signoff.log
+	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases
+
+# views for the chip integrator, with the IR and current reports of the last sign-off run
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS := slow typical fast
+handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/timing_view.tcl
+	@test -f $(SIGNOFF_RUN)/report.json || { echo "no sign-off run in $(SIGNOFF_RUN): make signoff first"; exit 1; }
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power
+	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	    FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_CORNER=$$corner \
+	        VIEW_LIB=$(HANDOFF_DIR)/pnc_$$corner.lib $(PNR) flow/timing_view.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+	        || { tail -5 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/pnc.gds
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/pnc.spef
+	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
+	cp $(SIGNOFF_RUN)/ir/*.csv $(HANDOFF_DIR)/power/
+	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/power
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb
