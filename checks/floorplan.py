@@ -10,14 +10,14 @@ import subprocess
 import sys
 import tomllib
 
-CHECKS = ["utilization", "halo", "pins", "macros", "scan", "layers"]
+CHECKS = ["utilization", "outline", "halo", "pins", "macros", "scan", "layers"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 
 # settings and the depth of list nesting each one has
 SETTINGS = {
-    "target_utilization": 0, "utilization_tolerance": 0, "macro_halo": 0, "pair_channel": 0,
+    "target_utilization": 0, "utilization_tolerance": 0, "die_aspect": 0, "macro_halo": 0, "pair_channel": 0,
     "lone_channel": 0, "north_strip": 0, "west_pairs": 2, "west_master": 0, "east_pairs": 2,
     "east_master": 0, "weight_macro": 0, "weight_master": 0, "north_groups": 2, "west_groups": 2,
     "north_layer": 0, "west_layer": 0, "min_signal_layer": 0, "max_signal_layer": 0,
@@ -157,6 +157,15 @@ def check_utilization(design, settings, sizes, report):
     if abs(used - target) > tolerance:
         report.fault("utilization", "%.1f%% against %.0f%% +- %.0f%%" % (100 * used, 100 * target, 100 * tolerance))
     return (x0, y0, x1, y1)
+
+
+def check_outline(design, settings, report):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (y1 - y0) / (x1 - x0)
+    wanted = settings["die_aspect"]
+    print("outline: %.2f x %.2f um die, %.3f times as tall as wide (target %.3f)" % (x1 - x0, y1 - y0, aspect, wanted))
+    if abs(aspect - wanted) > 0.005 * wanted:
+        report.fault("outline", "height over width %.3f against %.3f" % (aspect, wanted))
 
 
 def macro_boxes(design, sizes):
@@ -399,6 +408,8 @@ def main():
     macros = macro_boxes(design, sizes)
 
     core = check_utilization(design, settings, sizes, report)
+    if "outline" in args.only:
+        check_outline(design, settings, report)
     if "halo" in args.only:
         check_halo(design, settings, sizes, report, macros)
     if "pins" in args.only:
