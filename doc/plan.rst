@@ -212,7 +212,7 @@ form, scaled by six, with three multiplications in Horner order::
     delta = (h0 * 21845 + 65536) >> 17          (h0 / 6, rounded)
     phid(n) = wrap16(phi(p) + delta)
 
-The values need at most 22 bits (|C1| < 10 x 2^16), and no step
+The values need at most 22 bits (``|C1| < 10 x 2^16``), and no step
 overflows. One multiplier serves the three products, one a cycle.
 
 Rotator
@@ -617,6 +617,11 @@ for the customer. The reference model reports it.
 
 Floorplan
 ---------
+
+The RTL is frozen at commit 188ab00, which sets the transform length to
+128 points. Later RTL changes need a reason from a report, a review or a
+failing test, and the outline below is derived from the design placed at
+that commit.
 
 The macros take 1.05 mm2 and the placed 128-point design holds 0.869 mm2
 of cells after scan and repair, so a utilization of 52% needs a core of
