@@ -255,3 +255,13 @@ and fill.
      - 0
      - not read
      - macro_clock_feed.rst
+   * - 24
+     - run 23's layout, whole sign-off
+     - sign-off
+     - +0.41
+     - 0.00
+     - +0.068
+     - 1
+     - 0
+     - 894,702
+     - signoff_run_24.rst
