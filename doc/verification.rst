@@ -134,8 +134,9 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
        via at 1.25 times the workload's power, from the sign-off run's
        drop analysis, against 2% and 70% of the LEF's DC limits
    * - ``check-clock``
-     - skew and insertion delay by clock, and the macro clock advance
-       against 0.6 to 1.0 ns
+     - skew against 300 ps and insertion delay by clock, and the macro
+       clock advance against 0.6 to 1.0 ns, at the slow corner
    * - ``ci-floorplan``
-     - utilization, halos, pin sides and order, macro orientation, scan
-       chain count and balance, and routing layers of the placed layout
+     - utilization, the die's height over its width, halos, pin sides and
+       order, macro orientation, scan chain count and balance, and routing
+       layers of the placed layout
