@@ -46,6 +46,10 @@ with ``-through`` or ``-to`` are left out of the views, so they can be
 tighter than the block's own timing on the crossings of the register
 port.
 
+The layout carries filler cells in every free site but no metal fill,
+and sign-off did not check density. Metal fill over the block is left to
+the top's fill step.
+
 Supplies
 --------
 
