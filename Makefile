@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -44,6 +44,14 @@ $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.hash
 	    $(REPORTS)/synth/cell_usage.rpt | tee $(REPORTS)/synth/cell_count.txt
 
 synth: $(FLOW_DIR)/1_synth.v
+
+# cells by unit, from a synthesis that keeps every module and is never laid out
+UNITS_DIR := build/units
+unit-cells: $(STAMPS)/synth.hash
+	@mkdir -p $(UNITS_DIR)
+	SYNTH_TOP=pnc SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/pnc_func.sdc SYNTH_OUT=$(UNITS_DIR)/units.v \
+	SYNTH_REPORTS=$(UNITS_DIR)/reports SYNTH_THREADS=$(THREADS) $(SYNTH_UNITS) > $(UNITS_DIR)/synth.log 2>&1
+	python3 flow/unit_cells.py $(UNITS_DIR)/units.v
 
 # layout stages, each from the database before it
 $(STAMPS)/floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE

@@ -3,10 +3,10 @@ Cells by unit
 
 The flat synthesis of the frozen RTL gives 45,153 logic cells (buffers
 and ties aside) against the requirements' 31,000, and its flattened names
-do not tell where the combinational cells lie. One synthesis of the same
-RTL and constraints with every module kept (not the flow's, and not used
-for layout) gave 45,017 logic cells, so its split stands for the flat
-design to within 0.3%.
+do not tell where the combinational cells lie. ``make unit-cells``
+synthesizes the same RTL and constraints with every module kept, never
+for layout, and counts the cells of each unit. It gave 45,017 logic
+cells, so its split stands for the flat design to within 0.3%.
 
 .. list-table::
    :header-rows: 1
