@@ -303,7 +303,9 @@ ignore writes.
      - ``OBSERVE``
      - RO
      - 0
-     - bits 12:0, the macro input observe registers
+     - bits 12:0, the macro input observe registers, in the bit order of
+       ``BIST_RESULT``; a bit changes only with an access of its macro or
+       a self-test
    * - 0x100 to 0x1FF
      - ``WEIGHT[m]``
      - RW

@@ -472,7 +472,8 @@ While ``bist_mode`` is high the wrapper holds every functional ``MEN``
 low, and in test mode it holds every ``MEN`` low and loads each capture
 register from the registered write data in place of ``DOUT``. It folds
 every registered macro input by XOR into one observe register, which
-``OBSERVE`` reads.
+``OBSERVE`` reads in the bit order of ``BIST_RESULT``. The registered
+address and data of a port change only with an access of that port.
 
 Unit boundaries
 ---------------

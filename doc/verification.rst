@@ -98,7 +98,8 @@ Runs
    * - ``+test=registers``
      - reset values, read and write of every register, reserved
        addresses, ``STATUS`` clearing, ``CARRIER`` and ``OBSERVE`` read
-       back
+       back, and ``OBSERVE`` after one sample from reset, in which the
+       bits of the history banks that were not written must not change
    * - ``+test=saturation``
      - full-scale beat samples with ``SCALE`` 0x1510 and weights of gain
        1.9, so that the butterflies, twiddle products and weighting

@@ -1354,6 +1354,10 @@ module pnc_tb;
     int spacings [0:3] = '{1, 2, 4, 5};
     logic [31:0] observe_first;
     logic [31:0] observe_second;
+    logic [31:0] history_observe [0:3];
+    logic [11:0] reference_i [0:3] = '{12'h400, 12'h000, 12'h300, 12'hC00};
+    logic [11:0] reference_q [0:3] = '{12'h000, 12'h400, 12'h300, 12'h100};
+    bit bank0_flipped;
 
     // reset values
     reg_expect(ADDR_ID, ID_VALUE, "reset value");
@@ -1509,6 +1513,25 @@ module pnc_tb;
     reg_expect(ADDR_SAMPLE_COUNT, 32'h0, "SAMPLE_COUNT after a core reset");
     reg_expect(ADDR_DELAY, {8'd0, DELAY_MIN}, "DELAY after a core reset");
     reg_expect(ADDR_WEIGHT + 10'h081, {8'h81, 8'h7E, 8'(129 * 37), 8'h81 ^ 8'h5A}, "weight after a core reset");
+
+    // One sample after a core reset writes history bank 0 alone. Registered
+    // macro inputs hold between their own accesses, so samples of different
+    // phase may change the bank 0 bit of OBSERVE but never the bits of banks 1 to 3.
+    for (entry = 0; entry < 4; entry++) begin
+      core_reset(6);
+      samples_mem[7] = {reference_i[entry], reference_q[entry], 24'd0};
+      lone_sample(6);
+      repeat (200) @(negedge clk);
+      reg_read(ADDR_OBSERVE, history_observe[entry]);
+    end
+    bank0_flipped = 1'b0;
+    for (entry = 1; entry < 4; entry++) begin
+      if (((history_observe[entry] ^ history_observe[0]) & 32'h0000_000E) !== 32'h0)
+        fail($sformatf("OBSERVE is 0x%08x and 0x%08x after one sample each, with banks 1 to 3 never written",
+                       history_observe[0], history_observe[entry]));
+      if (history_observe[entry][0] !== history_observe[0][0]) bank0_flipped = 1'b1;
+    end
+    if (!bank0_flipped) fail("the one-sample runs never changed the bank 0 bit of OBSERVE, so banks 1 to 3 went untested");
   endtask
 
   initial begin
