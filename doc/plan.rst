@@ -685,8 +685,10 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge, where a buffer drives a trunk to the
-root buffer at the centre of the core. The tree is built from there and
-balanced to a skew of 150 ps at the register sinks. The macro clock pins are taken off the clock before the
+root buffer at the centre of the core. The tree is built from there for
+a skew of 150 ps at the register sinks. Routing widens this, and on the
+routed layout the sinks spread over 207 ps at the slow corner (run 24),
+against the 300 ps that the project's clock check allows. The macro clock pins are taken off the clock before the
 tree is built and fed afterwards through two buffers each, 0.85 ns ahead of
 the register sinks' mean arrival at the slow corner. The first buffer
 stands beside the driver of the tree net that it taps, so the register
