@@ -83,3 +83,8 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1200
+
+# outline at RTL freeze: die 1,693.44 by 2,370.06 um, 1.4 times as tall as wide, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4014000
