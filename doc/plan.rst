@@ -28,12 +28,92 @@ Sizes
 
 The transform length *N* is the sizing parameter (``LOG2_LEN``). The
 requirements accept 128 to 256 points, with the overlap and the deskew
-window scaling with it, and the plan takes the length whose first
-synthesis comes nearest 31,000 cells. The first synthesis gave 45,153
-logic cells at 128 points and 47,556 at 256 (buffers and ties aside, the
-runs record), so the block is built at 128 points. Every figure below that
-depends on *N* is given for both lengths, and the RTL and the reference
-model take either.
+window scaling with it, and give about 31,000 standard cells as an
+estimate. The length was set to the one whose first synthesis came
+nearest that figure: 45,153 logic cells at 128 points and 47,556 at 256
+(buffers and ties aside), so the block is built at 128 points. Every
+figure below that depends on *N* is given for both lengths, and the RTL
+and the reference model take either.
+
+The planned size is the measured one, 46,000 cells at 128 points: 45,153
+logic cells at synthesis and 46,536 with buffers and ties. The table
+splits it by unit from a synthesis that keeps every module (``make
+unit-cells``, 45,017 logic cells, within 0.3% of the flat netlist) and
+gives the first estimate, made for 256 points, beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate, 256 points
+     - Measured, 128 points
+     - Modules counted
+   * - FFT engine
+     - 15,000
+     - 18,096
+     - three twiddle multipliers (11,115), seven butterflies, delay
+       registers, twiddle tables, engine control
+   * - weighting
+     - 3,000
+     - 4,683
+     - ``pnc_weight``
+   * - reference CORDIC
+     - 1,800
+     - 3,275
+     - ``pnc_cordic_vec``
+   * - rotator
+     - 2,000
+     - 4,793
+     - ``pnc_rotator``
+   * - Farrow interpolator
+     - 1,500
+     - 3,258
+     - ``pnc_farrow``
+   * - self-test with the macro wrappers
+     - 2,200
+     - 5,470
+     - 13 macro wrappers (5,238) and ``pnc_mbist``
+   * - ring, reorder and schedule
+     - 1,600
+     - 622
+     - ``pnc_ring``, ``pnc_reorder``, ``pnc_deskew_ctrl``, ``pnc_deskew``
+   * - registers and crossings
+     - 1,300
+     - 953
+     - ``pnc_regport``, ``pnc_regs``, synchronizers, clock multiplexer
+   * - history control
+     - 900
+     - 633
+     - ``pnc_history``
+   * - beat alignment
+     - 600
+     - 1,664
+     - ``pnc_window``, with the sweep ramp of the window delay
+   * - ports and test points
+     - 800
+     - 1,079
+     - ``pnc_sample_in``, ``pnc_out``, clock gates, top level
+   * - integrator
+     - 300
+     - 491
+     - ``pnc_phase_acc``
+   * - total
+     - 31,000
+     - 45,017
+     -
+
+The estimate was low in the arithmetic. The three twiddle products and
+the weighting already take three real multipliers each, but on full
+16-bit operands at one sample a cycle. The Farrow interpolator has its
+own multiplier, and both CORDICs are pipelined at two iterations a stage although
+a sample comes only every third cycle. These units take about 27,000
+cells against about 8,300 estimated. Each macro wrapper also holds its
+capture, observe and self-test registers, which the estimate left out.
+Folding the sample-rate arithmetic of both CORDICs and the Farrow
+interpolator over its three cycles is the known reduction, and it was
+not made after RTL freeze. The locked cell figure of 62,000 is a ceiling
+at twice the first estimate, since synthesis settings alone move a count
+by about half, and not the plan.
 
 .. list-table::
    :header-rows: 1
