@@ -1,4 +1,5 @@
-# scan shift, reset simulation, power grid and clock tree checks, each with its bad cases
+# scan shift, reset simulation, power grid, clock tree and final netlist equivalence checks, each with its
+# bad cases
 
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
@@ -15,9 +16,9 @@ SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
 CLOCK_DATABASE = $(FLOW_DIR)/$(CLOCK_STAGE).odb
 
 .PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
-    check-clock check-clock-cases scan-netlist
+    check-clock check-clock-cases scan-netlist check-equivalence check-equivalence-cases equivalence-netlist
 
-checks: check-scan check-reset check-power check-clock
+checks: check-scan check-reset check-power check-clock check-equivalence
 
 # scan shift on the netlist written from the database
 scan-netlist: THREADS = $(CHECK_THREADS)
@@ -121,4 +122,43 @@ check-clock-cases:
 	        $(CHECKS_DIR)/clock/run.txt $$work.txt | head -1); \
 	    if [ -z "$$new" ]; then echo "$$name: no failure beyond the database's own"; exit 1; fi; \
 	    echo "$$name: $$new"; \
+	done
+
+# the final netlist against the RTL, with scan held off
+EQUIVALENCE_DIR = $(CHECKS_DIR)/equivalence
+EQUIVALENCE_NETLIST = $(EQUIVALENCE_DIR)/6_final.v
+
+# The checker gives up at its own budget with no answer, which fails the step, and timeout ends a hang
+# past that budget.
+CHECK_EQUIV = timeout 1800 $(EQUIV)
+
+# Fill cells and the antenna diode stay in the netlist. The checker drops cells that drive nothing and
+# counts them in its verdict line.
+equivalence-netlist: THREADS = $(CHECK_THREADS)
+equivalence-netlist:
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "no final database in $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(EQUIVALENCE_DIR)
+	if [ ! $(EQUIVALENCE_NETLIST) -nt $(FLOW_DIR)/6_final.odb ]; then \
+	    CHECK_DATABASE=$(FLOW_DIR)/6_final.odb CHECK_NETLIST=$(EQUIVALENCE_NETLIST) \
+	        $(PNR) checks/write_netlist.tcl > $(EQUIVALENCE_DIR)/6_final.log 2>&1 \
+	        || { rm -f $(EQUIVALENCE_NETLIST); tail -5 $(EQUIVALENCE_DIR)/6_final.log; exit 1; }; \
+	fi
+
+check-equivalence: equivalence-netlist
+	$(CHECK_EQUIV) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/final $(CHECK_THREADS) $(RTL_FILES) \
+	    > $(EQUIVALENCE_DIR)/final.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/final.log; exit 1; }
+	tail -1 $(EQUIVALENCE_DIR)/final.log
+
+# Each edit changes the function of one gate in a copy of the final netlist, and the proof must not pass.
+EQUIVALENCE_CASES := $(wildcard tests/cases/equivalence/*.sed)
+check-equivalence-cases: equivalence-netlist
+	@test -n "$(EQUIVALENCE_CASES)" || { echo "no bad cases in tests/cases/equivalence"; exit 1; }
+	for case in $(EQUIVALENCE_CASES); do \
+	    name=$$(basename $$case .sed); work=$(EQUIVALENCE_DIR)/case_$$name; \
+	    sed -f $$case $(EQUIVALENCE_NETLIST) > $$work.v; \
+	    if cmp -s $(EQUIVALENCE_NETLIST) $$work.v; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	    if $(CHECK_EQUIV) $$work.v $$work $(CHECK_THREADS) $(RTL_FILES) > $$work.log 2>&1; then \
+	        echo "$$name: the proof passed a changed gate"; exit 1; \
+	    fi; \
+	    echo "$$name: $$(tail -1 $$work.log)"; \
 	done

@@ -127,6 +127,11 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
      - scan shift through every chain of the latest layout's netlist, in
        the four-state simulator with the kit's cell models
        (``checks/scan_shift.sv``)
+   * - ``check-equivalence``
+     - the final netlist, written from the final database, proved equal to
+       the RTL by the equivalence checker with ``scan_en`` held at 0 and
+       ``scan_out`` taken off both designs. An undecided proof or a
+       time-out fails.
    * - ``check-reset``
      - a short four-state simulation of the RTL in which no control
        output is unknown after both resets (``tb/pnc_reset_tb.sv``)
