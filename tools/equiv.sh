@@ -1,6 +1,6 @@
 #!/bin/bash
-# Proves the flow's placed netlist equal to the RTL with scan_en held low and the scan outputs taken off
-# both designs. usage: tools/equiv.sh NETLIST WORK_DIR THREADS RTL_FILES...
+# Proves a netlist of the flow, placed or final, equal to the RTL with scan_en held low and the scan outputs
+# taken off both designs. usage: tools/equiv.sh NETLIST WORK_DIR THREADS RTL_FILES...
 set -eo pipefail
 
 netlist=$1
