@@ -18,7 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -121,7 +121,7 @@ flow-check-cases: $(FLOW_DIR)/4_place.odb
 	grep -m1 "^out_i" $(REPORTS)/case_ports_undelayed.txt
 
 # the placed netlist against the RTL, with scan held off
-ci-eqcheck: $(FLOW_DIR)/4_place.odb
+ci-equivalence: $(FLOW_DIR)/4_place.odb
 	$(EQUIV) $(FLOW_DIR)/4_place.v $(FLOW_DIR)/equiv $(THREADS) $(RTL_FILES) > $(LOGS)/equiv.log 2>&1 \
 	    || { tail -5 $(LOGS)/equiv.log; exit 1; }
 	tail -1 $(LOGS)/equiv.log
@@ -165,7 +165,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-eqcheck ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -184,7 +184,7 @@ $(STAMPS)/grt.hash: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_1_grt.odb: $(STAMPS)/grt.hash
 	FLOW_IN=$(FLOW_DIR)/5_cts.odb $(PNR) flow/route.tcl > $(LOGS)/6_1_grt.log 2>&1
-	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_1_grt.log
+	grep -E '^(global route|tns|wns|worst slack)' $(LOGS)/6_1_grt.log
 
 $(STAMPS)/route.hash: $(FLOW_DIR)/6_1_grt.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -243,28 +243,65 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	tail -1 $(LOGS)/6_final_gds.log
 
 # the whole sign-off: the layout from committed files, the sign-off command, then the project's own checks
+# SIGNOFF_ARGS takes the sign-off command's own options, such as --release or --record.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) | tee $(LOGS)/signoff.log
-	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases
+	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
+	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
+	    check-equivalence-cases
 
-# views for the chip integrator, with the IR and current reports of the last sign-off run
+# Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
+# is written in a session of its own, on the parasitics that sign-off timed at it.
 HANDOFF_DIR ?= build/handoff
-VIEW_CORNERS := slow typical fast
-handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/timing_view.tcl
+HANDOFF_LOGS = $(HANDOFF_DIR)-logs
+HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
+HANDOFF_FILES := pnc.gds pnc.lef pnc.v pnc_pins.csv \
+    pnc_slow.lib pnc_typical.lib pnc_fast.lib \
+    pnc_rc_max.spef pnc_rc_nominal.spef pnc_rc_min.spef \
+    constraints/pnc_func_slow.sdc constraints/pnc_func_typical.sdc constraints/pnc_func_fast.sdc \
+    constraints/pnc_bist_slow.sdc constraints/pnc_bist_typical.sdc constraints/pnc_bist_fast.sdc \
+    constraints/pnc_shift_slow.sdc constraints/pnc_shift_typical.sdc constraints/pnc_shift_fast.sdc \
+    power/grid_1p25x.txt \
+    power/workload_1x/VDD.voltage.csv power/workload_1x/VDD.current.csv power/workload_1x/VDD.log \
+    power/workload_1x/VSS.voltage.csv power/workload_1x/VSS.current.csv power/workload_1x/VSS.log
+handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl
 	@test -f $(SIGNOFF_RUN)/report.json || { echo "no sign-off run in $(SIGNOFF_RUN): make signoff first"; exit 1; }
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power
-	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1
-	for corner in $(VIEW_CORNERS); do \
-	    FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(FLOW_DIR)/6_final.spef VIEW_CORNER=$$corner \
-	        VIEW_LIB=$(HANDOFF_DIR)/pnc_$$corner.lib $(PNR) flow/timing_view.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
-	        || { tail -5 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	done
+	@signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
+	    $(SIGNOFF_RUN)/report.json $(FLOW_DIR)/6_final.def); \
+	test "$$signed" = "$$(sha256sum < $(FLOW_DIR)/6_final.def | cut -d' ' -f1)" \
+	    || { echo "$(SIGNOFF_RUN) is not the sign-off of $(FLOW_DIR)/6_final.def"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power/workload_1x $(HANDOFF_LOGS)
+
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/pnc.gds
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/pnc.spef
-	cp $(SDC_FILES) $(HANDOFF_DIR)/constraints/
-	cp $(SIGNOFF_RUN)/ir/*.csv $(HANDOFF_DIR)/power/
-	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/power
+	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+
+	for entry in $(HANDOFF_CORNERS); do \
+	    IFS=: read corner parasitics rc <<< "$$entry"; \
+	    cp $(SIGNOFF_RUN)/parasitics/$$parasitics.spef $(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
+	    FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(HANDOFF_DIR)/pnc_rc_$$rc.spef VIEW_CORNER=$$corner \
+	        VIEW_LIB=$(HANDOFF_DIR)/pnc_$$corner.lib $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF_LOGS)/view_$$corner.log; exit 1; }; \
+	    for mode in func bist shift; do \
+	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(HANDOFF_DIR)/pnc_rc_$$rc.spef VIEW_CORNER=$$corner \
+	            VIEW_SDC=constraints/pnc_$$mode.sdc VIEW_SDC_OUT=$(HANDOFF_DIR)/constraints/pnc_$${mode}_$$corner.sdc \
+	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log 2>&1 \
+	            || { tail -5 $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; exit 1; }; \
+	        grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log | sed "s/^/$$mode: /"; \
+	    done; \
+	done
+
+	python3 checks/power_grid.py $(SIGNOFF_RUN) > $(HANDOFF_DIR)/power/grid_1p25x.txt \
+	    || { cat $(HANDOFF_DIR)/power/grid_1p25x.txt; exit 1; }
+	cp $(SIGNOFF_RUN)/ir/*.csv $(SIGNOFF_RUN)/ir/*.log $(HANDOFF_DIR)/power/workload_1x/
+
+	for file in $(HANDOFF_FILES); do \
+	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	! grep -H -m1 -E '^\s*source\s|-reference_pin' $(HANDOFF_DIR)/constraints/*.sdc
+	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb

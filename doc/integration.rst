@@ -1,18 +1,21 @@
 Integration notes
 =================
 
-``pnc`` is hardened flat as one block of 1,693.44 by 2,370.06 um with its
-own core ring. It is placed as a hard macro with its supply taps on the
-south edge, every wide bus on the north edge and the register port,
-clocks and test ports on the west edge. The ports and registers are
-described in the interface document (Interface of the phase-noise
-compensator).
+``pnc`` is hardened flat in IHP SG13G2 as one block of 1,693.44 by
+2,370.06 um with its own core ring and 13 SRAM macros. It is placed as a
+hard macro. The wide buses leave on the north edge, the register port,
+clocks, resets and test ports on the west edge, and the supply taps on the
+south edge. The ports and registers are described in the interface
+document (Interface of the phase-noise compensator).
+
+The views come from the final database of run 23 and from run 24, the
+whole sign-off of that layout (see the run table). ``make handoff`` writes
+them into ``build/handoff``. It refuses a sign-off run whose recorded final
+DEF differs from the one the views are written from, and it fails when any
+file of the table below is missing or empty.
 
 Views
 -----
-
-``make handoff`` writes the views into ``build/handoff`` from the final
-database and the last sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -22,73 +25,390 @@ database and the last sign-off run.
    * - ``pnc.gds``
      - layout with the kit's cells and macros merged
    * - ``pnc.lef``
-     - abstract, with every routing layer blocked over the block and the
-       supply pins on TopMetal2
+     - abstract with the outline, the pins and every layer from Metal1 to
+       TopMetal2 blocked over the whole outline
    * - ``pnc.v``
-     - final netlist
-   * - ``pnc_slow.lib``, ``pnc_typical.lib``, ``pnc_fast.lib``
-     - timing views at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and
-       -40 C (macros at -55 C)
-   * - ``pnc.spef``
-     - parasitics of the flow's own extraction
-   * - ``constraints/``
-     - the constraints of the modes ``func``, ``shift`` and ``bist``
+     - final netlist, without supply pins, fill cells included
    * - ``pnc_pins.csv``
-     - every pin with its edge, layer and centre
-   * - ``power/``
-     - static drop and current of each supply wire and via from the
-       sign-off run, at 1.25 times the workload's power
+     - every pin with its direction, edge, layer and centre
+   * - ``pnc_slow.lib``, ``pnc_typical.lib``, ``pnc_fast.lib``
+     - timing views, one a corner
+   * - ``pnc_rc_max.spef``, ``pnc_rc_nominal.spef``, ``pnc_rc_min.spef``
+     - parasitics that sign-off timed at the slow, typical and fast corner
+   * - ``constraints/pnc_MODE_CORNER.sdc``
+     - constraints of the modes ``func``, ``bist`` and ``shift`` at each
+       corner, in plain SDC
+   * - ``power/grid_1p25x.txt``
+     - static drop and current density at 1.25 times the workload's power
+   * - ``power/workload_1x/``
+     - sign-off's drop at every supply pin and current in every supply
+       wire and via at the workload's power, with its summary of each rail
 
-Each timing view is written in a session with its corner alone. The views
-leave out the board's driving cell at the inputs, the on-chip variation
-derates and the clock uncertainty, which the top applies. Path exceptions
-with ``-through`` or ``-to`` are left out of the views, so they can be
-tighter than the block's own timing on the crossings of the register
-port.
+Outline and pins
+----------------
 
-The layout carries filler cells in every free site but no metal fill,
-and sign-off did not check density. Metal fill over the block is left to
-the top's fill step.
+The block's origin is its lower left corner. Signal pins are 0.2 um wide
+and reach 0.72 um into the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Extent (um)
+     - Pitch (um)
+     - Contents, in order
+   * - north
+     - Metal2
+     - 109
+     - x 39.84 to 1,653.12
+     - 14.88 or 15.36
+     - from west to east ``out_i``/``out_q`` interleaved, ``out_valid``,
+       ``out_ready``, ``wd_delay``, ``wd_valid``, ``wd_ready``,
+       ``smp_ref_i``/``smp_ref_q`` interleaved, ``smp_valid``,
+       ``smp_beat_i``/``smp_beat_q`` interleaved
+   * - west
+     - Metal3
+     - 102
+     - y 716.94 down to 81.48
+     - 6.3 or 5.88
+     - from north to south ``rp_req``, ``rp_write``, ``rp_addr``,
+       ``rp_wdata``, ``rp_ack``, ``rp_rdata``, ``clk``, ``reg_clk``,
+       ``rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``bist_mode``, ``bist_done``, ``bist_fail``
+   * - south
+     - TopMetal2
+     - 10
+     - x 115.32 to 1,565.32
+     -
+     - supply taps, below
+
+Each bus starts with bit 0, at the west end of the north edge and at the
+north end of the west edge. ``pnc_pins.csv`` gives every pin's centre. The
+top must not route over the block on any layer.
 
 Supplies
 --------
 
-Each rail leaves the ring on five TopMetal2 taps of 2 um at the south
-edge. Each tap carries about 17 mA at 1.25 times the planned 80 mW.
+Each rail leaves the ring on five TopMetal2 taps of 2 by 2 um at the south
+edge (y 0 to 2 um). The currents below are those of sign-off's drop
+analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 24) times
+1.25.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Tap centres from the die's west edge (um)
+     - Tap centre x (um)
+     - Current at 1.25 times (mA)
    * - ``VDD``
      - 115.32, 415.32, 815.32, 1,115.32, 1,415.32
+     - 10.4, 11.9, 13.2, 12.3, 13.0
    * - ``VSS``
      - 265.32, 565.32, 965.32, 1,265.32, 1,565.32
+     - 13.0, 12.7, 12.4, 11.6, 11.0
 
-The block is signed off with the taps as ideal sources, so the drop of
-the top's grid up to the taps adds to the block's own. The specification
-allows 2% (24 mV) in all at 1.25 times the workload's power, and the
-block's own drop at that power is given in the README's table of results.
-The rest of the 24 mV is left to the top.
+The taps use up to 41.1% of the TopMetal2 DC limit, against the
+specification's 70%, and every other supply wire and via of the block
+stays below 23% (``power/grid_1p25x.txt``).
 
-Clocks and ports
-----------------
+The block is analysed with its taps as ideal sources, so the drop of the
+top's grid up to the taps adds to the block's own. The specification
+allows 24 mV (2% of 1.2 V) in all at 1.25 times the workload's power. The
+block's own worst drop at that power is 8.0 mV on ``VDD`` and 9.0 mV on
+``VSS``, so the top's grid may drop at most 16.0 mV on ``VDD`` and 14.9 mV
+on ``VSS`` at the block's taps while it delivers 60.7 mA a rail.
 
-``clk`` (135 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each
-other. Every port is registered next to its pin, and the port budgets of
-the requirements count from the mean arrival of the block's clock tree,
-which is about 2.0 ns after the clock pin at the slow corner. The top
-must therefore deliver its clock at the ``clk`` pin early enough to leave
-each port its budget, or account for this latency in its own timing. The
-macro clock pins are fed 0.6 to 1.0 ns ahead of the registers by the
-block's own tree and need nothing from the top.
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin (west edge)
+     - Period
+     - Domain
+   * - ``clk``
+     - y 232.26 um
+     - 7.407 ns (135 MHz), 40 ns (25 MHz) in scan shift
+     - everything but the register port's handshake
+   * - ``reg_clk``
+     - y 225.96 um
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - register port handshake and holding registers, on ``clk`` while
+       ``test_mode`` is high
+   * - ``rst_n``
+     - y 219.66 um
+     - asynchronous
+     - core reset, active low
+   * - ``reg_rst_n``
+     - y 213.36 um
+     - asynchronous
+     - register port reset, active low
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. A core reset also clears the register
+port's handshake. While ``test_mode`` is high both synchronizers are
+bypassed and ``rst_n`` resets every register. Every crossing between the
+two clocks lies inside the block.
+
+Each clock's tree is built inside the block. The mean clock arrival at the
+block's registers, counted from the clock pin, is the latency that the
+port budgets start from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``reg_clk`` (ns)
+   * - slow
+     - 2.038
+     - 0.873
+   * - typical
+     - 1.295
+     - 0.551
+   * - fast
+     - 0.869
+     - 0.370
+
+These are the values in the hand-off's constraints, measured on run 23's
+layout with run 24's parasitics. They are within 3 ps of sign-off's own
+figures, and ``clk`` arrives within 1 ps of them in the ``bist`` and
+``shift`` modes. The macros' clock pins are fed from the same tree, 0.69
+to 0.94 ns ahead of the registers (run 24), and need nothing from the top.
+
+Port timing
+-----------
+
+Every port is sampled or driven by a register next to its pin. The budgets
+below are the time that the top may spend outside the block, counted from
+the mean register clock arrival of the port's clock. Every minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``smp_*``
+     - ``clk``
+     - 2.96
+     -
+   * - ``wd_delay``, ``wd_valid``, ``wd_ready``
+     - ``clk``
+     - 3.70
+     - 3.70
+   * - ``out_ready``, ``out_i``, ``out_q``, ``out_valid``
+     - ``clk``
+     - 3.33
+     - 3.33
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``,
+       ``scan_out``, ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 2.96
+     - 2.96
+   * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_ack``,
+       ``rp_rdata``
+     - ``reg_clk``
+     - 9.0
+     - 9.0
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 8.0
+     -
+
+In the ``shift`` mode every port is timed on ``clk`` with 16 ns in and
+out. The budgets hold at the top when the top's registers on each
+interface are clocked at the block's mean arrival, that is when the top's
+tree reaches the block's clock pin that much earlier than its own
+registers. Any other offset moves the budget by the same amount.
+
+The constraints in ``constraints/`` are the project's own, as the timer
+reads them on the routed layout with propagated clocks, and written out as
+plain SDC for each mode and corner. Their port delays count from the
+clock's edge at the block's pin, so each input delay is the budget plus
+the mean arrival of the table above, and each output delay is the budget
+minus it. The project's constraints count the budgets from one register
+near the mean instead, with that register's clock path derated as well.
+Timed on run 23's layout at the slow corner, the port paths therefore
+have 0.10 ns more slack on inputs and 0.03 ns more on outputs with these
+files than with the project's, for setup and hold alike.
+
+The constraints also hold what the top stands in for during sign-off:
+
+* clock uncertainty of 3% of the period for setup and 0.05 ns for hold,
+* derates of 5%, early and late, on cells and wires,
+* ``sg13g2_buf_4`` driving every input, clocks included,
+* 20 fF on every output.
+
+The timing views hold none of these. At the top, its own uncertainty and
+derates apply to the paths through the block's pins, and its own drivers
+and loads take the place of the buffer and the 20 fF.
+
+Timing views
+------------
+
+Each view is written in a session that reads its corner alone, on the
+final database with the parasitics of the same corner, in the ``func``
+mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - Macros
+     - Parasitics
+     - ``clk`` minimum period (ns)
+     - ``reg_clk`` minimum period (ns)
+   * - ``pnc_slow.lib``
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - ``pnc_rc_max.spef``
+     - 6.378
+     - 3.269
+   * - ``pnc_typical.lib``
+     - 1.2 V, 25 C
+     - 1.2 V, 25 C
+     - ``pnc_rc_nominal.spef``
+     - 3.845
+     - 1.973
+   * - ``pnc_fast.lib``
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - ``pnc_rc_min.spef``
+     - 2.499
+     - 1.248
+
+A view holds the setup and hold checks of each input, the delay of each
+output from its clock, the clock tree delays and the minimum period of
+each clock, without uncertainty or derates. The test ports ``test_mode``,
+``scan_en``, ``scan_in``, ``bist_mode``, ``bist_done`` and ``bist_fail``
+are constant or cut in the ``func`` mode and have no arcs in the views.
+Their timing at the top is checked flat, with the netlist, the SPEF and
+the ``shift`` and ``bist`` constraints.
+
+Path exceptions with ``-through`` or ``-to`` are left out of the views.
+The block's only ones are the twelve commands for the six crossings of
+the register port, each bounded to 7.407 ns with
+``-ignore_clock_latency`` and with its hold check cut. Every one of them
+runs between two registers inside the block, so no arc of a view depends
+on it. A slow view written without them was identical to the one with
+them (run 23's layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - What the views show instead
+   * - request
+     - ``u_regport.pending``
+     - ``u_regs.u_request_sync.meta``
+     - ``rp_req`` checked against ``reg_clk``
+   * - address, data and tag
+     - ``u_regport.tag``, ``hold_write``, ``hold_addr``, ``hold_wdata``
+     - ``u_regs.copy_tag``, ``copy_write``, ``copy_addr``, ``copy_wdata``
+     - ``rp_write``, ``rp_addr``, ``rp_wdata`` checked against ``reg_clk``
+   * - acknowledge
+     - ``u_regs.request_ack``
+     - ``u_regport.u_ack_sync.meta``
+     - ``rp_ack`` delayed from ``reg_clk``
+   * - returned tag
+     - ``u_regs.copy_tag``
+     - ``u_regport.pending``, ``ack_out``, ``rdata_out``
+     - ``rp_ack`` and ``rp_rdata`` delayed from ``reg_clk``
+   * - read data
+     - ``u_regs.read_data``
+     - ``u_regport.rdata_out``
+     - ``rp_rdata`` delayed from ``reg_clk``
+   * - core reset state
+     - ``u_core_reset_sync.stable``
+     - ``u_regport.u_core_ready_sync.meta``
+     - ``rst_n`` checked against ``clk``, ``rp_ack`` delayed from
+       ``reg_clk``
+
+Sign-off timed each crossing inside the block (run 24), so the top can
+close at the block's own budgets with the views as they are.
+
+Parasitics
+----------
+
+The three SPEF files are sign-off's extraction of the final layout (run
+24), made with OpenROAD's extractor and the kit's
+``IHP_rcx_patterns.rules``, with via resistances of 22 ohm a contact,
+20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2.
+Coupling capacitance under 0.1 fF is grounded. The three files hold the
+same extraction with the capacitance unit scaled by 1.12 for maximum RC,
+1 for nominal and 0.88 for minimum RC. Resistance is not scaled.
 
 Test
 ----
 
-``test_mode`` and ``bist_mode`` are static. Scan shifts eight chains of
-867 or 868 flops on ``clk`` at up to 25 MHz, with ``scan_en`` high. The
-memory self-test starts when ``rst_n`` rises with ``bist_mode`` high and
-ends 5,138 cycles later with ``bist_done``. ``bist_fail`` and the
-register ``BIST_RESULT`` give the result.
+``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
+and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. The
+``shift`` mode times shift and capture at that rate (run 24, setup
++14.88 ns and hold +0.072 ns), and the project's scan shift simulation
+of the final netlist passed through every chain (run 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 867
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 868
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 867
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 868
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 867
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 867
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 868
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 867
+
+The memory self-test starts when the core leaves reset with
+``bist_mode`` high. ``bist_done`` rises 5,138 ``clk`` cycles after the
+release of ``rst_n`` (38.1 us at 135 MHz) and stays high until the next
+core reset. ``bist_fail`` is then high if any macro failed, and the
+register ``BIST_RESULT`` gives one bit a macro. Sign-off's simulation of
+the final netlist passed the self-test (run 24). With ``test_mode`` high
+the macros are disabled, so a self-test then fails every macro.
+
+Metal fill and density
+----------------------
+
+The layout carries filler cells in every free site but no metal fill on
+any layer, and sign-off's deck did not check density. Metal fill over the
+block and the density check of every layer are left to the top, with the
+block's GDS in place. The kit's stricter antenna deck was not run on the
+GDS either.
