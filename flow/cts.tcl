@@ -92,11 +92,20 @@ foreach {inst pins} $macro_clocks {
 # tree's net carries only a short stub, and one at the macro's clock pins. A tap is picked by the arrival
 # that it would give at the pins, with the trunk wire between the buffers counted. Macros within
 # macro_clock_share of each other share the first buffer.
-proc pick_tap {candidates x0 y0 bias} {
-    global macro_clock_buffer_delay macro_clock_wire_delay target dbu
+proc tap_loads {net self} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $self} { incr loads }
+    }
+    return $loads
+}
+
+proc pick_tap {candidates x0 y0 bias self} {
+    global macro_clock_buffer_delay macro_clock_wire_delay target dbu clock_max_fanout
     set best ""
     foreach entry $candidates {
         lassign $entry out arrival
+        if {[tap_loads [$out getNet] $self] >= $clock_max_fanout} continue
         lassign [[$out getInst] getLocation] bx by
         set length [expr {(abs($bx - $x0) + abs($by - $y0)) / double($dbu) / 1000.0}]
         set expected [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_wire_delay * $length + $bias}]
@@ -126,6 +135,17 @@ foreach {inst pins} $macro_clocks {
     if {!$joined} { lappend groups [list $x0 $y0 $candidates [list [list $inst $pins]]] }
 }
 
+proc hang_trunk {root tap} {
+    set iterm [$root findITerm A]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    foreach driver [$tap getITerms] {
+        if {[$driver isOutputSignal]} { lassign [[$driver getInst] getLocation] x y }
+    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    $iterm connect $tap
+}
+
 set root_master [[ord::get_db] findMaster $macro_clock_root_buffer]
 set leaf_master [[ord::get_db] findMaster $macro_clock_buffer]
 set trunks {}
@@ -133,8 +153,8 @@ set leaf 0
 foreach group $groups {
     lassign $group gx gy candidates members
     set index [llength $trunks]
-    lassign [pick_tap $candidates $gx $gy 0.0] tap cost expected
     set root [odb::dbInst_create $block $root_master macro_clock_root_$index]
+    lassign [pick_tap $candidates $gx $gy 0.0 $root] tap cost expected
     set trunk_net [odb::dbNet_create $block macro_clock_trunk_$index]
     $trunk_net setSigType CLOCK
     [$root findITerm X] connect $trunk_net
@@ -151,18 +171,8 @@ foreach group $groups {
         foreach entry $pins { [lindex $entry 0] connect $net }
         incr leaf
     }
+    hang_trunk $root $tap
     lappend trunks [list $root $tap $expected $gx $gy $candidates]
-}
-
-proc hang_trunk {root tap} {
-    set iterm [$root findITerm A]
-    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
-    foreach driver [$tap getITerms] {
-        if {[$driver isOutputSignal]} { lassign [[$driver getInst] getLocation] x y }
-    }
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    $iterm connect $tap
 }
 
 proc trunk_arrival {root} {
@@ -178,7 +188,6 @@ proc trunk_arrival {root} {
     return ""
 }
 
-foreach trunk $trunks { hang_trunk [lindex $trunk 0] [lindex $trunk 1] }
 estimate_parasitics -placement
 
 # The trunk's real delay differs from the estimate by its route and loads, so each trunk is moved once
@@ -188,7 +197,7 @@ set corrected {}
 foreach trunk $trunks {
     lassign $trunk root tap expected gx gy candidates
     set bias [expr {[trunk_arrival $root] - $expected}]
-    lassign [pick_tap $candidates $gx $gy $bias] tap cost expected
+    lassign [pick_tap $candidates $gx $gy $bias $root] tap cost expected
     hang_trunk $root $tap
     lset trunk 1 $tap
     lset trunk 2 $expected

@@ -9,7 +9,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $::env(FLOW_REPORTS)/6_1_congestion.rpt -allow_congestion -verbose
+# Detailed routing starts only from a global route without overflow. The router writes the congestion
+# report only where overflow is left, so a report stops the stage.
+set congestion_report $::env(FLOW_REPORTS)/6_1_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+if {[file exists $congestion_report]} {
+    error "global route: overflow is left, see $congestion_report"
+}
+puts "global route: no overflow"
 
 # antenna diodes on the global routes
 repair_antennas -ratio_margin $antenna_ratio_margin

@@ -102,8 +102,9 @@ set scan_swap {
 set setup_margin 0.0
 
 # clock tree
-# hold margin held in reserve at the macro inputs until the wires are extracted
 set clock_max_skew 0.15
+# the kit's fanout limit, which binds the clock nets too
+set clock_max_fanout 8
 set clock_entry_buffer sg13g2_buf_16
 set clock_root_buffer sg13g2_buf_16
 set macro_clock_advance 0.85
