@@ -764,11 +764,27 @@ layer's minimum width of 2 um binds.
 Clock tree
 ----------
 
-``clk`` enters on the west edge, where a buffer drives a trunk to the
-root buffer at the centre of the core. The tree is built from there for
-a skew of 150 ps at the register sinks. Routing widens this, and on the
-routed layout the sinks spread over 207 ps at the slow corner (run 24),
-against the 300 ps that the project's clock check allows. The macro clock pins are taken off the clock before the
+``clk`` enters on the west edge and is carried to a root buffer at the
+centre of the core. The flow puts an entry buffer for that trunk at the
+port, and the tree builder buffers the port's net again: two of its
+buffers drive the way in from the port, and the entry buffer comes to
+stand beside the root. Below the root the tree is built with a skew limit
+of 150 ps on estimated wires, and the builder mixes six, seven and eight
+buffer levels, evened out with wire.
+
+The routed aim is 210 ps at the slow corner, within the 300 ps that the
+project's clock check allows. The 150 ps holds only for estimated wires.
+On the extracted layout the six-level branches, whose long runs reach the
+north strip and the far west of the core, arrive about 50 ps before the mean, and
+the eight-level branches behind the clock gates about 25 ps after it, so
+the register sinks spread over 207 ps at the slow corner and 128 ps at
+the typical corner (run 24). A tighter limit for the builder gave a
+deeper tree that spread over more once routed, and clock wires at twice
+the spacing left global routing with overflow (runs record Clock skew
+trace). The skew takes at most 0.21 ns of the 7.407 ns period, and the
+hold it costs is repaired with 262 hold cells.
+
+The macro clock pins are taken off the clock before the
 tree is built and fed afterwards through two buffers each, 0.85 ns ahead of
 the register sinks' mean arrival at the slow corner. The first buffer
 stands beside the driver of the tree net that it taps, so the register

@@ -8,7 +8,10 @@ tree is built, and from run 8 on hold is after repair at the slow and fast
 corners with a 0.1 ns margin. Runs 19 and 20 are timed on the flow's
 extraction of the routed wires, and run 21 gives sign-off's figures, the
 worst of every mode and corner. Overflow is counted in gcell edges after
-global routing. DRC counts the router's own markers after detailed
+global routing. Runs 15 to 24 list the last overflow that the router
+printed, one edge, which its last round of rip-up cleared (runs record
+Global route overflow), and from run 25 on the figure is what is left at
+the end. DRC counts the router's own markers after detailed
 routing, until sign-off's deck has been run. Cell area excludes the macros
 and fill.
 
@@ -265,3 +268,73 @@ and fill.
      - 0
      - 894,702
      - signoff_run_24.rst
+   * - 25
+     - TopMetal1 straps clear of the macro halo edges, tree limit 90 ps
+     - final
+     - +0.70
+     - 0.00
+     - +0.05
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst, clock_skew_trace.rst
+   * - 26
+     - run 25 with every clock net at twice the spacing
+     - final
+     - +0.61
+     - 0.00
+     - +0.06
+     - 5
+     - 0
+     - not read
+     - clock_skew_trace.rst
+   * - 27
+     - straps of run 25, tree limit 150 ps
+     - global route
+     - +0.70
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst
+   * - 28
+     - run 27 with a keep-out outside each channel mouth
+     - final
+     - +0.72
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst
+   * - 29
+     - run 28, macro clock feeds held to the fanout limit
+     - final
+     - +0.67
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst
+   * - 30
+     - run 27 with the fanout limit, to the final stage
+     - final
+     - +0.54
+     - 0.00
+     - +0.07
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst
+   * - 31
+     - run 23's grid and floorplan, route stage stops on overflow
+     - final
+     - +0.65
+     - 0.00
+     - +0.07
+     - 0
+     - 0
+     - not read
+     - global_route_overflow.rst
