@@ -18,7 +18,7 @@ proc violations {} {
     set hold [sta::worst_slack -min]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
     puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $setup $hold $electrical]
-    return [expr {$setup < 0.0 || $hold < 0.0 || $electrical > 0}]
+    return [expr {$setup < $::setup_margin || $hold < $::hold_margin || $electrical > 0}]
 }
 
 # The routed database is judged on the wires that the fill stage extracted. Extraction here would drop the
