@@ -91,6 +91,12 @@ What was tried
      - 97
      - 205
      - global routing left 5 gcell edges over
+   * - 32
+     - run 23 with at most 300 um between two clock cells
+     - 121
+     - not routed
+     - 25 levels and 3.4 ns of latency, and global routing left 2 edges
+       over
    * - 25 and 27
      - the router's own repair of the routed tree, judged by skew
      - 
@@ -106,14 +112,16 @@ once.
 Outcome
 -------
 
-The tree stays as built in run 23. The specification now gives the
+Run 32 aimed at the early branches' long wires, which the estimate gets
+least right, but the limit on distance buffered every long run of the
+tree, not only those. The tree stays as built in run 23. The specification now gives the
 builder's 150 ps as the limit on estimated wires and 210 ps at the slow
 corner as the routed aim, with this trace as its derivation (Clock tree).
-Hold at the fast corner is +0.068 ns on 262 hold cells, and its five
+Hold at the fast corner was +0.068 ns on 262 hold cells, and its five
 worst paths end on macro inputs (runs record Worst timing paths), whose
 hold the macro clock advance covers, not on register pairs that the skew
-sets. The release run rebuilt the same layout, so the figures above are
-also the release figures.
+sets. The hold margin was then raised by repair on the routed database
+(runs record Hold margin), which leaves the tree as it is.
 
 Not done: branch-by-branch balancing on extracted wires with the flow's
 own commands, which would need a delay cell on each early leaf net and a

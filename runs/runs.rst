@@ -338,3 +338,33 @@ and fill.
      - 0
      - not read
      - global_route_overflow.rst
+   * - 32
+     - run 23 with at most 300 um between clock cells
+     - global route, stopped on overflow
+     - +0.45 after the tree
+     - 0.00
+     - +0.10 after the tree
+     - 2
+     - not routed
+     - not read
+     - clock_skew_trace.rst
+   * - 33
+     - first release candidate, run 23's layout from a fresh clone
+     - sign-off, stopped after 24 minutes
+     - not read
+     -
+     -
+     - 0
+     -
+     -
+     - release_1_0.rst
+   * - 34
+     - run 31 with hold repaired on the routed database up to the 0.1 ns margin
+     - final
+     - +0.645
+     - 0.00
+     - +0.139
+     - 0
+     - 0
+     - not read
+     - hold_margin.rst
