@@ -781,8 +781,9 @@ the register sinks spread over 207 ps at the slow corner and 128 ps at
 the typical corner (run 24). A tighter limit for the builder gave a
 deeper tree that spread over more once routed, and clock wires at twice
 the spacing left global routing with overflow (runs record Clock skew
-trace). The skew takes at most 0.21 ns of the 7.407 ns period, and the
-hold it costs is repaired with 262 hold cells.
+trace). The skew takes at most 0.21 ns of the 7.407 ns period. Hold is
+repaired on the routed database up to a margin of 0.1 ns on the flow's
+extraction, with 696 hold cells in all (runs record Hold margin).
 
 The macro clock pins are taken off the clock before the
 tree is built and fed afterwards through two buffers each, 0.85 ns ahead of
