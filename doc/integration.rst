@@ -8,10 +8,15 @@ clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views come from the final database of run 23 and from run 24, the
-whole sign-off of that layout (see the run table). ``make handoff`` writes
-them into ``build/handoff``. It refuses a sign-off run whose recorded final
-DEF differs from the one the views are written from, and it fails when any
+The views come from the final database of run 35, the release run
+(commit d36cc7d), and from that run's whole sign-off (see the run table).
+The release layout is run 23's with the hold repair on the routed
+database, which added 434 hold buffers (696 hold cells in all) and raised
+sign-off's worst hold slack in the ``func`` mode at the fast corner from
++0.068 ns (run 24) to +0.120 ns. Floorplan, grid, pins, taps and clock
+tree are run 23's. ``make handoff`` writes the views into
+``build/handoff``. It refuses a sign-off run whose recorded final DEF
+differs from the one the views are written from, and it fails when any
 file of the table below is missing or empty.
 
 Views
@@ -93,7 +98,7 @@ Supplies
 
 Each rail leaves the ring on five TopMetal2 taps of 2 by 2 um at the south
 edge (y 0 to 2 um). The currents below are those of sign-off's drop
-analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 24) times
+analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 35) times
 1.25.
 
 .. list-table::
@@ -109,7 +114,7 @@ analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 24) times
      - 265.32, 565.32, 965.32, 1,265.32, 1,565.32
      - 13.0, 12.7, 12.4, 11.6, 11.0
 
-The taps use up to 41.1% of the TopMetal2 DC limit, against the
+The taps use up to 41.2% of the TopMetal2 DC limit, against the
 specification's 70%, and every other supply wire and via of the block
 stays below 23% (``power/grid_1p25x.txt``).
 
@@ -174,11 +179,12 @@ port budgets start from.
      - 0.869
      - 0.370
 
-These are the values in the hand-off's constraints, measured on run 23's
-layout with run 24's parasitics. They are within 3 ps of sign-off's own
-figures, and ``clk`` arrives within 1 ps of them in the ``bist`` and
-``shift`` modes. The macros' clock pins are fed from the same tree, 0.69
-to 0.94 ns ahead of the registers (run 24), and need nothing from the top.
+These are the values in the hand-off's constraints, measured on the
+release layout with run 35's parasitics. They are within 3 ps of
+sign-off's own figures, and ``clk`` arrives within 1 ps of them in the
+``bist`` and ``shift`` modes. The macros' clock pins are fed from the
+same tree, 0.69 to 0.94 ns ahead of the registers (run 35), and need
+nothing from the top.
 
 Port timing
 -----------
@@ -234,9 +240,10 @@ clock's edge at the block's pin, so each input delay is the budget plus
 the mean arrival of the table above, and each output delay is the budget
 minus it. The project's constraints count the budgets from one register
 near the mean instead, with that register's clock path derated as well.
-Timed on run 23's layout at the slow corner, the port paths therefore
-have 0.10 ns more slack on inputs and 0.03 ns more on outputs with these
-files than with the project's, for setup and hold alike.
+Timed at the slow corner on run 23's layout, whose clock tree the
+release keeps, the port paths therefore have 0.10 ns more slack on
+inputs and 0.03 ns more on outputs with these files than with the
+project's, for setup and hold alike.
 
 The constraints also hold what the top stands in for during sign-off:
 
@@ -281,7 +288,7 @@ mode.
      - 1.32 V, -40 C
      - 1.32 V, -55 C
      - ``pnc_rc_min.spef``
-     - 2.499
+     - 2.502
      - 1.248
 
 A view holds the setup and hold checks of each input, the delay of each
@@ -298,7 +305,7 @@ the register port, each bounded to 7.407 ns with
 ``-ignore_clock_latency`` and with its hold check cut. Every one of them
 runs between two registers inside the block, so no arc of a view depends
 on it. A slow view written without them was identical to the one with
-them (run 23's layout).
+them (run 35's layout).
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +340,14 @@ them (run 23's layout).
      - ``rst_n`` checked against ``clk``, ``rp_ack`` delayed from
        ``reg_clk``
 
-Sign-off timed each crossing inside the block (run 24), so the top can
+Sign-off timed each crossing inside the block (run 35), so the top can
 close at the block's own budgets with the views as they are.
 
 Parasitics
 ----------
 
 The three SPEF files are sign-off's extraction of the final layout (run
-24), made with OpenROAD's extractor and the kit's
+35), made with OpenROAD's extractor and the kit's
 ``IHP_rcx_patterns.rules``, with via resistances of 22 ohm a contact,
 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2.
 Coupling capacitance under 0.1 fF is grounded. The three files hold the
@@ -352,9 +359,9 @@ Test
 
 ``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
 and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. The
-``shift`` mode times shift and capture at that rate (run 24, setup
-+14.88 ns and hold +0.072 ns), and the project's scan shift simulation
-of the final netlist passed through every chain (run 24).
+``shift`` mode times shift and capture at that rate (run 35, setup
++14.88 ns and hold +0.071 ns), and the project's scan shift simulation
+of the final netlist passed through every chain (run 35).
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +408,7 @@ The memory self-test starts when the core leaves reset with
 release of ``rst_n`` (38.1 us at 135 MHz) and stays high until the next
 core reset. ``bist_fail`` is then high if any macro failed, and the
 register ``BIST_RESULT`` gives one bit a macro. Sign-off's simulation of
-the final netlist passed the self-test (run 24). With ``test_mode`` high
+the final netlist passed the self-test (run 35). With ``test_mode`` high
 the macros are disabled, so a self-test then fails every macro.
 
 Metal fill and density
