@@ -368,3 +368,23 @@ and fill.
      - 0
      - not read
      - hold_margin.rst
+   * - 35
+     - release 1.0, commit d36cc7d, from a fresh clone: make signoff
+     - sign-off
+     - +0.407
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 897,845
+     - release_1_0.rst
+   * - 36
+     - run 35's build with the release bars
+     - sign-off
+     - +0.407
+     - 0.00
+     - +0.071
+     - 0
+     - 0
+     - 897,845
+     - release_1_0.rst
