@@ -181,8 +181,10 @@ cycle with ``smp_valid`` high, unless the core is in reset or
 ``bist_mode`` is high. Samples are numbered *n* = 0, 1, 2, ... from the
 first one taken after reset. A sample taken at a spacing other than three
 cycles from the previous one sets the sticky cadence error and is marked
-as a stream break (sample 0 is always a stream start). The number of
-samples taken is kept in ``SAMPLE_COUNT``.
+as a stream break (sample 0 is always a stream start). A sample taken one
+or two cycles after the previous one is also an early sample, which the
+shared CORDIC stages cannot take (see below). The number of samples taken
+is kept in ``SAMPLE_COUNT``.
 
 Reference phase
 ~~~~~~~~~~~~~~~
@@ -205,6 +207,15 @@ holds atan(2^-i) in binary angles, rounded to nearest::
 *X* and *Y* stay within 16 bits (at most 4 x 2,048 x 1.4143 x 1.6468 =
 19,079).
 
+The iterations run in three stages, each used by one sample for
+consecutive cycles, two iterations a cycle. Stage 1 runs the fold with
+iteration 0, then iterations 1 and 2, then 3 and 4. Stage 2 runs 5 and 6,
+7 and 8, then 9 and 10. Stage 3 runs 11 and 12, and iteration 13, which
+moves only *Z*, follows its register. The angle leaves seven cycles after
+the sample is taken, and stage 1 takes a new sample at most once in three
+cycles. An early sample is not started, and its angle *a(n)* is not
+computed.
+
 Phase integrator
 ~~~~~~~~~~~~~~~~
 
@@ -216,6 +227,11 @@ rest. ``REF_FREQ`` (24 bits) is the nominal beat in turns a sample times
     step(n)    = wrap16(a(n) - nominal(n))
     phi(n)     = wrap16(phi(n-1) + step(n))
     A(n+1)     = (A(n) + REF_FREQ) mod 2^24
+
+For an early sample the integrator takes the step of the sample before,
+``step(n) = step(n-1)``, in place of the formula above. Every other
+update of the sample is made as usual, so *phi* is off by at most one
+sample's laser phase change from then on.
 
 The step is the laser phase step over one sample plus the carrier step,
 the constant phase of the reference arm that ``REF_FREQ`` does not remove.
@@ -315,6 +331,15 @@ with a rotating CORDIC of 14 iterations on 16-bit values::
 The result is 16-bit I/Q with a gain of 4 x 1.6468 over the input, and
 never more than 19,079 in magnitude. It goes to the input ring with the
 sample's stream-break mark.
+
+The rotating CORDIC is shared in the same way as the vectoring one: three
+stages, each cycle running two iterations: the fold with iterations 0
+and 1, then 2 and 3, 4 and 5 in stage 1, 6 and 7 up to 10 and 11 in
+stage 2, and 12 and 13 into the result register, which is stage 3. The
+result is ready seven cycles after the start values. An early sample is not
+rotated. Its rotated sample repeats that of sample *n* - 1, and goes to
+the ring with the early sample's own stream-break mark. ``phid(n)`` of an
+early sample is not used.
 
 Deskew
 ~~~~~~
