@@ -252,12 +252,15 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	    check-equivalence-cases
 
 # Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
-# is written in a session of its own, on the parasitics that sign-off timed at it.
+# is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's
+# constraints are timed again as plain SDC, and their port slacks are compared with the project's.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
-HANDOFF_FILES := pnc.gds pnc.lef pnc.v pnc_pins.csv \
+HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \
     pnc_slow.lib pnc_typical.lib pnc_fast.lib \
+    pnc_bist_slow.lib pnc_bist_typical.lib pnc_bist_fast.lib \
+    pnc_shift_slow.lib pnc_shift_typical.lib pnc_shift_fast.lib \
     pnc_rc_max.spef pnc_rc_nominal.spef pnc_rc_min.spef \
     constraints/pnc_func_slow.sdc constraints/pnc_func_typical.sdc constraints/pnc_func_fast.sdc \
     constraints/pnc_bist_slow.sdc constraints/pnc_bist_typical.sdc constraints/pnc_bist_fast.sdc \
@@ -267,29 +270,40 @@ HANDOFF_FILES := pnc.gds pnc.lef pnc.v pnc_pins.csv \
     power/workload_1x/VSS.voltage.csv power/workload_1x/VSS.current.csv power/workload_1x/VSS.log
 handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl
 	@test -f $(SIGNOFF_RUN)/report.json || { echo "no sign-off run in $(SIGNOFF_RUN): make signoff first"; exit 1; }
-	@signed=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
-	    $(SIGNOFF_RUN)/report.json $(FLOW_DIR)/6_final.def); \
+	@signed=$$(python3 -c 'import json, sys, tomllib; layout = tomllib.load(open(sys.argv[2], "rb"))["files"]["def"]; \
+	    print(json.load(open(sys.argv[1]))["inputs"].get(layout, "none"))' $(SIGNOFF_RUN)/report.json signoff/pnc.toml); \
 	test "$$signed" = "$$(sha256sum < $(FLOW_DIR)/6_final.def | cut -d' ' -f1)" \
 	    || { echo "$(SIGNOFF_RUN) is not the sign-off of $(FLOW_DIR)/6_final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power/workload_1x $(HANDOFF_LOGS)
 
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/pnc.gds
-	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
-	    || { tail -5 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$$(git describe --always --dirty) \
+	    HANDOFF_LAYOUT=$$(sha256sum < $(FLOW_DIR)/6_final.def | cut -d' ' -f1) \
+	    $(PNR) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+	grep '^physical-only cells placed' $(HANDOFF_LOGS)/abstract.log
 
 	for entry in $(HANDOFF_CORNERS); do \
 	    IFS=: read corner parasitics rc <<< "$$entry"; \
-	    cp $(SIGNOFF_RUN)/parasitics/$$parasitics.spef $(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
-	    FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(HANDOFF_DIR)/pnc_rc_$$rc.spef VIEW_CORNER=$$corner \
-	        VIEW_LIB=$(HANDOFF_DIR)/pnc_$$corner.lib $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$corner.log 2>&1 \
-	        || { tail -5 $(HANDOFF_LOGS)/view_$$corner.log; exit 1; }; \
-	    for mode in func bist shift; do \
-	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$(HANDOFF_DIR)/pnc_rc_$$rc.spef VIEW_CORNER=$$corner \
-	            VIEW_SDC=constraints/pnc_$$mode.sdc VIEW_SDC_OUT=$(HANDOFF_DIR)/constraints/pnc_$${mode}_$$corner.sdc \
-	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log 2>&1 \
-	            || { tail -5 $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; exit 1; }; \
-	        grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log | sed "s/^/$$mode: /"; \
+	    spef=$(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
+	    cp $(SIGNOFF_RUN)/parasitics/$$parasitics.spef $$spef; \
+	    for mode in $(MODES); do \
+	        name=$${mode}_$$corner; plain=$(HANDOFF_DIR)/constraints/pnc_$$name.sdc; \
+	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=constraints/pnc_$$mode.sdc \
+	            VIEW_SDC_OUT=$$plain VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$$name.txt \
+	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$$name.log 2>&1 \
+	            || { tail -5 $(HANDOFF_LOGS)/constraints_$$name.log; exit 1; }; \
+	        grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$$name.log | sed "s/^/$$mode: /"; \
+	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	            VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$${name}_plain.txt VIEW_SLACKS_PROJECT=$(HANDOFF_LOGS)/port_slack_$$name.txt \
+	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/plain_$$name.log 2>&1 \
+	            || { tail -5 $(HANDOFF_LOGS)/plain_$$name.log; exit 1; }; \
+	        grep '^port slack' $(HANDOFF_LOGS)/plain_$$name.log | sed "s/^/$$mode: /" | tee -a $(HANDOFF_LOGS)/port_slack.txt; \
+	        view=pnc_$$name; [ $$mode != func ] || view=pnc_$$corner; \
+	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	            VIEW_SDC_OUT=$(HANDOFF_LOGS)/view_$$name.sdc VIEW_LIB=$(HANDOFF_DIR)/$$view.lib \
+	            $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$name.log 2>&1 \
+	            || { tail -5 $(HANDOFF_LOGS)/view_$$name.log; exit 1; }; \
 	    done; \
 	done
 
@@ -301,6 +315,7 @@ handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
 	! grep -H -m1 -E '^\s*source\s|-reference_pin' $(HANDOFF_DIR)/constraints/*.sdc
+	! grep -H -m1 -E '^set_(driving_cell|load|timing_derate|clock_uncertainty)\s' $(HANDOFF_LOGS)/view_*.sdc
 	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb

@@ -13,6 +13,51 @@ read_spef $::env(FLOW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
+# worst setup and hold slack at each port that a path reaches
+set slacks {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    if {$setup ne "INF" || $hold ne "INF"} {
+        dict set slacks [get_name $port] [list [get_property $port direction] $setup $hold]
+    }
+}
+set table [open $::env(VIEW_SLACKS) w]
+dict for {name entry} $slacks {
+    puts $table "$name $entry"
+}
+close $table
+
+# Plain constraints are only timed, and compared port by port with the project's: the worst slack of
+# each direction and check under both, and the range of the change.
+if {![info exists ::env(VIEW_SDC_OUT)]} {
+    set table [open $::env(VIEW_SLACKS_PROJECT)]
+    set project {}
+    while {[gets $table line] >= 0} {
+        dict set project [lindex $line 0] [lrange $line 1 end]
+    }
+    close $table
+    foreach direction {input output} {
+        foreach {check index} {setup 1 hold 2} {
+            set changes {}
+            set worst {}
+            dict for {name entry} $slacks {
+                if {[lindex $entry 0] ne $direction || ![dict exists $project $name]} continue
+                set plain [lindex $entry $index]
+                set own [lindex [dict get $project $name] $index]
+                if {$plain eq "INF" || $own eq "INF"} continue
+                lappend changes [expr {$plain - $own}]
+                if {$worst eq "" || $own < [lindex $worst 0]} { set worst [list $own $plain] }
+            }
+            if {![llength $changes]} continue
+            set changes [lsort -real $changes]
+            puts [format "port slack %s %s %s: %d ports, worst %+.3f ns, plain %+.3f ns, change %+.3f to %+.3f ns" \
+                $corner $direction $check [llength $changes] {*}$worst [lindex $changes 0] [lindex $changes end]]
+        }
+    }
+    exit
+}
+
 # mean register arrival of each clock
 set arrivals {}
 foreach clock [all_clocks] {

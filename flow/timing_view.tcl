@@ -9,17 +9,25 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_library.lib
 foreach macro $macro_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$macro_library.lib
 }
-
-# The integrator's own drivers stand at the ports, so the board's driving cell is left out of the view,
-# and so are the derates and uncertainty that the integrator applies at the top.
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-unset_timing_derate
-foreach clock [all_clocks] {
-    set_clock_uncertainty 0 $clock
-}
 read_spef $::env(FLOW_SPEF)
 
-write_timing_model -library_name pnc_$corner -cell_name pnc $::env(VIEW_LIB)
+# The view is written from the plain constraints of its mode and corner, less what the integrator applies
+# at the top: the board's driving cell, whose delay would be counted into every arc, the output load, the
+# derates and the uncertainty.
+set input [open $::env(VIEW_SDC)]
+set output [open $::env(VIEW_SDC_OUT) w]
+set dropped 0
+while {[gets $input line] >= 0} {
+    if {[regexp {^set_(driving_cell|load|timing_derate|clock_uncertainty)\s} $line]} {
+        incr dropped
+        continue
+    }
+    puts $output $line
+}
+close $input
+close $output
+puts "timing view: $dropped lines of the top's side left out of $::env(VIEW_SDC_OUT)"
+read_sdc $::env(VIEW_SDC_OUT)
+
+set library [file rootname [file tail $::env(VIEW_LIB)]]
+write_timing_model -library_name $library -cell_name pnc $::env(VIEW_LIB)
