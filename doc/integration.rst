@@ -32,12 +32,17 @@ Views
    * - ``pnc.lef``
      - abstract with the outline, the pins and every layer from Metal1 to
        TopMetal2 blocked over the whole outline
-   * - ``pnc.v``
-     - final netlist, without supply pins, fill cells included
+   * - ``pnc_logical.v``
+     - logical netlist for simulation, timing and equivalence, without
+       supply pins or physical-only cells
+   * - ``pnc_physical.v``
+     - physical netlist for LVS, every placed cell with its supply pins
    * - ``pnc_pins.csv``
      - every pin with its direction, edge, layer and centre
    * - ``pnc_slow.lib``, ``pnc_typical.lib``, ``pnc_fast.lib``
-     - timing views, one a corner
+     - timing views of the ``func`` mode, one a corner
+   * - ``pnc_bist_CORNER.lib``, ``pnc_shift_CORNER.lib``
+     - timing views of the ``bist`` and ``shift`` modes at each corner
    * - ``pnc_rc_max.spef``, ``pnc_rc_nominal.spef``, ``pnc_rc_min.spef``
      - parasitics that sign-off timed at the slow, typical and fast corner
    * - ``constraints/pnc_MODE_CORNER.sdc``
@@ -48,6 +53,34 @@ Views
    * - ``power/workload_1x/``
      - sign-off's drop at every supply pin and current in every supply
        wire and via at the workload's power, with its summary of each rail
+
+Netlists
+--------
+
+Both netlists are written from the final database. The first line of each
+says which it is, the commit of the script that wrote it and the SHA-256
+of the layout's DEF. A cell is taken as physical-only when the kit's
+Liberty gives it no signal pin, which holds for the fill cells
+(``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``) and the decap cells
+(``sg13g2_decap_4``, ``_8``). The kit has no tap cell. The antenna diode
+``sg13g2_antennanp`` has an input pin in the Liberty and loads its net, so
+its one instance (on ``scan_en``) stays in both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Instances, macros included
+     - Fill cells
+     - Supply pins
+   * - ``pnc_logical.v``
+     - 54,362
+     - none
+     - none
+   * - ``pnc_physical.v``
+     - 184,894
+     - 130,532
+     - ``VDD`` and ``VSS`` as ports and on every cell
 
 Outline and pins
 ----------------
@@ -240,10 +273,55 @@ clock's edge at the block's pin, so each input delay is the budget plus
 the mean arrival of the table above, and each output delay is the budget
 minus it. The project's constraints count the budgets from one register
 near the mean instead, with that register's clock path derated as well.
-Timed at the slow corner on run 23's layout, whose clock tree the
-release keeps, the port paths therefore have 0.10 ns more slack on
-inputs and 0.03 ns more on outputs with these files than with the
-project's, for setup and hold alike.
+On an input this costs 5% of the mean arrival. On an output the change
+depends on the port's register and can be negative, which fits a credit
+for the part of the tree that this register shares with the reference
+register. ``make handoff`` times every port path under both in each mode
+and corner. On the release layout with run 35's parasitics, the plain
+files change the port slack as below, for setup and hold alike, with each
+range taken over the three modes. Every port path keeps positive slack under both. The worst
+under the project's constraints is +0.480 ns for setup (``bist_done``,
+``bist`` mode, slow corner) and +0.081 ns for hold (``scan_in[3]``,
+``shift`` mode, fast corner), and +0.507 and +0.124 ns on the same paths
+with the plain files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - inputs
+     - ``clk``
+     - +0.102
+     - +0.065
+     - +0.043
+   * - inputs
+     - ``reg_clk``
+     - +0.044
+     - +0.028
+     - +0.019
+   * - outputs except ``scan_out``
+     - ``clk``
+     - +0.027
+     - +0.017
+     - 0 to +0.011
+   * - ``scan_out``
+     - ``clk``
+     - -0.084 to +0.027
+     - -0.032 to +0.017
+     - -0.022 to +0.011
+   * - ``rp_ack``, ``rp_rdata``
+     - ``reg_clk``
+     - -0.027 to -0.015
+     - -0.017 to -0.010
+     - -0.012 to -0.006
+
+The plain files are thus up to 0.102 ns more lenient than sign-off on
+inputs and up to 0.084 ns stricter on some outputs (``scan_out[1]`` at
+the slow corner in the ``func`` and ``shift`` modes).
 
 The constraints also hold what the top stands in for during sign-off:
 
@@ -260,44 +338,67 @@ Timing views
 ------------
 
 Each view is written in a session that reads its corner alone, on the
-final database with the parasitics of the same corner, in the ``func``
-mode.
+final database with the parasitics of the same corner. Its constraints are
+the plain SDC of its mode and corner without the board's driving cell,
+the output load, the derates and the uncertainty. A driving cell in these
+constraints would be counted into every arc of the view. The ``func``
+views are ``pnc_slow.lib``, ``pnc_typical.lib`` and ``pnc_fast.lib``, and
+each other mode has ``pnc_MODE_slow.lib``, ``pnc_MODE_typical.lib`` and
+``pnc_MODE_fast.lib``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Corner
      - Cells
      - Macros
      - Parasitics
      - ``clk`` minimum period (ns)
      - ``reg_clk`` minimum period (ns)
-   * - ``pnc_slow.lib``
+   * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
      - ``pnc_rc_max.spef``
      - 6.378
      - 3.269
-   * - ``pnc_typical.lib``
+   * - typical
      - 1.2 V, 25 C
      - 1.2 V, 25 C
      - ``pnc_rc_nominal.spef``
      - 3.845
      - 1.973
-   * - ``pnc_fast.lib``
+   * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
      - ``pnc_rc_min.spef``
      - 2.502
      - 1.248
 
+The minimum periods are those of the ``func`` and ``bist`` views. The
+``shift`` views have ``clk`` alone, with the same minimum period to
+within 0.1 ps.
+
 A view holds the setup and hold checks of each input, the delay of each
 output from its clock, the clock tree delays and the minimum period of
-each clock, without uncertainty or derates. The test ports ``test_mode``,
-``scan_en``, ``scan_in``, ``bist_mode``, ``bist_done`` and ``bist_fail``
-are constant or cut in the ``func`` mode and have no arcs in the views.
-Their timing at the top is checked flat, with the netlist, the SPEF and
-the ``shift`` and ``bist`` constraints.
+each clock, without uncertainty or derates. A port that is constant or
+unused in a mode has no arcs in that mode's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports without arcs
+   * - ``func``
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``,
+       ``bist_done``, ``bist_fail``
+   * - ``bist``
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``
+   * - ``shift``
+     - ``test_mode``, ``reg_clk``, ``reg_rst_n``
+
+In the ``shift`` views every other port is checked against ``clk`` or
+delayed from it, the register port included. ``test_mode`` is static in
+every mode and has no arcs in any view.
 
 Path exceptions with ``-through`` or ``-to`` are left out of the views.
 The block's only ones are the twelve commands for the six crossings of
