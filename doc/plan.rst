@@ -182,9 +182,23 @@ cycle with ``smp_valid`` high, unless the core is in reset or
 first one taken after reset. A sample taken at a spacing other than three
 cycles from the previous one sets the sticky cadence error and is marked
 as a stream break (sample 0 is always a stream start). A sample taken one
-or two cycles after the previous one is also an early sample, which the
-shared CORDIC stages cannot take (see below). The number of samples taken
-is kept in ``SAMPLE_COUNT``.
+or two cycles after the previous one is also an early sample, whose
+reference angle is not measured and whose beat sample is not rotated (see
+below). The number of samples taken is kept in ``SAMPLE_COUNT``.
+
+Each taken sample, early ones included, enters the phase path three, six
+or nine cycles after the one before it, or twelve or more, so that the
+shared CORDIC stages, the interpolator's multiplier and
+the registers that hold one sample's values between the units always see
+the steady cadence. A sample waits for this grid in ``pnc_sample_in`` with
+its delay and chirp start, and up to two samples can wait in order. At the
+steady cadence no sample waits. After an early sample every later sample
+waits, by up to six cycles, until the input pauses for six cycles or more.
+Early samples that come without such a pause between them therefore add
+up, and a sample taken while two wait pushes the older one into the phase
+path at once, off the grid. The phase, and every value that depends on
+it, is not defined from then on until the core is reset. The order of the
+samples, their count and their stream-break marks are kept in every case.
 
 Reference phase
 ~~~~~~~~~~~~~~~
@@ -208,13 +222,16 @@ holds atan(2^-i) in binary angles, rounded to nearest::
 19,079).
 
 The iterations run in three stages, each used by one sample for
-consecutive cycles, two iterations a cycle. Stage 1 runs the fold with
-iteration 0, then iterations 1 and 2, then 3 and 4. Stage 2 runs 5 and 6,
-7 and 8, then 9 and 10. Stage 3 runs 11 and 12, and iteration 13, which
-moves only *Z*, follows its register. The angle leaves seven cycles after
-the sample is taken, and stage 1 takes a new sample at most once in three
-cycles. An early sample is not started, and its angle *a(n)* is not
-computed.
+consecutive cycles. Stage 1 runs the fold with iteration 0, then
+iterations 1 and 2, then 3 and 4, feeding its register back. Stage 2 runs
+5 and 6 from stage 1, then 7 and 8, then 9 and 10. Stage 3 runs 11 and 12,
+and iteration 13, which moves only *Z*, follows its register. A pass
+counter of each stage, registered a cycle ahead, selects the shifts and
+the constants *T*. The angle leaves seven cycles after the sample enters,
+and stage 1 takes a new sample at most once in three cycles. An early
+sample is not started, and its angle *a(n)* is not computed. It still
+passes through the valid pipeline, flagged, so that the integrator
+updates for it seven cycles after it enters.
 
 Phase integrator
 ~~~~~~~~~~~~~~~~
@@ -332,14 +349,16 @@ The result is 16-bit I/Q with a gain of 4 x 1.6468 over the input, and
 never more than 19,079 in magnitude. It goes to the input ring with the
 sample's stream-break mark.
 
-The rotating CORDIC is shared in the same way as the vectoring one: three
-stages, each cycle running two iterations: the fold with iterations 0
-and 1, then 2 and 3, 4 and 5 in stage 1, 6 and 7 up to 10 and 11 in
-stage 2, and 12 and 13 into the result register, which is stage 3. The
-result is ready seven cycles after the start values. An early sample is not
-rotated. Its rotated sample repeats that of sample *n* - 1, and goes to
-the ring with the early sample's own stream-break mark. ``phid(n)`` of an
-early sample is not used.
+The rotating CORDIC is shared in the same way as the vectoring one, with
+three stages and two iterations a cycle. Stage 1 runs the fold with
+iterations 0 and 1, then 2 and 3, then 4 and 5. Stage 2 runs 6 and 7,
+8 and 9, then 10 and 11, and stage 3 runs 12 and 13 into the result
+register. The result is ready seven cycles after the start values. An
+early sample is not rotated, and its start values and result register are
+not loaded. Its rotated sample therefore repeats that of sample *n* - 1,
+and goes to the ring with the early sample's own stream-break mark, which
+travels beside the valid pipeline. ``phid(n)`` of an early sample is not
+used.
 
 Deskew
 ~~~~~~
@@ -597,6 +616,20 @@ for one cycle. All are on ``clk`` and the core reset.
      - data path
      - ``ref_freq[23:0]``, ``scale_forward[7:0]``, ``scale_inverse[7:0]``,
        ``deskew_enable``
+   * - ``pnc_window``
+     - ``pnc_sample_in``
+     - ``take_delay[23:0]`` and ``take_chirp``, the delay and chirp start
+       of a sample taken in this cycle
+   * - ``pnc_sample_in``
+     - ``pnc_window``, ``pnc_history``, ``pnc_cordic_vec``,
+       ``pnc_rotator``
+     - ``issue`` (strobe as a sample enters the phase path), with it
+       ``issue_early``, ``issue_delay[23:0]``, ``issue_chirp``, the
+       reference and beat sample and its stream-break mark
+   * - ``pnc_cordic_vec``
+     - ``pnc_phase_acc``
+     - ``angle_valid`` (strobe), ``angle[15:0]``, ``angle_early`` (with
+       the strobe: no angle, the step is kept)
    * - phase path (``pnc_rotator``)
      - ``pnc_ring``, ``pnc_deskew_ctrl``
      - ``rotated_valid`` (strobe), ``rotated_data[31:0]`` (I in 31:16),
