@@ -1,7 +1,12 @@
 #!/bin/bash
-# Proves a netlist of the flow, placed or final, equal to the RTL with scan_en held low and the scan outputs
-# taken off both designs. usage: tools/equiv.sh NETLIST WORK_DIR THREADS RTL_FILES...
+# Proves a netlist of the flow, placed or final, equal to the RTL after a reset of both domains, with scan_en
+# held low and the scan outputs taken off both designs. Exits 0 when equal, 1 when a difference was found,
+# 2 with no answer and above 2 when the proof could not run.
+# usage: tools/equiv.sh NETLIST WORK_DIR THREADS RTL_FILES...
 set -eo pipefail
+
+# a failure before the proof must not read as a verdict
+trap 'exit 3' ERR
 
 netlist=$1
 work=$(realpath -m "$2")
@@ -41,6 +46,8 @@ coarse_cells: true
 clock: ['clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, reg_rst_n: 0}
+reset_cycles: 2
 report_json: 'report.json'
 log_file: 'equiv.log'
 threads: $threads
@@ -48,4 +55,4 @@ budget_wall_s: 900
 JOB
 
 cd "$work"
-eqcheck --config job.yaml
+exec eqcheck --config job.yaml
