@@ -182,12 +182,6 @@ must follow the previous taken sample by exactly three cycles. Any other
 spacing sets the sticky ``CADENCE`` status bit, and the deskew restarts as
 described under Stream restart.
 
-A sample taken one or two cycles after the previous one is still taken
-and counted, but its reference angle is not measured. The phase
-integrator repeats the previous sample's phase step for it, and its
-rotated sample repeats the previous rotated sample. The samples before it
-are not changed.
-
 Window delay
 ------------
 

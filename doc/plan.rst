@@ -181,24 +181,8 @@ cycle with ``smp_valid`` high, unless the core is in reset or
 ``bist_mode`` is high. Samples are numbered *n* = 0, 1, 2, ... from the
 first one taken after reset. A sample taken at a spacing other than three
 cycles from the previous one sets the sticky cadence error and is marked
-as a stream break (sample 0 is always a stream start). A sample taken one
-or two cycles after the previous one is also an early sample, whose
-reference angle is not measured and whose beat sample is not rotated (see
-below). The number of samples taken is kept in ``SAMPLE_COUNT``.
-
-Each taken sample, early ones included, enters the phase path three, six
-or nine cycles after the one before it, or twelve or more, so that the
-shared CORDIC stages, the interpolator's multiplier and
-the registers that hold one sample's values between the units always see
-the steady cadence. A sample waits for this grid in ``pnc_sample_in`` with
-its delay and chirp start, and up to two samples can wait in order. At the
-steady cadence no sample waits. After an early sample every later sample
-waits, by up to six cycles, until the input pauses for six cycles or more.
-Early samples that come without such a pause between them therefore add
-up, and a sample taken while two wait pushes the older one into the phase
-path at once, off the grid. The phase, and every value that depends on
-it, is not defined from then on until the core is reset. The order of the
-samples, their count and their stream-break marks are kept in every case.
+as a stream break (sample 0 is always a stream start). The number of
+samples taken is kept in ``SAMPLE_COUNT``.
 
 Reference phase
 ~~~~~~~~~~~~~~~
@@ -221,18 +205,6 @@ holds atan(2^-i) in binary angles, rounded to nearest::
 *X* and *Y* stay within 16 bits (at most 4 x 2,048 x 1.4143 x 1.6468 =
 19,079).
 
-The iterations run in three stages, each used by one sample for
-consecutive cycles. Stage 1 runs the fold with iteration 0, then
-iterations 1 and 2, then 3 and 4, feeding its register back. Stage 2 runs
-5 and 6 from stage 1, then 7 and 8, then 9 and 10. Stage 3 runs 11 and 12,
-and iteration 13, which moves only *Z*, follows its register. A pass
-counter of each stage, registered a cycle ahead, selects the shifts and
-the constants *T*. The angle leaves seven cycles after the sample enters,
-and stage 1 takes a new sample at most once in three cycles. An early
-sample is not started, and its angle *a(n)* is not computed. It still
-passes through the valid pipeline, flagged, so that the integrator
-updates for it seven cycles after it enters.
-
 Phase integrator
 ~~~~~~~~~~~~~~~~
 
@@ -244,11 +216,6 @@ rest. ``REF_FREQ`` (24 bits) is the nominal beat in turns a sample times
     step(n)    = wrap16(a(n) - nominal(n))
     phi(n)     = wrap16(phi(n-1) + step(n))
     A(n+1)     = (A(n) + REF_FREQ) mod 2^24
-
-For an early sample the integrator takes the step of the sample before,
-``step(n) = step(n-1)``, in place of the formula above. Every other
-update of the sample is made as usual, so *phi* is off by at most one
-sample's laser phase change from then on.
 
 The step is the laser phase step over one sample plus the carrier step,
 the constant phase of the reference arm that ``REF_FREQ`` does not remove.
@@ -348,17 +315,6 @@ with a rotating CORDIC of 14 iterations on 16-bit values::
 The result is 16-bit I/Q with a gain of 4 x 1.6468 over the input, and
 never more than 19,079 in magnitude. It goes to the input ring with the
 sample's stream-break mark.
-
-The rotating CORDIC is shared in the same way as the vectoring one, with
-three stages and two iterations a cycle. Stage 1 runs the fold with
-iterations 0 and 1, then 2 and 3, then 4 and 5. Stage 2 runs 6 and 7,
-8 and 9, then 10 and 11, and stage 3 runs 12 and 13 into the result
-register. The result is ready seven cycles after the start values. An
-early sample is not rotated, and its start values and result register are
-not loaded. Its rotated sample therefore repeats that of sample *n* - 1,
-and goes to the ring with the early sample's own stream-break mark, which
-travels beside the valid pipeline. ``phid(n)`` of an early sample is not
-used.
 
 Deskew
 ~~~~~~
@@ -616,20 +572,6 @@ for one cycle. All are on ``clk`` and the core reset.
      - data path
      - ``ref_freq[23:0]``, ``scale_forward[7:0]``, ``scale_inverse[7:0]``,
        ``deskew_enable``
-   * - ``pnc_window``
-     - ``pnc_sample_in``
-     - ``take_delay[23:0]`` and ``take_chirp``, the delay and chirp start
-       of a sample taken in this cycle
-   * - ``pnc_sample_in``
-     - ``pnc_window``, ``pnc_history``, ``pnc_cordic_vec``,
-       ``pnc_rotator``
-     - ``issue`` (strobe as a sample enters the phase path), with it
-       ``issue_early``, ``issue_delay[23:0]``, ``issue_chirp``, the
-       reference and beat sample and its stream-break mark
-   * - ``pnc_cordic_vec``
-     - ``pnc_phase_acc``
-     - ``angle_valid`` (strobe), ``angle[15:0]``, ``angle_early`` (with
-       the strobe: no angle, the step is kept)
    * - phase path (``pnc_rotator``)
      - ``pnc_ring``, ``pnc_deskew_ctrl``
      - ``rotated_valid`` (strobe), ``rotated_data[31:0]`` (I in 31:16),

@@ -7,9 +7,7 @@ generates the stimulus and the expected output stream of each case into
 ``tests/cases/``, and the self-checking testbench (``tb/pnc_tb.sv``)
 drives the ports from those files and compares every output sample. The
 testbench is written from the specification and the interface document,
-and runs the same in Verilator and in the four-state simulator. A second
-bench of the same top (``tests/pnc_early_tb.sv``) sends the early samples,
-which no case of the first bench contains.
+and runs the same in Verilator and in the four-state simulator.
 
 Case files
 ----------
@@ -51,16 +49,6 @@ generator, and its first word is the number of entries that follow it.
    * - ``trace.mem``
      - 64 bits: ``phi`` (63:48), ``phid`` (47:32), rotated sample (31:0)
      - the model's internal values a sample, for debugging only
-   * - ``spacing.mem``
-     - 64 bits: sample index (63:32), cycles (31:0)
-     - the sample follows the one before it by that many cycles instead
-       of three (pauses of ``breaks.mem`` are not listed); only in cases
-       with such samples
-   * - ``streams.mem``
-     - 64 bits: first sample (63:32), whole blocks (31:0)
-     - every stream that the model starts, in order; the samples after a
-       stream's whole blocks and before the next stream are not output;
-       written with ``spacing.mem``
 
 The generator is ``model/make_cases.py``. ``make cases`` rebuilds every
 case, and the committed files must equal its output.
@@ -122,50 +110,6 @@ the runs together take less than 40 seconds in Verilator. The self-test
 run checks ``bist_done`` to the cycle (5,138 cycles after ``rst_n`` rises,
 5,136 in test mode), and its test-mode part checks that every disabled
 macro fails.
-
-Second bench
-------------
-
-``tests/pnc_early_tb.sv`` (module ``pnc_early_tb``) has one run,
-``+case=early``. It sends the ``early`` case with the spacings of
-``spacing.mem`` and the pauses of ``breaks.mem``, keeps ``out_ready``
-high, and checks the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - When
-   * - every output against ``expect.mem``; for each block that differs,
-       the output that differs most and the rotated sample behind it
-     - each output
-   * - the outputs so far are exactly the whole blocks of the streams
-       before the pause, so the block being collected at the break was
-       dropped
-     - at the end of each pause
-   * - ``CADENCE`` set, then cleared by a write of 1 and read as 0
-       (samples one or two cycles apart are checked once, after the last)
-     - after each sample that breaks the cadence
-   * - ``SAMPLE_COUNT``, which counts the early samples
-     - in each pause
-   * - ``STATUS``, ``SAMPLE_COUNT``, ``BLOCK_COUNT`` and ``DELAY``
-     - at the end
-
-The run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error``,
-has a watchdog of 60,000 cycles, and takes well under a second in
-Verilator. The sign-off configuration lists the bench as an extra bench.
-The coverage and mutant checks run it, and the bench check runs the first
-bench alone.
-
-The model decides where each stream starts. A break in a stream with no
-whole block starts a new stream at once, because the engine is idle.
-After a break in a stream with a whole block, the samples are discarded
-while the inverse pass of its last whole block can still be running,
-that is, when they are taken less than *F* + 2\ *N* cycles (544 at 128
-points) after that block's last sample. The first sample taken 1,800 or
-more cycles after the stream's last sample starts the next stream. The
-specification leaves a sample between the two open, and the model
-refuses it.
 
 Own checks
 ----------

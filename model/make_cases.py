@@ -157,37 +157,20 @@ def build_cases(log2_len):
     cases["saturation"].update(scale=0x1510, weight_gain=1.9)
 
     cases["registers"] = dict(samples=[], delays=[], breaks=[], deskew=False, registers_only=True)
-
-    # Early samples, each with its stream's outcome fixed: inside the first block of a stream, where
-    # the engine is idle and the early sample starts the next stream, or after whole blocks, with a
-    # pause behind it so that the sample after the pause starts the next stream. Deskew is off, so
-    # each output follows one rotated sample.
-    spacing = [(40, 2)]
-    breaks = []
-    start = 40
-    for cycles, offset in (((1,), block - 1), ((2,), block // 2), ((1, 1), block // 3), ((4,), 2 * block // 3)):
-        early = start + 4 * block + offset
-        spacing += [(early + k, gap) for k, gap in enumerate(cycles)]
-        start = early + len(cycles)
-        breaks.append(start)
-    early = start + 2 * block // 3
-    spacing += [(early, 1), (early + 1, 1)]
-    count = early + 1 + 4 * block
-    cases["early"] = noise_case(10, count, [(0, 300.75)], deskew=False, breaks=breaks)
-    cases["early"]["spacing"] = spacing
     return cases
 
 
 def check_streams(name, case, log2_len):
     block = new_samples(log2_len)
-    streams = model.stream_plan(len(case["samples"]), case["breaks"], case.get("spacing", ()), log2_len)
+    edges = [0] + list(case["breaks"]) + [len(case["samples"])]
     blocks = 0
-    for number, (first, length) in enumerate(streams):
-        if number == len(streams) - 1 and (first + length != len(case["samples"]) or length % block):
-            raise ValueError(f"{name}: last stream of {length} samples is not whole blocks")
-        if number < len(streams) - 1 and length % block == 0:
-            raise ValueError(f"{name}: break after sample {first + length - 1} falls on a block boundary")
-        blocks += length // block
+    for start, end in zip(edges, edges[1:]):
+        last = end == len(case["samples"])
+        if last and (end - start) % block:
+            raise ValueError(f"{name}: last stream of {end - start} samples is not whole blocks")
+        if not last and (end - start) % block == 0:
+            raise ValueError(f"{name}: break at sample {end} falls on a block boundary")
+        blocks += (end - start) // block
     if len(case["samples"]) > MAX_SAMPLES or blocks > MAX_BLOCKS:
         raise ValueError(f"{name}: {len(case['samples'])} samples in {blocks} blocks is over the bench limits")
     return blocks
@@ -208,8 +191,7 @@ def write_case(folder, case, log2_len):
         registers = [(model.REG_REF_FREQ, REF_FREQ), (model.REG_SCALE, scale),
                      (model.REG_CONTROL, int(case["deskew"]))]
 
-    spacing = case.get("spacing", [])
-    options = dict(delays=case["delays"], breaks=case["breaks"], spacing=spacing, ref_freq=REF_FREQ,
+    options = dict(delays=case["delays"], breaks=case["breaks"], ref_freq=REF_FREQ,
                    scale=scale, enable=case["deskew"], log2_len=log2_len)
     output, trace, _ = model.run(case["samples"], weights=weights, **options)
     alternate = []
@@ -227,11 +209,6 @@ def write_case(folder, case, log2_len):
     write_mem(folder / "expect.mem", [model.pack_iq(*s) for s in output], 8)
     write_mem(folder / "expect_alt.mem", [model.pack_iq(*s) for s in alternate], 8)
     write_mem(folder / "trace.mem", [model.pack_trace(*t) for t in trace], 16)
-    if spacing:
-        block = new_samples(log2_len)
-        streams = model.stream_plan(len(case["samples"]), case["breaks"], spacing, log2_len)
-        write_mem(folder / "spacing.mem", [(index << 32) | cycles for index, cycles in spacing], 16)
-        write_mem(folder / "streams.mem", [model.pack_stream(first, length // block) for first, length in streams], 16)
     return len(case["samples"]), len(output)
 
 
@@ -248,8 +225,7 @@ def main():
         blocks = check_streams(name, case, args.log2_len)
         samples, outputs = write_case(Path(args.out) / name, case, args.log2_len)
         breaks = " ".join(str(b) for b in case["breaks"]) or "none"
-        spacing = "".join(f", sample {index} after {cycles}" for index, cycles in case.get("spacing", []))
-        print(f"{name}: {samples} samples, {blocks} blocks, {outputs} outputs, breaks {breaks}{spacing}")
+        print(f"{name}: {samples} samples, {blocks} blocks, {outputs} outputs, breaks {breaks}")
     return 0
 
 

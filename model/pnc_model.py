@@ -18,10 +18,6 @@ REG_CONTROL = 0x001
 REG_REF_FREQ = 0x002
 REG_SCALE = 0x003
 
-CADENCE = 3
-BREAK_PAUSE = 3000
-IDLE_AFTER = 1800
-
 
 def wrap16(value):
     return ((value + 32768) & 0xFFFF) - 32768
@@ -127,8 +123,6 @@ class PhasePath:
         self.held_carrier = 0
         self.sweep = 0
         self.sweep_step = 0
-        self.last_step = 0
-        self.last_rotated = (0, 0)
 
     def set_delay(self, raw):
         self.pending, clamped = clamp_delay(raw)
@@ -144,10 +138,8 @@ class PhasePath:
     def tap(self, index):
         return self.history[index] if index >= 0 else 0
 
-    def step(self, ref_i, ref_q, beat_i, beat_q, early=False):
+    def step(self, ref_i, ref_q, beat_i, beat_q):
         n = self.count
-        if early and n == 0:
-            raise ValueError("sample 0 cannot be early")
         if self.pending is not None:
             self.delay = self.pending
             self.pending = None
@@ -155,14 +147,10 @@ class PhasePath:
         elif n == 0:
             self.start_chirp()
 
-        # integrator and carrier loop, an early sample repeating the step before it
-        if early:
-            step = self.last_step
-        else:
-            angle = cordic_vector(ref_i, ref_q)
-            nominal = self.accumulator >> 8
-            step = wrap16(angle - nominal)
-        self.last_step = step
+        # integrator and carrier loop
+        angle = cordic_vector(ref_i, ref_q)
+        nominal = self.accumulator >> 8
+        step = wrap16(angle - nominal)
         phi = wrap16(self.phase + step)
         error = wrap16(step - (self.carrier >> 8))
         self.carrier = (self.carrier + 4 * error) & 0xFFFFFF
@@ -175,13 +163,9 @@ class PhasePath:
         phid = farrow(self.tap(p + 1), self.tap(p), self.tap(p - 1), self.tap(p - 2),
                       self.fraction, self.held_carrier)
 
-        # rotation, an early sample repeating the result before it
-        if early:
-            rotated = self.last_rotated
-        else:
-            theta = wrap16(phi - phid + (self.sweep >> 8))
-            rotated = cordic_rotate(beat_i, beat_q, wrap16(-theta))
-        self.last_rotated = rotated
+        # rotation
+        theta = wrap16(phi - phid + (self.sweep >> 8))
+        rotated = cordic_rotate(beat_i, beat_q, wrap16(-theta))
         self.sweep = (self.sweep + self.sweep_step) & 0xFFFFFF
         self.count += 1
         return phi, phid, rotated
@@ -320,79 +304,31 @@ class Deskew:
         return output
 
 
-def sample_gaps(count, breaks=(), spacing=()):
-    gaps = [CADENCE] * count
-    for index, cycles in spacing:
-        if not 0 < index < count or cycles < 1:
-            raise ValueError(f"spacing of {cycles} cycles at sample {index}")
-        gaps[index] = cycles
-    for index in breaks:
-        if 0 < index < count:
-            gaps[index] = CADENCE + BREAK_PAUSE
-    return gaps
-
-
-# Streams as (first sample, samples). A break into a stream that holds a whole block waits for
-# the engine, which is still busy until the inverse pass of that block has been read in and is
-# idle IDLE_AFTER cycles after the last sample of the stream. The specification leaves a sample
-# between the two open, so it is refused.
-def stream_plan(count, breaks=(), spacing=(), log2_len=LOG2_LEN):
-    size = 1 << log2_len
-    new = size - size // 4
-    busy = 3 * new + 2 * size
-    gaps = sample_gaps(count, breaks, spacing)
-    streams = []
-    taken_at = []
-    cycle = 0
-    draining = None
-    for n in range(count):
-        if n:
-            cycle += gaps[n]
-        taken_at.append(cycle)
-        marked = n == 0 or gaps[n] != CADENCE
-        if marked and draining is None and streams:
-            first, length = streams[-1]
-            whole = length // new
-            if whole:
-                last_whole = taken_at[first + whole * new - 1]
-                draining = (last_whole + busy, taken_at[first + length - 1] + IDLE_AFTER)
-        if draining is not None:
-            busy_until, idle_from = draining
-            if cycle < busy_until:
-                continue
-            if cycle < idle_from:
-                raise ValueError(f"sample {n} comes {cycle - idle_from + IDLE_AFTER} cycles after its "
-                                 "stream ended, where the engine may or may not be idle")
-            draining = None
-            marked = True
-        if marked:
-            streams.append([n, 0])
-        streams[-1][1] += 1
-    return [tuple(stream) for stream in streams]
-
-
 def weight_pair(word):
     return signed(word >> 16, 16), signed(word, 16)
 
 
 def run(samples, delays=(), breaks=(), ref_freq=0, scale=DEFAULT_SCALE, enable=False,
-        weights=None, log2_len=LOG2_LEN, spacing=()):
+        weights=None, log2_len=LOG2_LEN):
     path = PhasePath(ref_freq)
     delay_at = dict(delays)
-    gaps = sample_gaps(len(samples), breaks, spacing)
+    break_at = set(breaks)
+    streams = [[]]
     trace = []
     for n, (ref_i, ref_q, beat_i, beat_q) in enumerate(samples):
         if n in delay_at:
             path.set_delay(delay_at[n])
-        early = n > 0 and gaps[n] < CADENCE
-        phi, phid, rotated = path.step(ref_i, ref_q, beat_i, beat_q, early)
+        if n in break_at and streams[-1]:
+            streams.append([])
+        phi, phid, rotated = path.step(ref_i, ref_q, beat_i, beat_q)
         trace.append((phi, phid, rotated))
+        streams[-1].append(rotated)
 
     pairs = [weight_pair(w) for w in weights] if weights else None
     deskew = Deskew(log2_len, scale, enable, pairs)
     output = []
-    for first, length in stream_plan(len(samples), breaks, spacing, log2_len):
-        output.extend(deskew.stream([rotated for _, _, rotated in trace[first:first + length]]))
+    for stream in streams:
+        output.extend(deskew.stream(stream))
     return output, trace, path
 
 
@@ -414,10 +350,6 @@ def pack_trace(phi, phid, rotated):
     return ((phi & 0xFFFF) << 48) | ((phid & 0xFFFF) << 32) | pack_iq(*rotated)
 
 
-def pack_stream(first, blocks):
-    return (first << 32) | blocks
-
-
 def run_case_folder(folder, log2_len=LOG2_LEN):
     folder = Path(folder)
     settings = {REG_REF_FREQ: 0, REG_SCALE: DEFAULT_SCALE, REG_CONTROL: 0}
@@ -427,20 +359,11 @@ def run_case_folder(folder, log2_len=LOG2_LEN):
                for w in read_mem(folder / "samples.mem")]
     delays = [(w >> 32, w & 0xFFFFFF) for w in read_mem(folder / "delays.mem")]
     breaks = read_mem(folder / "breaks.mem")
-    spacing = []
-    if (folder / "spacing.mem").exists():
-        spacing = [(w >> 32, w & 0xFFFFFFFF) for w in read_mem(folder / "spacing.mem")]
-    options = dict(delays=delays, breaks=breaks, spacing=spacing, ref_freq=settings[REG_REF_FREQ] & 0xFFFFFF,
+    options = dict(delays=delays, breaks=breaks, ref_freq=settings[REG_REF_FREQ] & 0xFFFFFF,
                    scale=settings[REG_SCALE] & 0xFFFF, enable=bool(settings[REG_CONTROL] & 1),
                    log2_len=log2_len)
 
     failures = []
-    if (folder / "streams.mem").exists():
-        block = (1 << log2_len) - (1 << log2_len) // 4
-        plan = [pack_stream(first, length // block)
-                for first, length in stream_plan(len(samples), breaks, spacing, log2_len)]
-        if plan != read_mem(folder / "streams.mem"):
-            failures.append("streams.mem")
     output, trace, _ = run(samples, weights=read_mem(folder / "weights.mem"), **options)
     if [pack_iq(*s) for s in output] != read_mem(folder / "expect.mem"):
         failures.append("expect.mem")

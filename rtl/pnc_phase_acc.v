@@ -4,7 +4,6 @@ module pnc_phase_acc (
     input             scan_en,
     input      [23:0] ref_freq,
     input             angle_valid,
-    input             angle_early,
     input      [15:0] angle,
     output reg        step_valid,
     output reg [15:0] step,
@@ -13,21 +12,12 @@ module pnc_phase_acc (
     output reg [23:0] carrier
 );
 
-    wire nominal_clk;
     wire step_clk;
     wire phase_clk;
 
-    pnc_clock_gate u_nominal_gate (
-        .clk(clk),
-        .enable(angle_valid),
-        .scan_en(scan_en),
-        .gated_clk(nominal_clk)
-    );
-
-    // an early sample has no angle and keeps the step before it
     pnc_clock_gate u_step_gate (
         .clk(clk),
-        .enable(angle_valid & ~angle_early),
+        .enable(angle_valid),
         .scan_en(scan_en),
         .gated_clk(step_clk)
     );
@@ -52,23 +42,19 @@ module pnc_phase_acc (
     // nominal beat off
     reg [23:0] nominal;
 
-    always @(posedge nominal_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            nominal <= 24'd0;
-        end else begin
-            nominal <= nominal + ref_freq;
-        end
-    end
-
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
+            nominal <= 24'd0;
             step <= 16'd0;
         end else begin
+            nominal <= nominal + ref_freq;
             step <= angle - nominal[23:8];
         end
     end
 
     // integrator and carrier loop
+    // Both recurrences close in one cycle, so a sample that comes early
+    // after a cadence error still leaves the state as the arithmetic gives it.
     wire [15:0] error = step - carrier[23:8];
 
     always @(posedge phase_clk or negedge rst_n) begin

@@ -30,12 +30,8 @@ module pnc_phase_path #(
 
     // sample input
     wire        take;
-    wire [23:0] take_delay;
-    wire        take_chirp;
     wire        issue;
-    wire        issue_early;
-    wire [23:0] issue_delay;
-    wire        issue_chirp;
+    wire        issue_held;
     wire [11:0] ref_i;
     wire [11:0] ref_q;
     wire [11:0] beat_i;
@@ -52,13 +48,9 @@ module pnc_phase_path #(
         .smp_beat_i(smp_beat_i),
         .smp_beat_q(smp_beat_q),
         .smp_valid(smp_valid),
-        .take_delay(take_delay),
-        .take_chirp(take_chirp),
         .take(take),
         .issue(issue),
-        .issue_early(issue_early),
-        .issue_delay(issue_delay),
-        .issue_chirp(issue_chirp),
+        .issue_held(issue_held),
         .ref_i(ref_i),
         .ref_q(ref_q),
         .beat_i(beat_i),
@@ -85,11 +77,8 @@ module pnc_phase_path #(
         .smp_valid(smp_valid),
         .ref_freq(ref_freq),
         .take(take),
-        .take_delay(take_delay),
-        .take_chirp(take_chirp),
         .issue(issue),
-        .issue_delay(issue_delay),
-        .issue_chirp(issue_chirp),
+        .issue_held(issue_held),
         .delay_int(delay_int),
         .chirp_late(chirp_late),
         .fraction_late(fraction_late),
@@ -100,7 +89,6 @@ module pnc_phase_path #(
 
     // reference phase
     wire        angle_valid;
-    wire        angle_early;
     wire [15:0] angle;
 
     pnc_cordic_vec u_cordic_vec (
@@ -108,11 +96,9 @@ module pnc_phase_path #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .in_valid(issue),
-        .in_early(issue_early),
         .in_i(ref_i),
         .in_q(ref_q),
         .angle_valid(angle_valid),
-        .angle_early(angle_early),
         .angle(angle)
     );
 
@@ -128,7 +114,6 @@ module pnc_phase_path #(
         .scan_en(scan_en),
         .ref_freq(ref_freq),
         .angle_valid(angle_valid),
-        .angle_early(angle_early),
         .angle(angle),
         .step_valid(step_valid),
         .step(step),
@@ -188,7 +173,6 @@ module pnc_phase_path #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .issue(issue),
-        .issue_early(issue_early),
         .beat_i(beat_i),
         .beat_q(beat_q),
         .stream_break(stream_break),

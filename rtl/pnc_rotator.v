@@ -3,7 +3,6 @@ module pnc_rotator (
     input                rst_n,
     input                scan_en,
     input                issue,
-    input                issue_early,
     input         [11:0] beat_i,
     input         [11:0] beat_q,
     input                stream_break,
@@ -38,31 +37,21 @@ module pnc_rotator (
         endcase
     endfunction
 
-    // one iteration on {x, y, z}, turning z towards zero, in the pass selected
+    // one iteration on {x, y, z}, turning z towards zero
     function [47:0] iterate;
         input [47:0] state;
-        input        pass_second;
-        input        pass_third;
-        input integer first;
-        input integer second;
-        input integer third;
+        input integer i;
         reg signed [15:0] x;
         reg signed [15:0] y;
         reg        [15:0] z;
-        reg signed [15:0] x_shifted;
-        reg signed [15:0] y_shifted;
-        reg        [15:0] turn;
         begin
             x = state[47:32];
             y = state[31:16];
             z = state[15:0];
-            x_shifted = pass_third ? x >>> third : pass_second ? x >>> second : x >>> first;
-            y_shifted = pass_third ? y >>> third : pass_second ? y >>> second : y >>> first;
-            turn = pass_third ? arctan(third) : pass_second ? arctan(second) : arctan(first);
             if (!z[15]) begin
-                iterate = {x - y_shifted, y + x_shifted, z - turn};
+                iterate = {x - (y >>> i), y + (x >>> i), z - arctan(i)};
             end else begin
-                iterate = {x + y_shifted, y - x_shifted, z + turn};
+                iterate = {x + (y >>> i), y - (x >>> i), z + arctan(i)};
             end
         end
     endfunction
@@ -74,7 +63,7 @@ module pnc_rotator (
     reg [2:0]  beat_slot;
     reg [2:0]  angle_slot;
     reg [2:0]  read_slot;
-    wire [25:0] beat_store [0:7];
+    wire [24:0] beat_store [0:7];
     wire [15:0] angle_store [0:7];
     reg [20:10] stage;
 
@@ -121,11 +110,11 @@ module pnc_rotator (
                 .gated_clk(angle_clk)
             );
 
-            reg [25:0] beat_entry;
+            reg [24:0] beat_entry;
             reg [15:0] angle_entry;
 
             always @(posedge beat_clk) begin
-                beat_entry <= {stream_break, issue_early, beat_i, beat_q};
+                beat_entry <= {stream_break, beat_i, beat_q};
             end
 
             always @(posedge angle_clk) begin
@@ -146,7 +135,7 @@ module pnc_rotator (
         .gated_clk(read_clk)
     );
 
-    reg [25:0] beat_ready;
+    reg [24:0] beat_ready;
     reg [15:0] partial_ready;
 
     always @(posedge read_clk) begin
@@ -162,19 +151,17 @@ module pnc_rotator (
     wire signed [15:0] x_in = {{2{beat_ready[23]}}, beat_ready[23:12], 2'b00};
     wire signed [15:0] y_in = {{2{beat_ready[11]}}, beat_ready[11:0], 2'b00};
 
-    // an early sample is not rotated and leaves its start values unchanged
-    wire start = stage[20] & ~beat_ready[24];
-
     reg        [15:0] start_z;
     reg signed [15:0] start_x;
     reg signed [15:0] start_y;
     reg signed [15:0] start_x_negated;
     reg signed [15:0] start_y_negated;
+    reg               start_break;
     wire              start_clk;
 
     pnc_clock_gate u_start_gate (
         .clk(clk),
-        .enable(start),
+        .enable(stage[20]),
         .scan_en(scan_en),
         .gated_clk(start_clk)
     );
@@ -185,93 +172,74 @@ module pnc_rotator (
         start_y <= y_in;
         start_x_negated <= -x_in;
         start_y_negated <= -y_in;
+        start_break <= beat_ready[24];
     end
 
-    // sample and pass valids
-    // valid and mark carry every sample with its stream-break mark, run only
-    // the rotated ones, and its bits select each stage's pass.
+    // stage valids
     reg [7:1] valid;
-    reg [7:1] run;
-    reg       first_again;
-    reg       second_again;
-    reg [7:1] mark;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid <= 7'd0;
-            run <= 7'd0;
-            first_again <= 1'b0;
-            second_again <= 1'b0;
             rotated_valid <= 1'b0;
         end else begin
             valid <= {valid[6:1], stage[20]};
-            run <= {run[6:1], start};
-            first_again <= run[1] | run[2];
-            second_again <= run[4] | run[5];
             rotated_valid <= valid[7];
         end
     end
 
-    always @(posedge clk) begin
-        mark <= {mark[6:1], beat_ready[25]};
-        rotated_break <= mark[7];
-    end
+    wire [6:0] stage_clk;
 
-    wire first_clk;
-    wire second_clk;
-    wire result_clk;
-
-    pnc_clock_gate u_first_gate (
-        .clk(clk),
-        .enable(run[1] | first_again),
-        .scan_en(scan_en),
-        .gated_clk(first_clk)
-    );
-
-    pnc_clock_gate u_second_gate (
-        .clk(clk),
-        .enable(run[4] | second_again),
-        .scan_en(scan_en),
-        .gated_clk(second_clk)
-    );
-
-    pnc_clock_gate u_result_gate (
-        .clk(clk),
-        .enable(run[7]),
-        .scan_en(scan_en),
-        .gated_clk(result_clk)
-    );
+    generate
+        for (k = 0; k < 7; k = k + 1) begin : g_gate
+            pnc_clock_gate u_gate (
+                .clk(clk),
+                .enable(valid[k+1]),
+                .scan_en(scan_en),
+                .gated_clk(stage_clk[k])
+            );
+        end
+    endgenerate
 
     // outer half-plane folded in
     wire        fold = start_z[15] ^ start_z[14];
     wire [47:0] folded = fold ? {start_x_negated, start_y_negated, ~start_z[15], start_z[14:0]} :
                                 {start_x, start_y, start_z};
 
-    // stage 1: fold with 0 and 1, then 2 and 3, then 4 and 5
+    // two iterations a stage
+    wire [47:0] state [0:5];
+    wire [5:0]  break_flag;
     reg  [47:0] first_state;
-    wire [47:0] first_source = first_again ? first_state : folded;
-    wire [47:0] first_half = iterate(first_source, run[2], run[3], 0, 2, 4);
-    wire [47:0] first_pair = iterate(first_half, run[2], run[3], 1, 3, 5);
+    reg         first_break;
 
-    always @(posedge first_clk) begin
-        first_state <= first_pair;
+    always @(posedge stage_clk[0]) begin
+        first_state <= iterate(iterate(folded, 0), 1);
+        first_break <= start_break;
     end
 
-    // stage 2: 6 and 7, 8 and 9, 10 and 11
-    reg  [47:0] second_state;
-    wire [47:0] second_source = second_again ? second_state : first_state;
-    wire [47:0] second_half = iterate(second_source, run[5], run[6], 6, 8, 10);
-    wire [47:0] second_pair = iterate(second_half, run[5], run[6], 7, 9, 11);
+    assign state[0] = first_state;
+    assign break_flag[0] = first_break;
 
-    always @(posedge second_clk) begin
-        second_state <= second_pair;
-    end
+    generate
+        for (k = 1; k < 6; k = k + 1) begin : g_stage
+            reg [47:0] stage_state;
+            reg        stage_break;
 
-    // stage 3: 12 and 13 into the result, which an early sample leaves as it is
-    wire [47:0] last = iterate(iterate(second_state, 1'b0, 1'b0, 12, 12, 12), 1'b0, 1'b0, 13, 13, 13);
+            always @(posedge stage_clk[k]) begin
+                stage_state <= iterate(iterate(state[k-1], 2 * k), 2 * k + 1);
+                stage_break <= break_flag[k-1];
+            end
 
-    always @(posedge result_clk) begin
+            assign state[k] = stage_state;
+            assign break_flag[k] = stage_break;
+        end
+    endgenerate
+
+    wire [47:0] last = iterate(iterate(state[5], 12), 13);
+
+    always @(posedge stage_clk[6]) begin
         rotated_data <= last[47:16];
+        rotated_break <= break_flag[5];
     end
 
 endmodule

@@ -8,13 +8,9 @@ module pnc_sample_in (
     input      [11:0] smp_beat_i,
     input      [11:0] smp_beat_q,
     input             smp_valid,
-    input      [23:0] take_delay,
-    input             take_chirp,
     output            take,
     output            issue,
-    output            issue_early,
-    output     [23:0] issue_delay,
-    output            issue_chirp,
+    output            issue_held,
     output     [11:0] ref_i,
     output     [11:0] ref_q,
     output     [11:0] beat_i,
@@ -47,7 +43,6 @@ module pnc_sample_in (
     reg [2:0] since_take;
     wire      off_cadence = since_take != 3'd3;
     wire      new_break = first | off_cadence;
-    wire      new_early = ~first & ((since_take == 3'd1) | (since_take == 3'd2));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -83,31 +78,25 @@ module pnc_sample_in (
     end
 
     // issue grid
-    // Every sample, early ones too, is passed on a multiple of three cycles
-    // after the last, so that the shared CORDIC stages, the interpolator's
-    // multiplier and the single-sample registers of the phase path see the
-    // steady cadence. Up to two taken samples wait in order. A sample taken
-    // while two wait pushes the older one out at once, off the grid.
-    reg       held_first;
-    reg       held_second;
+    // A sample is passed on 0 to 2 cycles after it is taken, so that issues
+    // stay a multiple of three cycles apart while the interpolator's shared
+    // multiplier still holds earlier samples. A sample taken while another
+    // waits pushes the waiting one out at once.
+    reg       held;
     reg [3:0] since_issue;
     wire      grid_open = (since_issue == 4'd3) | (since_issue == 4'd6) | (since_issue == 4'd9) | (since_issue == 4'd12);
-    wire      issue_held = held_first & (grid_open | (take & held_second));
-    wire      issue_new = take & ~held_first & grid_open;
-    wire      hold_shift = issue_held & held_second;
-    wire      hold_first = take & ~issue_new & (~held_first | (issue_held & ~held_second));
-    wire      hold_second = take & held_first & ~(issue_held & ~held_second);
+    wire      issue_new = take & ~held & grid_open;
+    wire      hold_load = take & ~issue_new;
 
+    assign issue_held = held & (grid_open | take);
     assign issue = issue_held | issue_new;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_first <= 1'b0;
-            held_second <= 1'b0;
+            held <= 1'b0;
             since_issue <= 4'd12;
         end else begin
-            held_first <= held_second | (held_first & ~issue_held) | hold_first;
-            held_second <= hold_second | (held_second & ~issue_held);
+            held <= hold_load | (held & ~issue_held);
             if (issue) begin
                 since_issue <= 4'd1;
             end else if (since_issue != 4'd12) begin
@@ -116,45 +105,29 @@ module pnc_sample_in (
         end
     end
 
-    wire first_clk;
-    wire second_clk;
+    wire hold_clk;
 
-    pnc_clock_gate u_first_gate (
+    pnc_clock_gate u_hold_gate (
         .clk(clk),
-        .enable(hold_first | hold_shift),
+        .enable(hold_load),
         .scan_en(scan_en),
-        .gated_clk(first_clk)
+        .gated_clk(hold_clk)
     );
 
-    pnc_clock_gate u_second_gate (
-        .clk(clk),
-        .enable(hold_second),
-        .scan_en(scan_en),
-        .gated_clk(second_clk)
-    );
+    reg [47:0] hold_sample;
+    reg        hold_break;
 
-    // sample, break, early flag, delay and chirp start
-    wire [74:0] taken = {port_sample, new_break, new_early, take_delay, take_chirp};
-    reg  [74:0] first_entry;
-    reg  [74:0] second_entry;
-
-    always @(posedge first_clk) begin
-        first_entry <= hold_shift ? second_entry : taken;
+    always @(posedge hold_clk) begin
+        hold_sample <= port_sample;
+        hold_break <= new_break;
     end
 
-    always @(posedge second_clk) begin
-        second_entry <= taken;
-    end
+    wire [47:0] sample = held ? hold_sample : port_sample;
 
-    wire [74:0] issued = issue_held ? first_entry : taken;
-
-    assign ref_i = issued[74:63];
-    assign ref_q = issued[62:51];
-    assign beat_i = issued[50:39];
-    assign beat_q = issued[38:27];
-    assign stream_break = issued[26];
-    assign issue_early = issued[25];
-    assign issue_delay = issued[24:1];
-    assign issue_chirp = issued[0];
+    assign ref_i = sample[47:36];
+    assign ref_q = sample[35:24];
+    assign beat_i = sample[23:12];
+    assign beat_q = sample[11:0];
+    assign stream_break = held ? hold_break : new_break;
 
 endmodule

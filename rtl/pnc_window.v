@@ -9,11 +9,8 @@ module pnc_window (
     input             smp_valid,
     input      [23:0] ref_freq,
     input             take,
-    output     [23:0] take_delay,
-    output            take_chirp,
     input             issue,
-    input      [23:0] issue_delay,
-    input             issue_chirp,
+    input             issue_held,
     output reg [9:0]  delay_int,
     output reg        chirp_late,
     output reg [13:0] fraction_late,
@@ -83,21 +80,26 @@ module pnc_window (
     // delay of each taken sample
     reg         first;
     reg  [23:0] current_delay;
-
-    assign take_delay = pending ? pending_delay : current_delay;
-    assign take_chirp = pending | first;
+    reg         held_chirp;
+    wire [23:0] fresh_delay = pending ? pending_delay : current_delay;
+    wire        fresh_chirp = pending | first;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first <= 1'b1;
             current_delay <= DELAY_MIN;
+            held_chirp <= 1'b0;
         end else if (take) begin
             first <= 1'b0;
-            current_delay <= take_delay;
+            current_delay <= fresh_delay;
+            held_chirp <= fresh_chirp;
         end
     end
 
     assign delay_now = current_delay;
+
+    wire [23:0] issue_delay = issue_held ? current_delay : fresh_delay;
+    wire        issue_chirp = issue_held ? held_chirp : fresh_chirp;
 
     // chirp state
     reg [6:2] stage;

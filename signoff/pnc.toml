@@ -6,12 +6,6 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
-# early samples, a second bench of the same top
-[[extra_bench]]
-top = "pnc_early_tb"
-files = ["tests/pnc_early_tb.sv"]
-plusargs = ["+case=early"]
-
 # modes
 [[mode]]
 name = "func"
