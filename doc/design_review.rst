@@ -147,6 +147,60 @@ that covers it. Cycles are ``clk`` cycles.
        hold.
      - setup and hold of mode ``shift`` at sign-off
 
+A third review read the plan for release 1.1, which shares both CORDICs
+over a sample's three cycles, and added five cases (R1.1-1 to R1.1-5).
+The change was built and not taken, because its first synthesis saved
+1,979 logic cells against the plan's floor of 2,000 (runs record CORDIC
+sharing). The rows say what the built change did with each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.1-1
+     - A first pass of fold and two iterations does not fit a cycle (about
+       45 levels against 33).
+     - serious
+     - Each cycle runs the iterations of one release 1.0 stage, seven
+       cycles in all, with only the pass selects added.
+     - First synthesis and placement of the change: 40 levels at the
+       vectoring CORDIC's first stage, +0.56 ns at the worst CORDIC end
+   * - R1.1-2
+     - An early sample given the last sample's angle shifts the integrated
+       phase by a whole nominal step.
+     - serious
+     - The early sample keeps the previous phase step.
+     - The early-sample bench on the change; removed with it, since
+       release 1.0 runs every sample through the CORDIC
+   * - R1.1-3
+     - A repeated rotator result carries the previous sample's break mark,
+       so the ring never sees the break.
+     - serious
+     - The mark travels in the ungated valid pipeline and joins the
+       repeated result.
+     - The early-sample bench on the change (dropped blocks and restarted
+       streams); not needed in release 1.0
+   * - R1.1-4
+     - The expected saving counted rotator logic that is not shared.
+     - moderate
+     - The plan expects 2,700 to 3,000 cells and keeps the 2,000-cell
+       floor.
+     - Cells by unit of the change: 1,955 saved by the CORDICs, 1,979 in
+       all, below the floor
+   * - R1.1-5
+     - The locked cases cannot reach the new logic, and the model was to
+       both change and stay.
+     - moderate
+     - The model gains the rule with its locked cases unchanged, and a
+       second bench adds early spacings.
+     - ``make cases`` and the second bench on the change; both removed
+       with it
+
 Checked and found sound: the 832-cycle inverse offset, the engine duty of
 512 in 576, the 512-sample ring, the delay range against the history, the
 macro read path with a capture register beside the pins, the port
