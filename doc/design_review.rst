@@ -147,6 +147,12 @@ that covers it. Cycles are ``clk`` cycles.
        hold.
      - setup and hold of mode ``shift`` at sign-off
 
+Checked and found sound: the 832-cycle inverse offset, the engine duty of
+512 in 576, the 512-sample ring, the delay range against the history, the
+macro read path with a capture register beside the pins, the port
+budgets, the three-stage multipliers, the pin counts against the edges,
+and the grid's drop and tap current.
+
 A third review read the plan for release 1.1, which shares both CORDICs
 over a sample's three cycles, and added five cases (R1.1-1 to R1.1-5).
 The change was built and not taken, because its first synthesis saved
@@ -200,9 +206,3 @@ sharing). The rows say what the built change did with each case.
        second bench adds early spacings.
      - ``make cases`` and the second bench on the change; both removed
        with it
-
-Checked and found sound: the 832-cycle inverse offset, the engine duty of
-512 in 576, the 512-sample ring, the delay range against the history, the
-macro read path with a capture register beside the pins, the port
-budgets, the three-stage multipliers, the pin counts against the edges,
-and the grid's drop and tap current.
