@@ -149,7 +149,8 @@ check-equivalence: equivalence-netlist
 	    > $(EQUIVALENCE_DIR)/final.log 2>&1 || { tail -5 $(EQUIVALENCE_DIR)/final.log; exit 1; }
 	tail -1 $(EQUIVALENCE_DIR)/final.log
 
-# Each edit changes the function of one gate in a copy of the final netlist, and the proof must not pass.
+# Each edit changes one gate of a copy of the final netlist in a way that shows at an output after reset.
+# Only a difference found passes a case, because the proof also fails when it runs out of budget.
 EQUIVALENCE_CASES := $(wildcard tests/cases/equivalence/*.sed)
 check-equivalence-cases: equivalence-netlist
 	@test -n "$(EQUIVALENCE_CASES)" || { echo "no bad cases in tests/cases/equivalence"; exit 1; }
@@ -157,8 +158,10 @@ check-equivalence-cases: equivalence-netlist
 	    name=$$(basename $$case .sed); work=$(EQUIVALENCE_DIR)/case_$$name; \
 	    sed -f $$case $(EQUIVALENCE_NETLIST) > $$work.v; \
 	    if cmp -s $(EQUIVALENCE_NETLIST) $$work.v; then echo "$$name: the edit changed nothing"; exit 1; fi; \
-	    if $(CHECK_EQUIV) $$work.v $$work $(CHECK_THREADS) $(RTL_FILES) > $$work.log 2>&1; then \
-	        echo "$$name: the proof passed a changed gate"; exit 1; \
-	    fi; \
-	    echo "$$name: $$(tail -1 $$work.log)"; \
+	    status=0; $(CHECK_EQUIV) $$work.v $$work $(CHECK_THREADS) $(RTL_FILES) > $$work.log 2>&1 || status=$$?; \
+	    verdict=$$(tail -1 $$work.log); \
+	    if [ $$status -eq 0 ]; then echo "$$name: the proof passed a changed gate"; exit 1; fi; \
+	    if [ $$status -eq 2 ]; then echo "$$name: the proof ended with no answer, so the difference was not found: $$verdict"; exit 1; fi; \
+	    if [ $$status -ne 1 ]; then echo "$$name: the proof did not run to a verdict (exit $$status): $$verdict"; exit 1; fi; \
+	    echo "$$name: $$verdict"; \
 	done
