@@ -110,8 +110,10 @@ a sample comes only every third cycle. These units take about 27,000
 cells against about 8,300 estimated. Each macro wrapper also holds its
 capture, observe and self-test registers, which the estimate left out.
 Folding the sample-rate arithmetic of both CORDICs and the Farrow
-interpolator over its three cycles is the known reduction, and it was
-not made after RTL freeze. The locked cell figure of 62,000 is a ceiling
+interpolator over its three cycles is the known reduction. Release 1.1
+built it for both CORDICs and did not take it, because it saved 1,979
+logic cells against the plan's floor of 2,000 (runs record CORDIC
+sharing). The locked cell figure of 62,000 is a ceiling
 at twice the first estimate, since synthesis settings alone move a count
 by about half, and not the plan.
 
@@ -713,6 +715,12 @@ sites of 0.48 um and rows of 3.78 um, the core is 1,612.80 by 2,286.90 um
 and the die 1,693.44 by 2,370.06 um (1.400). The placed design fills
 52.0% of the core (run 18 of the run table).
 
+Release 1.1 derived the outline again from its placed design, which the
+transition limits made larger: 903,197 um2 of cells at placement (run
+46), so 52% would need a core of 3.76 mm2 and a die of 1,708 by 2,391 um
+(4.08 mm2). The die-area goal of 4.014 mm2 is a ceiling and binds, so the
+outline stays as above, and the placed design fills 52.95% of the core.
+
 .. list-table::
    :header-rows: 1
 
@@ -743,7 +751,9 @@ and the die 1,693.44 by 2,370.06 um (1.400). The placed design fills
 A face-to-face pair shares a channel of 80 um that holds its capture,
 address, observe and self-test registers and its hold cells, and pairs
 stand 20 um apart. Every macro keeps a halo of 10 um, and soft blockages
-30 um deep keep the channel mouths free for routing. The north pins sit on
+30 um deep keep the channel mouths free for routing. Outside each mouth a
+further soft blockage reaches 30 um past the halo and 30 um above and
+below the channel, where the channel's routes fan out along the column. The north pins sit on
 Metal2 and the west pins on Metal3, below the west column. Signals route
 on Metal1 to Metal5.
 
@@ -755,7 +765,11 @@ and south). TopMetal1 straps of 20 um run north to south at a pitch of
 100 um for each rail, TopMetal2 straps of 10 um run east to west at
 200 um, and Metal5 straps of 2 um at a pitch of 20 um cross every macro
 and join its Metal4 supply pins, leaving 75% of the Metal5 tracks over it
-to signals. The Metal1 rails join TopMetal1 through via stacks. Five taps
+to signals. The Metal1 rails join TopMetal1 through via stacks, except
+within 30 um of the inner edge of each macro column. There the routes to
+and from the channel mouths turn, and a stack of four cuts under a strap
+takes Metal2 to Metal5 tracks in every row, so the rails there join the
+next strap of their net instead. Five taps
 a rail leave the ring's south side on TopMetal2, each under a TopMetal1
 strap of its own net. At the plan's 80 mW times 1.25, a tap carries about
 17 mA, which needs 1.5 um of TopMetal2 at 70% of its DC limit, so the
@@ -786,14 +800,42 @@ repaired on the routed database up to a margin of 0.1 ns on the flow's
 extraction, with 696 hold cells in all (runs record Hold margin).
 
 The macro clock pins are taken off the clock before the
-tree is built and fed afterwards through two buffers each, 0.85 ns ahead of
+tree is built and fed afterwards through three buffers each, 0.85 ns ahead of
 the register sinks' mean arrival at the slow corner. The first buffer
 stands beside the driver of the tree net that it taps, so the register
-tree carries only a short stub, and the second stands at the macro's clock
-pins. The advance gives the macro read path more time and leaves the
+tree carries only a short stub, a repeater stands halfway along the trunk,
+which holds it to the clock transition limit, and the last buffer stands
+at the macro's clock pins. The advance gives the macro read path more time and leaves the
 macro input hold (up to 1.07 ns at the slow corner) to the channel
 registers' clock-to-output and a few hundred hold cells (runs
 macro_clock_advance, outline_at_rtl_freeze and macro_clock_feed). ``reg_clk`` drives
 only the register port's handshake and holding registers. The constraints
 are read again after the tree is built, so that the port budgets count
 from the mean clock arrival.
+
+Transition limits
+-----------------
+
+The constraints hold every data net to a transition of 0.5 ns and every
+clock net to 0.25 ns, at each corner, so the slow corner binds. The
+kit's own limit of 2.51 ns is the end of its tables and says nothing of
+timing. At the slow corner a scan flop's setup time grows from 0.32 ns at
+a sharp edge to 0.49 ns at 0.52 ns of transition on its D pin and
+0.61 ns at 1.26 ns (``sg13g2_sdfrbpq_1``), and the gate that a slow edge
+drives is slowed by about as much again. At 0.5 ns, the tables' second
+point, an edge costs a flop at most 0.17 ns of setup. The clock limit
+follows from the 150 ps that sign-off allows on register clock pins at
+the typical corner: the tree's transitions at the slow corner are about
+1.6 times those at the typical one, and the macro clock feeds, the
+longest clock wires, are the nets that reach it.
+
+Placement and the tree repair to 80% of each limit, because routes come
+out longer than their estimates. The nets are repaired again on the
+global routes, and on the routed database in every mode with 10% in hand,
+since sign-off's extraction read transitions up to 8% above the flow's.
+The test ports (``test_mode``, ``scan_en`` and ``bist_mode``) are held by
+case analysis in each mode, but their nets switch on the tester, so the
+electrical repair lifts that case analysis. Capacitance is left to the
+kit's limits on each output pin, which no net reaches before its
+transition limit. The limits are the sign-off command's too
+(``max_slew_ns``), which reads transitions on its own extraction.

@@ -6,6 +6,10 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# the data transition limit that the constraints set (specification, Transition limits)
+[timing]
+max_slew_ns = 0.5
+
 # modes
 [[mode]]
 name = "func"
