@@ -211,8 +211,8 @@ $(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_antenna.odb flow/fill.tcl $(FLOW_COMMON) FO
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
 	FLOW_IN=$(FLOW_DIR)/6_2_antenna.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
 
-# Repair on the routed database, the mission mode first and then scan shift, whose hold the earlier stages
-# never see. Each round reroutes only the nets whose cells changed, and copies the database through when
+# Repair on the routed database, the mission mode first, then the self-test and scan shift, whose hold the
+# earlier stages never see. Each round reroutes only the nets whose cells changed, and copies the database through when
 # nothing fails.
 $(STAMPS)/eco.hash: $(FLOW_DIR)/6_3_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -221,17 +221,24 @@ $(FLOW_DIR)/6_4_eco.odb: $(STAMPS)/eco.hash
 	    $(PNR) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1
 	grep '^eco: ' $(LOGS)/6_4_eco.log
 
-$(STAMPS)/eco_shift.hash: $(FLOW_DIR)/6_4_eco.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco_bist.hash: $(FLOW_DIR)/6_4_eco.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
-$(FLOW_DIR)/6_5_eco_shift.odb: $(STAMPS)/eco_shift.hash
-	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb FLOW_SPEF=$(FLOW_DIR)/6_4_eco.spef ECO_MODE=shift ECO_STAGE=6_5_eco_shift \
-	    $(PNR) flow/eco.tcl > $(LOGS)/6_5_eco_shift.log 2>&1
-	grep '^eco: ' $(LOGS)/6_5_eco_shift.log
+$(FLOW_DIR)/6_5_eco_bist.odb: $(STAMPS)/eco_bist.hash
+	FLOW_IN=$(FLOW_DIR)/6_4_eco.odb FLOW_SPEF=$(FLOW_DIR)/6_4_eco.spef ECO_MODE=bist ECO_STAGE=6_5_eco_bist \
+	    $(PNR) flow/eco.tcl > $(LOGS)/6_5_eco_bist.log 2>&1
+	grep '^eco: ' $(LOGS)/6_5_eco_bist.log
 
-$(STAMPS)/final.hash: $(FLOW_DIR)/6_5_eco_shift.odb flow/final.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco_shift.hash: $(FLOW_DIR)/6_5_eco_bist.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_6_eco_shift.odb: $(STAMPS)/eco_shift.hash
+	FLOW_IN=$(FLOW_DIR)/6_5_eco_bist.odb FLOW_SPEF=$(FLOW_DIR)/6_5_eco_bist.spef ECO_MODE=shift ECO_STAGE=6_6_eco_shift \
+	    $(PNR) flow/eco.tcl > $(LOGS)/6_6_eco_shift.log 2>&1
+	grep '^eco: ' $(LOGS)/6_6_eco_shift.log
+
+$(STAMPS)/final.hash: $(FLOW_DIR)/6_6_eco_shift.odb flow/final.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/final.hash
-	FLOW_IN=$(FLOW_DIR)/6_5_eco_shift.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
+	FLOW_IN=$(FLOW_DIR)/6_6_eco_shift.odb $(PNR) flow/final.tcl > $(LOGS)/6_final.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/6_final.log
 	ANTENNA_DEF=$(FLOW_DIR)/6_final.def ANTENNA_REPORT=$(REPORTS)/6_final_antenna_open.rpt \
 	    ANTENNA_PINS=$(REPORTS)/6_final_antenna_pins.txt $(ANTENNA_CHECK) > $(LOGS)/6_final_antenna_check.log 2>&1
@@ -323,7 +330,7 @@ place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
 global_route: $(FLOW_DIR)/6_1_grt.odb
 route: $(FLOW_DIR)/6_2_route.odb
-eco: $(FLOW_DIR)/6_5_eco_shift.odb
+eco: $(FLOW_DIR)/6_6_eco_shift.odb
 gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 

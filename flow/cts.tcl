@@ -135,7 +135,8 @@ foreach {inst pins} $macro_clocks {
     if {!$joined} { lappend groups [list $x0 $y0 $candidates [list [list $inst $pins]]] }
 }
 
-proc hang_trunk {root tap} {
+# A repeater halfway along the trunk keeps its transition within the clock limit.
+proc hang_trunk {root repeater tap gx gy} {
     set iterm [$root findITerm A]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     foreach driver [$tap getITerms] {
@@ -143,6 +144,8 @@ proc hang_trunk {root tap} {
     }
     $root setLocation $x $y
     $root setPlacementStatus PLACED
+    $repeater setLocation [expr {($x + $gx) / 2}] [expr {($y + $gy) / 2}]
+    $repeater setPlacementStatus PLACED
     $iterm connect $tap
 }
 
@@ -158,6 +161,11 @@ foreach group $groups {
     set trunk_net [odb::dbNet_create $block macro_clock_trunk_$index]
     $trunk_net setSigType CLOCK
     [$root findITerm X] connect $trunk_net
+    set repeater [odb::dbInst_create $block $root_master macro_clock_repeater_$index]
+    [$repeater findITerm A] connect $trunk_net
+    set trunk_net [odb::dbNet_create $block macro_clock_feed_$index]
+    $trunk_net setSigType CLOCK
+    [$repeater findITerm X] connect $trunk_net
     foreach member $members {
         lassign $member inst pins
         set pin_box [[lindex $pins 0 0] getBBox]
@@ -171,21 +179,26 @@ foreach group $groups {
         foreach entry $pins { [lindex $entry 0] connect $net }
         incr leaf
     }
-    hang_trunk $root $tap
-    lappend trunks [list $root $tap $expected $gx $gy $candidates]
+    hang_trunk $root $repeater $tap $gx $gy
+    lappend trunks [list $root $tap $expected $gx $gy $candidates $repeater]
 }
 
+# arrival at the first macro clock pin below a trunk's root, through its buffers
 proc trunk_arrival {root} {
-    foreach iterm [[[$root findITerm X] getNet] getITerms] {
-        set buffer [$iterm getInst]
-        if {$buffer eq $root} continue
-        foreach pin [[[$buffer findITerm X] getNet] getITerms] {
-            if {[$pin getInst] ne $buffer} {
-                return [slow_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]]
-            }
+    set cell $root
+    while 1 {
+        set next ""
+        foreach pin [[[$cell findITerm X] getNet] getITerms] {
+            if {[$pin getInst] eq $cell || ![$pin isInputSignal]} continue
+            set next [$pin getInst]
+            break
         }
+        if {$next eq ""} { return "" }
+        if {[[$next getMaster] isBlock]} {
+            return [slow_arrival [get_pins [$next getName]/[[$pin getMTerm] getName]]]
+        }
+        set cell $next
     }
-    return ""
 }
 
 estimate_parasitics -placement
@@ -195,10 +208,10 @@ estimate_parasitics -placement
 set target [expr {[mean_clock_arrival clk slow] - $macro_clock_advance}]
 set corrected {}
 foreach trunk $trunks {
-    lassign $trunk root tap expected gx gy candidates
+    lassign $trunk root tap expected gx gy candidates repeater
     set bias [expr {[trunk_arrival $root] - $expected}]
     lassign [pick_tap $candidates $gx $gy $bias $root] tap cost expected
-    hang_trunk $root $tap
+    hang_trunk $root $repeater $tap $gx $gy
     lset trunk 1 $tap
     lset trunk 2 $expected
     lappend corrected $trunk
@@ -222,6 +235,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_skew
+repair_electrical $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -236,6 +250,7 @@ report_tns -min
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 \
     > $::env(FLOW_REPORTS)/5_cts_paths.rpt
 report_checks -path_delay min -group_path_count 200 -sort_by_slack -format end > $::env(FLOW_REPORTS)/5_cts_hold.rpt
+report_check_types -max_slew > $::env(FLOW_REPORTS)/5_cts_slew.rpt
 
 run_hook cts
 save_stage 5_cts

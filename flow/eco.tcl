@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked around legalization, so that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_electrical $eco_slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set locked {}

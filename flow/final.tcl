@@ -21,5 +21,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanou
     > $::env(FLOW_REPORTS)/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $::env(FLOW_REPORTS)/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/6_final_drv.rpt
+report_check_types -max_slew > $::env(FLOW_REPORTS)/6_final_slew.rpt
 
 run_hook final

@@ -87,11 +87,16 @@ proc place_column {pairs master x_left y_top mouth_side} {
         fix_macro $upper $x_left $upper_y R0
         fix_macro $lower $x_left $lower_y MX
         set channel_y0 [expr {$lower_y + $height}]
+        # The keep-out reaches past the halo too, where the channel's routes fan out along the column.
+        set outer_y0 [expr {$channel_y0 - $mouth_depth}]
+        set outer_y1 [expr {$upper_y + $mouth_depth}]
         if {$mouth_side eq "east"} {
             set x_edge [expr {$x_left + $width}]
             add_mouth [expr {$x_edge - $mouth_depth}] $channel_y0 [expr {$x_edge + $macro_halo}] $upper_y
+            add_mouth [expr {$x_edge + $macro_halo}] $outer_y0 [expr {$x_edge + $macro_halo + $mouth_depth}] $outer_y1
         } else {
             add_mouth [expr {$x_left - $macro_halo}] $channel_y0 [expr {$x_left + $mouth_depth}] $upper_y
+            add_mouth [expr {$x_left - $macro_halo - $mouth_depth}] $outer_y0 [expr {$x_left - $macro_halo}] $outer_y1
         }
         set top [expr {$lower_y - $pair_gap}]
     }

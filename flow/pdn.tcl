@@ -82,6 +82,49 @@ foreach name {VDD VSS} {
     puts "rail stacks on macro strap vias: [llength $doomed] vias of $name removed"
 }
 
+# Routes to and from the channel mouths turn along the inner edge of each macro column, where a rail's via
+# stack would take Metal2 to Metal5 tracks. Stacks in that corridor are taken out, so the rails there are
+# joined at the next strap of their net.
+set columns {}
+set core_centre [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set side [expr {([$box xMin] + [$box xMax]) / 2 < $core_centre ? "west" : "east"}]
+    if {![dict exists $columns $side]} { dict set columns $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign [dict get $columns $side] x0 y0 x1 y1
+    dict set columns $side [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set corridor [expr {round($corridor_width * $dbu)}]
+set corridors {}
+foreach {side box} $columns {
+    lassign $box x0 y0 x1 y1
+    if {$side eq "west"} {
+        lappend corridors [list [expr {$x1 + $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo + $corridor}] [expr {$y1 + $halo}]]
+    } else {
+        lappend corridors [list [expr {$x0 - $halo - $corridor}] [expr {$y0 - $halo}] [expr {$x0 - $halo}] [expr {$y1 + $halo}]]
+    }
+}
+foreach name {VDD VSS} {
+    set doomed {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [lindex [via_layers $box] 1] eq "TopMetal2"} continue
+            foreach area $corridors {
+                lassign $area x0 y0 x1 y1
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                    lappend doomed $box
+                    break
+                }
+            }
+        }
+    }
+    foreach box $doomed { odb::dbSBox_destroy $box }
+    puts "rail stacks in the column corridors: [llength $doomed] vias of $name removed"
+}
+
 # Taps leave the south side of the ring on TopMetal2 for the die edge. The outer ring is cut where the
 # inner net's taps cross it, and every tap ends in a supply pin on the edge.
 set tap_current [expr {$power_estimate_mw * $power_margin / $supply_volts / $taps_per_rail}]

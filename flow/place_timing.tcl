@@ -7,7 +7,7 @@ global_placement -density $place_density -skip_io -timing_driven -incremental
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_electrical $slew_margin $cap_margin
 detailed_placement
 
 # setup repair with ideal clocks
@@ -24,6 +24,7 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanou
     > $::env(FLOW_REPORTS)/4_place_paths.rpt
 report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $::env(FLOW_REPORTS)/4_place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_REPORTS)/4_place_drv.rpt
+report_check_types -max_slew > $::env(FLOW_REPORTS)/4_place_slew.rpt
 
 run_hook place_timing
 save_stage 4_place

@@ -19,6 +19,17 @@ if {[file exists $congestion_report]} {
 }
 puts "global route: no overflow"
 
+# Routes that the estimate missed can break the transition limits: those nets are repaired on the
+# global routes, and only their routes are redone.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_electrical $eco_slew_margin $eco_slew_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report]} {
+    error "global route: overflow is left after the repair, see $congestion_report"
+}
+
 # antenna diodes on the global routes
 repair_antennas -ratio_margin $antenna_ratio_margin
 check_placement -verbose
@@ -31,6 +42,7 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 3 \
     > $::env(FLOW_REPORTS)/6_1_grt_paths.rpt
+report_check_types -max_slew > $::env(FLOW_REPORTS)/6_1_grt_slew.rpt
 
 run_hook route
 save_stage 6_1_grt

@@ -87,6 +87,8 @@ set rail_width 0.44
 set m5_strap_width 2.0
 set m5_strap_pitch 20.0
 set m5_min_free_tracks 0.6
+# no rail via stacks this close to the inner edge of a macro column
+set corridor_width 30.0
 
 # placement
 set place_density 0.62
@@ -100,6 +102,10 @@ set scan_swap {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set setup_margin 0.0
+# Placement and the tree repair to 80% of each transition and capacitance limit, because routes come
+# out longer than their estimates.
+set slew_margin 20
+set cap_margin 20
 
 # clock tree
 set clock_max_skew 0.15
@@ -110,9 +116,9 @@ set clock_root_buffer sg13g2_buf_16
 set macro_clock_advance 0.85
 set macro_clock_root_buffer sg13g2_buf_8
 set macro_clock_buffer sg13g2_buf_8
-# the two buffers, and the trunk wire in ns a mm, at the slow corner
-set macro_clock_buffer_delay 0.25
-set macro_clock_wire_delay 0.3
+# the three buffers, and the trunk wire in ns a mm with a repeater halfway, at the slow corner
+set macro_clock_buffer_delay 0.35
+set macro_clock_wire_delay 0.2
 set macro_clock_share 250
 
 # routing
@@ -130,4 +136,6 @@ set route_end_iteration 64
 # repair on the routed database
 # Sign-off read scan shift hold 0.04 ns worse than the flow's extraction, and a margin of 0.1 ns there took
 # 1,346 hold cells on the chains, so shift is repaired to 0.05 ns.
-set eco_hold_margins {func 0.1 shift 0.05}
+set eco_hold_margins {func 0.1 bist 0.1 shift 0.05}
+# Sign-off's extraction read transitions up to 8% above the flow's on the routed database.
+set eco_slew_margin 10

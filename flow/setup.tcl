@@ -45,3 +45,16 @@ proc find_macro {pattern master} {
     }
     return [lindex $found 0]
 }
+
+# The test ports are held by case analysis in every mode, but their nets switch all the same, so the
+# electrical repair runs with that lifted.
+proc repair_electrical {slew_margin cap_margin} {
+    foreach port {test_mode scan_en bist_mode} {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    read_sdc $::sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
