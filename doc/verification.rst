@@ -129,9 +129,11 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
        (``checks/scan_shift.sv``)
    * - ``check-equivalence``
      - the final netlist, written from the final database, proved equal to
-       the RTL by the equivalence checker with ``scan_en`` held at 0 and
-       ``scan_out`` taken off both designs. An undecided proof or a
-       time-out fails.
+       the RTL by the equivalence checker with ``scan_en`` held at 0,
+       ``scan_out`` taken off both designs, and both designs starting from
+       a reset of both domains (``rst_n`` and ``reg_rst_n`` low for two
+       cycles). An undecided proof or a time-out fails. Its bad case must
+       end with the difference found, and an undecided end fails it too.
    * - ``check-reset``
      - a short four-state simulation of the RTL in which no control
        output is unknown after both resets (``tb/pnc_reset_tb.sv``)
