@@ -388,3 +388,143 @@ and fill.
      - 0
      - 897,845
      - release_1_0.rst
+   * - 37
+     - release 1.1 RTL with both CORDICs in three shared stages (commit a3ede57), release 1.0's outline
+     - placement
+     - +0.52
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 830,979
+     - cordic_sharing.rst
+   * - 38
+     - release 1.0 RTL with transition limits of 0.5 ns (data) and 0.25 ns (clock), repaired at every stage, and the bist mode added to the routed repair
+     - final
+     - +0.76
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - 926,957
+     - release_1_1_layout.rst
+   * - 39
+     - run 38 with each channel an exclusive region of its pair's registers
+     - clock tree, stopped
+     - -1.77 after the tree
+     -
+     -
+     - not run
+     - not run
+     -
+     - release_1_1_layout.rst
+   * - 40
+     - run 38 with a repeater on each macro clock trunk and rail stacks left out beside the macro columns
+     - global route, stopped on overflow
+     - +0.67 after the tree
+     - 0.00
+     - +0.10 after the tree
+     - 1
+     - not routed
+     -
+     - release_1_1_layout.rst
+   * - 41
+     - run 40 with the router's tree repair after global routing
+     - global route, stopped on overflow
+     - +0.67 after the tree
+     - 0.00
+     - +0.10 after the tree
+     - 1
+     - not routed
+     -
+     - release_1_1_layout.rst
+   * - 42
+     - run 40 with a keep-out outside each channel mouth
+     - final
+     - +0.82
+     - 0.00
+     - +0.12
+     - 0
+     - 0
+     - 929,844
+     - release_1_1_layout.rst
+   * - 43
+     - run 42 with the router's tree repair after global routing
+     - final
+     - +0.82
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 927,195
+     - release_1_1_layout.rst
+   * - 44
+     - run 42 with the clock nets routed on Metal3 to Metal5
+     - final
+     - +0.83
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 929,967
+     - release_1_1_layout.rst
+   * - 45
+     - run 42 with every rail stack kept
+     - final
+     - +0.83
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - 929,670
+     - release_1_1_layout.rst
+   * - 46
+     - run 42 with only rail stacks left out (run 42 had also taken macro strap vias at the column edge)
+     - final
+     - +0.81
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 929,815
+     - release_1_1_layout.rst
+   * - 47
+     - run 46 with the clock wire values of the extraction given to the tree builder
+     - clock tree, stopped
+     - +0.78 after the tree
+     - 0.00
+     - +0.10 after the tree
+     -
+     -
+     -
+     - release_1_1_layout.rst
+   * - 48
+     - run 46 with every estimate taken from the extraction rules
+     - final
+     - +0.20
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 913,247
+     - release_1_1_layout.rst
+   * - 49
+     - run 46 with each leaf clock buffer more than 40 ps from the mean sized one step on the extracted wires, twice
+     - final
+     - +0.60
+     - 0.00
+     - +0.02
+     - 0
+     - 0
+     - 955,541
+     - release_1_1_layout.rst
+   * - 50
+     - run 49 with one round, a 60 ps band and no buffer below sg13g2_buf_4
+     - final
+     - +0.80
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - 936,232
+     - release_1_1_layout.rst
