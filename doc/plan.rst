@@ -795,9 +795,14 @@ the register sinks spread over 207 ps at the slow corner and 128 ps at
 the typical corner (run 24). A tighter limit for the builder gave a
 deeper tree that spread over more once routed, and clock wires at twice
 the spacing left global routing with overflow (runs record Clock skew
-trace). The skew takes at most 0.21 ns of the 7.407 ns period. Hold is
-repaired on the routed database up to a margin of 0.1 ns on the flow's
-extraction, with 696 hold cells in all (runs record Hold margin).
+trace). The skew takes at most 0.21 ns of the 7.407 ns period. In
+release 1.1 the register sinks spread over 202 ps at the slow corner, and
+the spread was traced again to the builder's estimate of clock wire,
+which it prices at about three times the resistance that extraction gives
+the routed clock nets (runs record Layout of release 1.1). Hold is
+repaired on the routed database in ``func`` and ``bist`` up to a margin of
+0.1 ns on the flow's extraction, and in ``shift`` up to 0.05 ns, with 584
+hold cells in all (runs records Hold margin and Layout of release 1.1).
 
 The macro clock pins are taken off the clock before the
 tree is built and fed afterwards through three buffers each, 0.85 ns ahead of
