@@ -8,16 +8,34 @@ clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views come from the final database of run 35, the release run
-(commit d36cc7d), and from that run's whole sign-off (see the run table).
-The release layout is run 23's with the hold repair on the routed
-database, which added 434 hold buffers (696 hold cells in all) and raised
-sign-off's worst hold slack in the ``func`` mode at the fast corner from
-+0.068 ns (run 24) to +0.120 ns. Floorplan, grid, pins, taps and clock
-tree are run 23's. ``make handoff`` writes the views into
-``build/handoff``. It refuses a sign-off run whose recorded final DEF
-differs from the one the views are written from, and it fails when any
-file of the table below is missing or empty.
+The views come from the final database of run 51 and from that run's
+whole sign-off. Run 51 is the layout of release 1.1, since the release
+run (run 53, from a fresh clone of commit 067d90b) rebuilt its final DEF
+byte for byte (SHA-256 ``2a78e516...``). Release 1.1 keeps release 1.0's
+RTL, outline, pins and supply taps, and lays the block out again with
+these changes (runs record Layout of release 1.1):
+
+* every data net is held to 0.5 ns of transition and every clock net to
+  0.25 ns (specification, Transition limits),
+* each macro clock feed has three buffers, with a repeater halfway along
+  its trunk,
+* hold is repaired on the routed database in the ``bist`` mode as well as
+  in ``func`` and ``shift``, with 584 hold cells in all,
+* no rail via stacks stand within 30 um of the inner edge of a macro
+  column, and a keep-out lies outside each channel mouth.
+
+Sign-off's worst setup slack is +0.764 ns in the ``func`` and ``bist``
+modes at the slow corner, and its worst hold slack at the fast corner is
++0.120 ns in ``func``, +0.104 ns in ``bist`` and +0.081 ns in ``shift``
+(run 51). Run 51's sign-off passed every check except the comparison with
+the figures recorded for release 1.0, because its cell area and setup
+slack have moved, and the release run was started with ``--record`` to
+record the new ones.
+
+``make handoff`` writes the views into ``build/handoff``. It refuses a
+sign-off run whose recorded final DEF differs from the one the views are
+written from, and it fails when any file of the table below is missing or
+empty.
 
 Views
 -----
@@ -64,7 +82,7 @@ Liberty gives it no signal pin, which holds for the fill cells
 (``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``) and the decap cells
 (``sg13g2_decap_4``, ``_8``). The kit has no tap cell. The antenna diode
 ``sg13g2_antennanp`` has an input pin in the Liberty and loads its net, so
-its one instance (on ``scan_en``) stays in both netlists.
+it would stay in both netlists, but the layout of release 1.1 has none.
 
 .. list-table::
    :header-rows: 1
@@ -74,12 +92,12 @@ its one instance (on ``scan_en``) stays in both netlists.
      - Fill cells
      - Supply pins
    * - ``pnc_logical.v``
-     - 54,362
+     - 57,250
      - none
      - none
    * - ``pnc_physical.v``
-     - 184,894
-     - 130,532
+     - 185,450
+     - 128,200
      - ``VDD`` and ``VSS`` as ports and on every cell
 
 Outline and pins
@@ -131,7 +149,7 @@ Supplies
 
 Each rail leaves the ring on five TopMetal2 taps of 2 by 2 um at the south
 edge (y 0 to 2 um). The currents below are those of sign-off's drop
-analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 35) times
+analysis at the workload's power (58.4 mW, 48.7 mA a rail, run 51) times
 1.25.
 
 .. list-table::
@@ -142,21 +160,22 @@ analysis at the workload's power (58.3 mW, 48.6 mA a rail, run 35) times
      - Current at 1.25 times (mA)
    * - ``VDD``
      - 115.32, 415.32, 815.32, 1,115.32, 1,415.32
-     - 10.4, 11.9, 13.2, 12.3, 13.0
+     - 10.4, 12.0, 13.2, 12.3, 13.0
    * - ``VSS``
      - 265.32, 565.32, 965.32, 1,265.32, 1,565.32
-     - 13.0, 12.7, 12.4, 11.6, 11.0
+     - 13.1, 12.7, 12.4, 11.6, 11.0
 
-The taps use up to 41.2% of the TopMetal2 DC limit, against the
-specification's 70%, and every other supply wire and via of the block
-stays below 23% (``power/grid_1p25x.txt``).
+The taps use up to 41.2% of the TopMetal2 DC limit on ``VDD`` and 40.9%
+on ``VSS``, against the specification's 70%, and every other supply wire
+and via of the block stays below 33% (``power/grid_1p25x.txt``, run 51).
 
 The block is analysed with its taps as ideal sources, so the drop of the
 top's grid up to the taps adds to the block's own. The specification
 allows 24 mV (2% of 1.2 V) in all at 1.25 times the workload's power. The
-block's own worst drop at that power is 8.0 mV on ``VDD`` and 9.0 mV on
-``VSS``, so the top's grid may drop at most 16.0 mV on ``VDD`` and 14.9 mV
-on ``VSS`` at the block's taps while it delivers 60.7 mA a rail.
+block's own worst drop at that power is 8.0 mV on ``VDD`` and 9.6 mV on
+``VSS`` (run 51), so the top's grid may drop at most 16.0 mV on ``VDD``
+and 14.4 mV on ``VSS`` at the block's taps while it delivers 60.8 mA a
+rail.
 
 Clocks and resets
 -----------------
@@ -203,21 +222,21 @@ port budgets start from.
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - slow
-     - 2.038
-     - 0.873
+     - 1.934
+     - 0.969
    * - typical
-     - 1.295
-     - 0.551
+     - 1.228
+     - 0.609
    * - fast
-     - 0.869
-     - 0.370
+     - 0.821
+     - 0.409
 
 These are the values in the hand-off's constraints, measured on the
-release layout with run 35's parasitics. They are within 3 ps of
+release layout with run 51's parasitics. They are within 3.2 ps of
 sign-off's own figures, and ``clk`` arrives within 1 ps of them in the
 ``bist`` and ``shift`` modes. The macros' clock pins are fed from the
-same tree, 0.69 to 0.94 ns ahead of the registers (run 35), and need
-nothing from the top.
+same tree through three buffers each, 0.79 to 0.97 ns ahead of the
+registers at the slow corner (run 51), and need nothing from the top.
 
 Port timing
 -----------
@@ -273,17 +292,22 @@ clock's edge at the block's pin, so each input delay is the budget plus
 the mean arrival of the table above, and each output delay is the budget
 minus it. The project's constraints count the budgets from one register
 near the mean instead, with that register's clock path derated as well.
-On an input this costs 5% of the mean arrival. On an output the change
-depends on the port's register and can be negative, which fits a credit
-for the part of the tree that this register shares with the reference
-register. ``make handoff`` times every port path under both in each mode
-and corner. On the release layout with run 35's parasitics, the plain
-files change the port slack as below, for setup and hold alike, with each
-range taken over the three modes. Every port path keeps positive slack under both. The worst
-under the project's constraints is +0.480 ns for setup (``bist_done``,
-``bist`` mode, slow corner) and +0.081 ns for hold (``scan_in[3]``,
-``shift`` mode, fast corner), and +0.507 and +0.124 ns on the same paths
-with the plain files.
+On an input this costs about 5% of the mean arrival. On an output the
+change depends on the port's register and can be negative, which fits a
+credit for the part of the tree that this register shares with the
+reference register. ``make handoff`` times every port path under both in
+each mode and corner. On the release layout with run 51's parasitics, the
+plain files change the port slack as below, with each range taken over
+the three modes and over setup and hold. The change is the same for setup
+and hold except on the ports of ``reg_clk``, where at the slow corner it
+is +0.052 ns for setup and +0.046 ns for hold on the inputs, and down to
+-0.052 and -0.046 ns on ``rp_rdata``. In the ``shift`` mode ``rp_ack``
+and ``rp_rdata`` are timed on ``clk``, and they give the -0.009 ns of the
+``clk`` outputs. Every port path keeps positive slack under both. The
+worst under the project's constraints is +1.443 ns for setup
+(``out_ready``, ``func`` and ``bist`` modes, slow corner) and +0.080 ns
+for hold (``scan_in[0]``, ``shift`` mode, fast corner), and +1.540 and
++0.121 ns on the same paths with the plain files.
 
 .. list-table::
    :header-rows: 1
@@ -295,33 +319,33 @@ with the plain files.
      - Fast (ns)
    * - inputs
      - ``clk``
-     - +0.102
-     - +0.065
-     - +0.043
+     - +0.097
+     - +0.061
+     - +0.041
    * - inputs
      - ``reg_clk``
-     - +0.044
-     - +0.028
-     - +0.019
+     - +0.046 to +0.052
+     - +0.030 to +0.031
+     - +0.020 to +0.021
    * - outputs except ``scan_out``
      - ``clk``
-     - +0.027
+     - -0.009 to +0.028
      - +0.017
-     - 0 to +0.011
+     - +0.001 to +0.011
    * - ``scan_out``
      - ``clk``
-     - -0.084 to +0.027
-     - -0.032 to +0.017
-     - -0.022 to +0.011
+     - -0.039 to +0.028
+     - -0.026 to +0.017
+     - -0.024 to +0.011
    * - ``rp_ack``, ``rp_rdata``
      - ``reg_clk``
-     - -0.027 to -0.015
-     - -0.017 to -0.010
-     - -0.012 to -0.006
+     - -0.052 to -0.012
+     - -0.031 to -0.009
+     - -0.020 to -0.006
 
-The plain files are thus up to 0.102 ns more lenient than sign-off on
-inputs and up to 0.084 ns stricter on some outputs (``scan_out[1]`` at
-the slow corner in the ``func`` and ``shift`` modes).
+The plain files are thus up to 0.097 ns more lenient than sign-off on
+inputs and up to 0.052 ns stricter on some outputs (``rp_rdata`` at the
+slow corner in the ``func`` and ``bist`` modes).
 
 The constraints also hold what the top stands in for during sign-off:
 
@@ -333,6 +357,13 @@ The constraints also hold what the top stands in for during sign-off:
 The timing views hold none of these. At the top, its own uncertainty and
 derates apply to the paths through the block's pins, and its own drivers
 and loads take the place of the buffer and the 20 fF.
+
+The constraints also limit the transition of every data net to 0.5 ns
+and of every clock net to 0.25 ns (specification, Transition limits), the
+nets of the block's pins included, so the top must drive each input
+within 0.5 ns and ``clk`` and ``reg_clk`` within 0.25 ns. The timing
+views give every pin a maximum transition of 0.48 to 0.50 ns, the clock
+pins too, so the clock limit stands in the constraints alone.
 
 Timing views
 ------------
@@ -359,24 +390,24 @@ each other mode has ``pnc_MODE_slow.lib``, ``pnc_MODE_typical.lib`` and
      - 1.08 V, 125 C
      - 1.08 V, 125 C
      - ``pnc_rc_max.spef``
-     - 6.378
-     - 3.269
+     - 6.091
+     - 2.531
    * - typical
      - 1.2 V, 25 C
      - 1.2 V, 25 C
      - ``pnc_rc_nominal.spef``
-     - 3.845
-     - 1.973
+     - 3.770
+     - 1.563
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
      - ``pnc_rc_min.spef``
-     - 2.502
-     - 1.248
+     - 2.438
+     - 0.998
 
-The minimum periods are those of the ``func`` and ``bist`` views. The
-``shift`` views have ``clk`` alone, with the same minimum period to
-within 0.1 ps.
+The minimum periods are those of the ``func`` and ``bist`` views (run
+51's layout). The ``shift`` views have ``clk`` alone, with the same
+minimum period to within 1 ps.
 
 A view holds the setup and hold checks of each input, the delay of each
 output from its clock, the clock tree delays and the minimum period of
@@ -390,7 +421,7 @@ unused in a mode has no arcs in that mode's views.
      - Ports without arcs
    * - ``func``
      - ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``,
-       ``bist_done``, ``bist_fail``
+       ``bist_done``, ``bist_fail``, ``scan_out[2]``
    * - ``bist``
      - ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``
    * - ``shift``
@@ -398,7 +429,10 @@ unused in a mode has no arcs in that mode's views.
 
 In the ``shift`` views every other port is checked against ``clk`` or
 delayed from it, the register port included. ``test_mode`` is static in
-every mode and has no arcs in any view.
+every mode and has no arcs in any view. In release 1.1 scan chain 2 ends
+at a self-test register (``u_mbist.fail_seen[4]``), whose clock the
+``func`` mode stops as it does for ``bist_done`` and ``bist_fail``, so
+``scan_out[2]`` has no arcs in the ``func`` views.
 
 Path exceptions with ``-through`` or ``-to`` are left out of the views.
 The block's only ones are the twelve commands for the six crossings of
@@ -406,7 +440,7 @@ the register port, each bounded to 7.407 ns with
 ``-ignore_clock_latency`` and with its hold check cut. Every one of them
 runs between two registers inside the block, so no arc of a view depends
 on it. A slow view written without them was identical to the one with
-them (run 35's layout).
+them (run 51's layout).
 
 .. list-table::
    :header-rows: 1
@@ -441,14 +475,14 @@ them (run 35's layout).
      - ``rst_n`` checked against ``clk``, ``rp_ack`` delayed from
        ``reg_clk``
 
-Sign-off timed each crossing inside the block (run 35), so the top can
+Sign-off timed each crossing inside the block (run 51), so the top can
 close at the block's own budgets with the views as they are.
 
 Parasitics
 ----------
 
 The three SPEF files are sign-off's extraction of the final layout (run
-35), made with OpenROAD's extractor and the kit's
+51), made with OpenROAD's extractor and the kit's
 ``IHP_rcx_patterns.rules``, with via resistances of 22 ohm a contact,
 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2.
 Coupling capacitance under 0.1 fF is grounded. The three files hold the
@@ -460,9 +494,9 @@ Test
 
 ``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
 and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. The
-``shift`` mode times shift and capture at that rate (run 35, setup
-+14.88 ns and hold +0.071 ns), and the project's scan shift simulation
-of the final netlist passed through every chain (run 35).
+``shift`` mode times shift and capture at that rate (run 51, setup
++17.28 ns and hold +0.081 ns), and the project's scan shift simulation
+of the final netlist passed through every chain (run 51's layout).
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +543,7 @@ The memory self-test starts when the core leaves reset with
 release of ``rst_n`` (38.1 us at 135 MHz) and stays high until the next
 core reset. ``bist_fail`` is then high if any macro failed, and the
 register ``BIST_RESULT`` gives one bit a macro. Sign-off's simulation of
-the final netlist passed the self-test (run 35). With ``test_mode`` high
+the final netlist passed the self-test (run 51). With ``test_mode`` high
 the macros are disabled, so a self-test then fails every macro.
 
 Metal fill and density
