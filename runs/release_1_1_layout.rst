@@ -81,7 +81,10 @@ Both causes were worked on:
   edge are now left out (320 vias of VDD and 800 of VSS), and those rails
   join the next strap of their net. Global routing then needed 5 rounds of
   rip-up to reach no overflow instead of 7 (run 46 against run 45), and
-  sign-off's grid, drop and current checks pass.
+  sign-off's grid, drop and current checks pass. The worst Metal1 rail
+  current of VSS at 1.25 times the power rose from 19.0% to 32.5% of the
+  limit, at (862.52, 1190.7) um, outside the corridors, and the static
+  drop of VSS from 9.0 to 9.6 mV; the cause of the rise was not traced.
 * Floorplan: a keep-out outside each channel mouth, 30 um past the halo
   and 30 um above and below the channel, keeps cells from crowding the
   turn. With the stacks kept (run 45) it did not shorten the rip-up, and
