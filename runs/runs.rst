@@ -528,3 +528,43 @@ and fill.
      - 0
      - 936,232
      - release_1_1_layout.rst
+   * - 51
+     - run 46's layout from the committed flow, make signoff in the project's tree
+     - sign-off, record failed against release 1.0's figures
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,815
+     - release_1_1.rst
+   * - 52
+     - release candidate, fresh clone of commit a47e215
+     - sign-off passed, stopped in the own checks
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,815
+     - release_1_1.rst
+   * - 53
+     - release 1.1, commit 067d90b, from a fresh clone: make signoff
+     - sign-off
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,815
+     - release_1_1.rst
+   * - 54
+     - run 53's build with the release bars
+     - sign-off
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,815
+     - release_1_1.rst
