@@ -26,7 +26,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 gatesyn ref --top pnc --lib "$cells" "${macros[@]}" --remove-port scan_out --threads "$threads" \
-    -o "$work/in/ref.v" --findings "$work/findings.txt" -y rtl "$@"
+    -o "$work/in/ref.v" --findings "$work/findings.txt" -y "$(dirname "$1")" "$@"
 
 # the candidate without its scan outputs, which the reference no longer has
 sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
