@@ -166,7 +166,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases ci-eco
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -250,7 +250,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
 
-# the whole sign-off: the layout from committed files, the sign-off command, then the project's own checks
+# the whole sign-off: release 1.1's layout from committed files, the sign-off command and the project's own
+# checks, then the same for release 1.2's ECO on that layout
 # SIGNOFF_ARGS takes the sign-off command's own options, such as --release or --record.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
@@ -258,11 +259,15 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases
+	$(MAKE) --no-print-directory eco-signoff
 
-# Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
+# Views for the chip integrator, from release 1.2's final database and the sign-off run of that layout. Each corner
 # is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's
 # constraints are timed again as plain SDC, and their port slacks are compared with the project's.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_FLOW ?= $(ECO_FLOW)
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_RUN)
+HANDOFF_CONFIG ?= signoff/pnc_eco.toml
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
 HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \
@@ -276,48 +281,48 @@ HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \
     power/grid_1p25x.txt \
     power/workload_1x/VDD.voltage.csv power/workload_1x/VDD.current.csv power/workload_1x/VDD.log \
     power/workload_1x/VSS.voltage.csv power/workload_1x/VSS.current.csv power/workload_1x/VSS.log
-handoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl
-	@test -f $(SIGNOFF_RUN)/report.json || { echo "no sign-off run in $(SIGNOFF_RUN): make signoff first"; exit 1; }
+handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl
+	@test -f $(HANDOFF_SIGNOFF)/report.json || { echo "no sign-off run in $(HANDOFF_SIGNOFF): make signoff first"; exit 1; }
 	@signed=$$(python3 -c 'import json, sys, tomllib; layout = tomllib.load(open(sys.argv[2], "rb"))["files"]["def"]; \
-	    print(json.load(open(sys.argv[1]))["inputs"].get(layout, "none"))' $(SIGNOFF_RUN)/report.json signoff/pnc.toml); \
-	test "$$signed" = "$$(sha256sum < $(FLOW_DIR)/6_final.def | cut -d' ' -f1)" \
-	    || { echo "$(SIGNOFF_RUN) is not the sign-off of $(FLOW_DIR)/6_final.def"; exit 1; }
+	    print(json.load(open(sys.argv[1]))["inputs"].get(layout, "none"))' $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CONFIG)); \
+	test "$$signed" = "$$(sha256sum < $(HANDOFF_FLOW)/6_final.def | cut -d' ' -f1)" \
+	    || { echo "$(HANDOFF_SIGNOFF) is not the sign-off of $(HANDOFF_FLOW)/6_final.def"; exit 1; }
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power/workload_1x $(HANDOFF_LOGS)
 
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/pnc.gds
-	FLOW_IN=$(FLOW_DIR)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$$(git describe --always --dirty) \
-	    HANDOFF_LAYOUT=$$(sha256sum < $(FLOW_DIR)/6_final.def | cut -d' ' -f1) \
+	cp $(HANDOFF_FLOW)/6_final.gds $(HANDOFF_DIR)/pnc.gds
+	FLOW_IN=$(HANDOFF_FLOW)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$$(git describe --always --dirty) \
+	    HANDOFF_LAYOUT=$$(sha256sum < $(HANDOFF_FLOW)/6_final.def | cut -d' ' -f1) \
 	    $(PNR) flow/abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 	grep '^physical-only cells placed' $(HANDOFF_LOGS)/abstract.log
 
 	for entry in $(HANDOFF_CORNERS); do \
 	    IFS=: read corner parasitics rc <<< "$$entry"; \
 	    spef=$(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
-	    cp $(SIGNOFF_RUN)/parasitics/$$parasitics.spef $$spef; \
+	    cp $(HANDOFF_SIGNOFF)/parasitics/$$parasitics.spef $$spef; \
 	    for mode in $(MODES); do \
 	        name=$${mode}_$$corner; plain=$(HANDOFF_DIR)/constraints/pnc_$$name.sdc; \
-	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=constraints/pnc_$$mode.sdc \
+	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=constraints/pnc_$$mode.sdc \
 	            VIEW_SDC_OUT=$$plain VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$$name.txt \
 	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$$name.log 2>&1 \
 	            || { tail -5 $(HANDOFF_LOGS)/constraints_$$name.log; exit 1; }; \
 	        grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$$name.log | sed "s/^/$$mode: /"; \
-	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
 	            VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$${name}_plain.txt VIEW_SLACKS_PROJECT=$(HANDOFF_LOGS)/port_slack_$$name.txt \
 	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/plain_$$name.log 2>&1 \
 	            || { tail -5 $(HANDOFF_LOGS)/plain_$$name.log; exit 1; }; \
 	        grep '^port slack' $(HANDOFF_LOGS)/plain_$$name.log | sed "s/^/$$mode: /" | tee -a $(HANDOFF_LOGS)/port_slack.txt; \
 	        view=pnc_$$name; [ $$mode != func ] || view=pnc_$$corner; \
-	        FLOW_IN=$(FLOW_DIR)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
 	            VIEW_SDC_OUT=$(HANDOFF_LOGS)/view_$$name.sdc VIEW_LIB=$(HANDOFF_DIR)/$$view.lib \
 	            $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$name.log 2>&1 \
 	            || { tail -5 $(HANDOFF_LOGS)/view_$$name.log; exit 1; }; \
 	    done; \
 	done
 
-	python3 checks/power_grid.py $(SIGNOFF_RUN) > $(HANDOFF_DIR)/power/grid_1p25x.txt \
+	python3 checks/power_grid.py $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/power/grid_1p25x.txt \
 	    || { cat $(HANDOFF_DIR)/power/grid_1p25x.txt; exit 1; }
-	cp $(SIGNOFF_RUN)/ir/*.csv $(SIGNOFF_RUN)/ir/*.log $(HANDOFF_DIR)/power/workload_1x/
+	cp $(HANDOFF_SIGNOFF)/ir/*.csv $(HANDOFF_SIGNOFF)/ir/*.log $(HANDOFF_DIR)/power/workload_1x/
 
 	for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \

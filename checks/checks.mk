@@ -5,6 +5,7 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 FLOW_DIR ?= build/flow
 SIGNOFF_RUN ?= build/signoff/pnc
+RESET_DESIGN ?= design.json
 CHECK_SIMULATE := tools/simulate.sh
 
 # The checks judge the latest database that the flow has left, and never start the flow themselves, so
@@ -50,13 +51,14 @@ check-scan-cases: scan-netlist
 
 # both resets on the RTL
 check-reset:
-	SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset --simulator $(CHECK_SIMULATE)
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset --simulator $(CHECK_SIMULATE) \
+	    --design $(RESET_DESIGN)
 
 RESET_CASES := $(wildcard tests/cases/reset_sim/*.args)
 check-reset-cases:
 	for case in $(RESET_CASES); do \
 	    name=$$(basename $$case .args); \
-	    if SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset_$$name \
+	    if SIM_THREADS=$(CHECK_THREADS) python3 checks/reset_sim.py --out $(CHECKS_DIR)/reset_$$name --design $(RESET_DESIGN) \
 	        --simulator $(CHECK_SIMULATE) -- $$(cat $$case) > $(CHECKS_DIR)/reset_$$name.log; then \
 	        echo "$$name: the reset check passed"; exit 1; \
 	    fi; \

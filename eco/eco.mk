@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch)
 
-.PHONY: eco-src eco-cases-patch ci-eco-model eco-synth eco-final
+.PHONY: eco-src eco-cases-patch ci-eco-model ci-eco-function ci-eco-reset ci-eco eco-synth eco-final eco-signoff check-release-1-1 check-release-1-1-case check-holdoff-gates check-holdoff-gates-case
 
 # The copy is made again on every call, and the stages after it are redone only when its content changes.
 eco-src:
@@ -80,3 +80,51 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb flow/stream.py
 	tail -1 $(ECO_FLOW)/logs/6_final_gds.log
 
 eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+# Release 1.1's layout must come out of this checkout exactly as it was signed off, since the ECO
+# starts from it.
+RELEASE_1_1_DEF ?= $(FLOW_DIR)/6_final.def
+check-release-1-1: $(FLOW_DIR)/6_final.odb
+	@test "$$(sha256sum < $(RELEASE_1_1_DEF) | cut -d' ' -f1)" = "$$(cat eco/release_1_1_def.sha256)" \
+	    || { echo "release 1.1: $(RELEASE_1_1_DEF) is not release 1.1's final layout"; exit 1; }
+	@echo "release 1.1: $(RELEASE_1_1_DEF) has the SHA-256 of release 1.1's final layout"
+
+# the check must refuse a layout that differs in one cell's place
+check-release-1-1-case: $(FLOW_DIR)/6_final.odb
+	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $(RELEASE_1_1_DEF) > $(ECO_DIR)/case_moved_cell.def
+	! cmp -s $(RELEASE_1_1_DEF) $(ECO_DIR)/case_moved_cell.def
+	if $(MAKE) --no-print-directory check-release-1-1 RELEASE_1_1_DEF=$(ECO_DIR)/case_moved_cell.def; then \
+	    echo "moved_cell: the release 1.1 check passed a changed layout"; exit 1; fi
+	echo "moved_cell: the release 1.1 check fails as it should"
+
+# The hold-off run on the ECO's final netlist, and on release 1.1's, where it must fail.
+ECO_CHECKS_DIR := build/checks-eco
+ECO_SIGNOFF_RUN := build/signoff/pnc_eco
+HOLDOFF_RUN := +test=holdoff +case_root=$(ECO_SRC)/tests/cases
+check-holdoff-gates: eco-src
+	$(MAKE) --no-print-directory equivalence-netlist FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR)
+	SIM_THREADS=$(CHECK_THREADS) python3 checks/bench_gates.py $(ECO_CHECKS_DIR)/equivalence/6_final.v \
+	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff --simulator $(CHECK_SIMULATE) -- $(HOLDOFF_RUN)
+check-holdoff-gates-case: eco-src
+	$(MAKE) --no-print-directory equivalence-netlist
+	if SIM_THREADS=$(CHECK_THREADS) python3 checks/bench_gates.py $(CHECKS_DIR)/equivalence/6_final.v \
+	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff_release_1_1 --simulator $(CHECK_SIMULATE) \
+	    -- $(HOLDOFF_RUN) > $(ECO_CHECKS_DIR)/holdoff_release_1_1.log; then \
+	    echo "release_1_1: the hold-off run passed on release 1.1's netlist"; exit 1; fi
+	echo "release_1_1: $$(cat $(ECO_CHECKS_DIR)/holdoff_release_1_1.log)"
+
+# the ECO's sign-off and the project's own checks on its layout, each with its bad inputs
+eco-signoff: eco-final check-release-1-1 check-release-1-1-case
+	signoff run signoff/pnc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(ECO_FLOW)/logs/signoff.log
+	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
+	    check-equivalence-cases FLOW_DIR=$(ECO_FLOW) SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) --no-print-directory check-holdoff-gates check-holdoff-gates-case
+
+# continuous integration of the change: the patched model and cases, the patched benches with their
+# coverage and the mutants of the changed module, and the reset simulation of the patched RTL
+ci-eco-function: eco-src
+	signoff run signoff/pnc_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-eco-function
+ci-eco-reset: eco-src
+	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(ECO_SRC)/design.json CHECKS_DIR=$(ECO_DIR)/checks-ci
+ci-eco: ci-eco-model ci-eco-function ci-eco-reset
