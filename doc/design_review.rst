@@ -206,3 +206,76 @@ sharing). The rows say what the built change did with each case.
        second bench adds early spacings.
      - ``make cases`` and the second bench on the change; both removed
        with it
+
+A fourth review read the plan for release 1.2, which holds window delays
+off until the carrier loop has settled and makes the change as an ECO on
+release 1.1's routed database, and added seven cases (R1.2-1 to R1.2-7).
+The hold-off run is ``+test=holdoff`` of the patched testbench, which runs
+beside its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1.2-1
+     - ``wd_ready`` cannot rise in the cycle after sample 255's
+       ``smp_valid``, because the sample is taken and counted a cycle
+       later.
+     - serious
+     - ``wd_ready``'s next state takes the flag's next state, so it first
+       rises two cycles after sample 255 is at the pins, and a delay
+       transferred then applies from sample 256.
+     - The hold-off run, with delays offered before, at and after the
+       first rise, on the patched RTL and on the ECO's final netlist
+   * - R1.2-2
+     - Every stream case changes, since sample 256 starts a chirp, not
+       only those with an early first delay.
+     - serious
+     - Every stream case is rebuilt from the changed model, and the
+       record lists each with its reason.
+     - The twelve runs of the patched testbench against the rebuilt
+       cases, and the check that the changed model rebuilds them exactly
+   * - R1.2-3
+     - Repairing after routing and fill leaves new cells unplaced and
+       unrouted, or moves frozen cells.
+     - serious
+     - The ECO places the new cells into the fill with every release 1.1
+       cell locked, repairs with only new cells and nets free, then
+       routes the changed nets, repairs antennas and fills again.
+     - The ECO's sign-off run: placement, routing, antenna, frozen and
+       LVS checks
+   * - R1.2-4
+     - The ECO's configuration cannot include the locked limits of
+       another name.
+     - serious
+     - The ECO's configuration includes its own locked limits, which
+       equal release 1.1's.
+     - ``signoff lock`` and the lock check of the ECO's sign-off run
+   * - R1.2-5
+     - The chirp term was put on the chirp state's clock-gate enable, and
+       the timing remark named the output path.
+     - moderate
+     - Sample 256 sets the first-sample flag again, which is data for the
+       chirp start. The lengthened path is the ``wd_valid`` input to the
+       ``wd_ready`` register.
+     - The no-delay case of the hold-off run, with a carrier step near
+       half a turn
+   * - R1.2-6
+     - A new sink on a full clock leaf breaks the fanout limit of eight.
+     - moderate
+     - The flag's clock comes from a leaf with at most seven sinks (three
+       in the ECO), and its reset and scan enable from branches with room.
+     - Sign-off's fanout check on the ECO's layout
+   * - R1.2-7
+     - The count register was misnamed, and it wraps while the flag stays
+       set.
+     - minor
+     - The documents name ``SAMPLE_COUNT`` and say that it is not the
+       hold-off's status.
+     - The interface document (Window delay, Resets, register map)
+

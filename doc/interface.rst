@@ -187,9 +187,23 @@ Window delay
 
 A window delay is transferred in a cycle in which ``wd_valid`` and
 ``wd_ready`` are both high. ``wd_ready`` is low while the core is in
-reset and from the transfer until the delay has been applied, which is at
-the next sample taken. It is high at all other times, so a delay offered
-between two samples is taken at once.
+reset, after a core reset until 256 samples have been taken, and from a
+transfer until the delay has been applied, which is at the next sample
+taken. It is high at all other times, so a delay offered between two
+samples is taken at once.
+
+After a core reset the carrier loop settles over the first samples, so
+``wd_ready`` stays low until sample 255 (the 256th) has been taken. When
+sample 255's ``smp_valid`` is high in cycle *c*, ``wd_ready`` first rises
+in cycle *c* + 2, unless ``bist_mode`` is high. A delay offered earlier
+waits, is transferred then, and applies from sample 256 when that sample
+comes at the nominal spacing. Sample 256 starts a new chirp in any case,
+with the delay transferred before it or else with the current one (4.0
+after reset). The hold-off ends once per core reset. A register port
+reset, a cadence error and the self-test do not start it again.
+Release 1.1 of the block has no hold-off: its ``wd_ready`` rises in the
+first cycle after the core leaves reset, and there the range processor
+must send the first window delay at least 256 samples after the start.
 
 A delay transferred in cycle *t* applies to every beat sample taken in a
 cycle after *t*, until the next delay applies. A sample taken in the same
@@ -283,7 +297,8 @@ ignore writes.
      - ``SAMPLE_COUNT``
      - RO
      - 0
-     - samples taken since reset, modulo 2^32
+     - samples taken since reset, modulo 2^32; it wraps and is not the
+       status of the window delay hold-off, which ``wd_ready`` shows
    * - 0x007
      - ``DELAY``
      - RO
@@ -347,8 +362,10 @@ port's handshake through a synchronizer on ``reg_clk``, so ``rp_ack``
 falls on a ``reg_clk`` edge and never in the middle of a ``reg_clk``
 cycle. A request still held on ``rp_req`` when the core leaves reset is
 taken again and completes. Because accesses are idempotent, the repeated
-access is harmless. After the core leaves reset, the first sample, window
-delay and register request are taken in their first valid cycle.
+access is harmless. After the core leaves reset, the first sample and
+register request are taken in their first valid cycle, and the first
+window delay once 256 samples have been taken (Window delay). A core reset
+starts that hold-off again, and only a core reset does.
 
 A register port reset (``reg_rst_n`` low) clears only the ``reg_clk``
 handshake and ``rp_ack``. The request to the core is withdrawn. An access

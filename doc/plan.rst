@@ -253,8 +253,28 @@ uses a new delay (and at sample 0, with *D* = 4.0) the chirp state is set:
 The carrier loop needs about 200 samples after reset to settle. A chirp
 whose delay applies before that (the default delay at sample 0 among them)
 holds a poor carrier step, so with a carrier step near half a turn its
-taps can be unwrapped wrongly. The range processor therefore sends the
-first window delay at least 256 samples after the start.
+taps can be unwrapped wrongly. The block therefore holds window delays
+off until 256 samples have been taken after a core reset. A flag
+(``settled``), cleared by the core reset, is set by the taken sample that
+carries ``SAMPLE_COUNT`` into bit 8 (sample 255). ``wd_ready`` takes the
+flag's next state, so when sample 255's ``smp_valid`` is high in cycle
+*c*, ``wd_ready`` can first be high in cycle *c* + 2 and otherwise
+follows its usual rule. A delay offered earlier waits and is transferred
+in that cycle, which is in time for it to apply from sample 256 at the
+nominal cadence. Sample 256 starts a chirp in every stream, with the
+delay transferred before it or else with the current delay, so *Ch*, the
+sweep step and *R* are taken again from the settled loop.
+
+Only a core reset arms the hold-off, and it ends once per core reset. A
+register port reset, a cadence error with its stream restart, and the
+self-test leave the flag as it is, since the phase path keeps its state
+through them, and no sample is counted while ``bist_mode`` is high. The
+flag stays set when ``SAMPLE_COUNT`` wraps.
+
+Release 1.1 has no hold-off: its ``wd_ready`` rises in the first cycle
+after the core leaves reset, and sample 256 starts no chirp, so there the
+range processor must send the first window delay at least 256 samples
+after the start.
 
 Phase history
 ~~~~~~~~~~~~~
@@ -844,3 +864,65 @@ electrical repair lifts that case analysis. Capacitance is left to the
 kit's limits on each output pin, which no net reaches before its
 transition limit. The limits are the sign-off command's too
 (``max_slew_ns``), which reads transitions on its own extraction.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the window delay hold-off to release 1.1's routed
+database and keeps everything else of that layout. The synthesized RTL of
+release 1.2, compared register by register with release 1.1's synthesized
+netlist, differs in the next state of ``wd_ready`` and of the first-sample
+flag of ``pnc_window`` (held inverted in the netlist) and adds the
+``settled`` flag. The ECO adds eight cells for this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``sg13g2_nand4_1`` (two)
+     - the low and high halves of ``SAMPLE_COUNT[7:0]`` all ones
+   * - ``sg13g2_nor3_1``
+     - all eight ones and the flag still clear
+   * - ``sg13g2_nand2_1``
+     - that, on a taken sample (inverted)
+   * - ``sg13g2_nand2b_1``
+     - the flag's next state
+   * - ``sg13g2_sdfrbpq_1``
+     - the flag, a scan flop of the core reset
+   * - ``sg13g2_and2_1`` (two)
+     - ``wd_ready``'s next state gated by the flag's next state, and the
+       first-sample flag set again by sample 255
+
+Each new cell goes into the fill beside its loads, and every release 1.1
+cell stays where it is and keeps its size. The flag's clock comes from a
+leaf of the main tree with at most seven sinks, so that the leaf stays
+within the fanout limit of eight, and the flag follows a flop of that
+leaf in its scan chain, so that the new hop shares a leaf. Its reset and
+scan enable come from branches of their buffer trees with room for one
+more load. Transition and hold are repaired on new nets alone, with at
+most one buffer a new net, since the new nets join the count, the flag
+and the window's registers, which lie up to about 500 um apart. Eight
+new nets and 15 nets of release 1.1 (eight count bits, ``take``, the two
+old next states, the reset and scan enable branches, the chain hop and
+the clock leaf) change, and each is routed again. The router may move
+about as many neighbouring nets again. These give the ECO's bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 16
+     - eight cells and one buffer for each of the eight new nets
+   * - cells removed, resized, moved
+     - 0
+     - every release 1.1 cell is kept (fill is not counted)
+   * - nets rerouted
+     - 60
+     - 31 changed nets at most, and as many neighbours again
+
+Every target and margin of release 1.1 holds on the ECO's layout. The
+clock tree gains one sink and is otherwise unchanged.
