@@ -39,8 +39,8 @@ top = "pnc_tb"
 files = ["build/eco/src/tb/pnc_tb.sv"]
 plusargs = ["+test=holdoff +case_root=build/eco/src/tests/cases"]
 
-# Mutants are drawn in the changed module alone. Every other module is release 1.1's, whose own
-# configuration draws them.
+# Mutants are drawn in the changed modules alone. Every other module is release 1.1's, whose own
+# configuration draws them, and a module inside a kept one is kept with it.
 [[mutants.keep]]
 module = "pnc_clock_gate"
 reason = "unchanged since release 1.1"
@@ -50,23 +50,7 @@ module = "pnc_clock_mux"
 reason = "unchanged since release 1.1"
 
 [[mutants.keep]]
-module = "pnc_sync"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
 module = "pnc_reset_sync"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_sram_2p_256x16"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_sram_2p_256x32"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_sram_1p_256x32"
 reason = "unchanged since release 1.1"
 
 [[mutants.keep]]
@@ -94,46 +78,6 @@ module = "pnc_rotator"
 reason = "unchanged since release 1.1"
 
 [[mutants.keep]]
-module = "pnc_ring"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_deskew_ctrl"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_fft_butterfly"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_fft_delay"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_fft_twiddle_mult"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_fft"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_twiddle_rom"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_weight"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_reorder"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc_out"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
 module = "pnc_deskew"
 reason = "unchanged since release 1.1"
 
@@ -147,10 +91,6 @@ reason = "unchanged since release 1.1"
 
 [[mutants.keep]]
 module = "pnc_mbist"
-reason = "unchanged since release 1.1"
-
-[[mutants.keep]]
-module = "pnc"
 reason = "unchanged since release 1.1"
 
 # scan added by the flow
