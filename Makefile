@@ -19,7 +19,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
+.PHONY: signoff-release-1-1 all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -251,15 +251,17 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	tail -1 $(LOGS)/6_final_gds.log
 
 # the whole sign-off: release 1.1's layout from committed files, the sign-off command and the project's own
-# checks, then the same for release 1.2's ECO on that layout
+# checks, and the same for release 1.2's ECO on that layout, the two side by side
 # SIGNOFF_ARGS takes the sign-off command's own options, such as --release or --record.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 6
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds eco-final
+	$(MAKE) --no-print-directory -j 2 signoff-release-1-1 eco-signoff
+
+signoff-release-1-1: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases
-	$(MAKE) --no-print-directory eco-signoff
 
 # Views for the chip integrator, from release 1.2's final database and the sign-off run of that layout. Each corner
 # is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's

@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--simulator", required=True, help="command that runs: WORK TOP FILELIST PLUSARGS...")
     parser.add_argument("plusargs", nargs="*", help="plusargs of the run, after --")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
 
     os.makedirs(args.out, exist_ok=True)
     file_list = os.path.join(args.out, "files.f")

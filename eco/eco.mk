@@ -97,29 +97,34 @@ check-release-1-1-case: $(FLOW_DIR)/6_final.odb
 	    echo "moved_cell: the release 1.1 check passed a changed layout"; exit 1; fi
 	echo "moved_cell: the release 1.1 check fails as it should"
 
-# The hold-off run on the ECO's final netlist, and on release 1.1's, where it must fail.
+# The hold-off run on the ECO's final netlist, and on release 1.1's, where it must fail. The netlist starts
+# from random register values, as sign-off's gate-level runs do, since a four-state start leaves the
+# registers without a reset unknown.
 ECO_CHECKS_DIR := build/checks-eco
 ECO_SIGNOFF_RUN := build/signoff/pnc_eco
 HOLDOFF_RUN := +test=holdoff +case_root=$(ECO_SRC)/tests/cases
+HOLDOFF_START := SIM_RANDOM_START=1 SIM_RANDOM_MODULE=pnc
 check-holdoff-gates: eco-src
 	$(MAKE) --no-print-directory equivalence-netlist FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR)
-	SIM_THREADS=$(CHECK_THREADS) python3 checks/bench_gates.py $(ECO_CHECKS_DIR)/equivalence/6_final.v \
+	SIM_THREADS=$(CHECK_THREADS) $(HOLDOFF_START) python3 checks/bench_gates.py $(ECO_CHECKS_DIR)/equivalence/6_final.v \
 	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff --simulator $(CHECK_SIMULATE) -- $(HOLDOFF_RUN)
 check-holdoff-gates-case: eco-src
 	$(MAKE) --no-print-directory equivalence-netlist
-	if SIM_THREADS=$(CHECK_THREADS) python3 checks/bench_gates.py $(CHECKS_DIR)/equivalence/6_final.v \
+	if SIM_THREADS=$(CHECK_THREADS) $(HOLDOFF_START) python3 checks/bench_gates.py $(CHECKS_DIR)/equivalence/6_final.v \
 	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff_release_1_1 --simulator $(CHECK_SIMULATE) \
 	    -- $(HOLDOFF_RUN) > $(ECO_CHECKS_DIR)/holdoff_release_1_1.log; then \
 	    echo "release_1_1: the hold-off run passed on release 1.1's netlist"; exit 1; fi
 	echo "release_1_1: $$(cat $(ECO_CHECKS_DIR)/holdoff_release_1_1.log)"
 
 # the ECO's sign-off and the project's own checks on its layout, each with its bad inputs
+# ECO_SIGNOFF_ARGS, such as --record, apply to this run alone.
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 eco-signoff: eco-final check-release-1-1 check-release-1-1-case
-	signoff run signoff/pnc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(ECO_FLOW)/logs/signoff.log
+	signoff run signoff/pnc_eco.toml -j $(SIGNOFF_THREADS) $(ECO_SIGNOFF_ARGS) | tee $(ECO_FLOW)/logs/signoff.log
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases FLOW_DIR=$(ECO_FLOW) SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)"
-	$(MAKE) --no-print-directory check-holdoff-gates check-holdoff-gates-case
+	$(MAKE) --no-print-directory -j 2 check-holdoff-gates check-holdoff-gates-case
 
 # continuous integration of the change: the patched model and cases, the patched benches with their
 # coverage and the mutants of the changed module, and the reset simulation of the patched RTL
@@ -128,3 +133,10 @@ ci-eco-function: eco-src
 ci-eco-reset: eco-src
 	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(ECO_SRC)/design.json CHECKS_DIR=$(ECO_DIR)/checks-ci
 ci-eco: ci-eco-model ci-eco-function ci-eco-reset
+
+# picture of the change: the new cells and the nets they touch, over the cells around them
+doc/eco_change.png: $(ECO_FLOW)/6_final.odb flow/picture_eco.tcl flow/picture_eco_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/reports/7_eco_cells.txt \
+	    PICTURE_NETS=$(ECO_FLOW)/reports/7_eco_nets.txt PICTURE_HEIGHT=900 PICTURE_PNG=$(ECO_FLOW)/eco_change.png \
+	    openroad -exit flow/picture_eco.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
+	convert $(ECO_FLOW)/eco_change.png -resize 75% -colors 32 $@

@@ -393,6 +393,14 @@ foreach name [dict keys $before] {
 }
 puts "eco: $added cells added and $removed removed against release 1.1, fill included"
 
+# what the change touched, for the records and the picture
+set listing [open $::env(FLOW_REPORTS)/7_eco_cells.txt w]
+foreach cell $new_cells { puts $listing "[$cell getName] [[$cell getMaster] getName]" }
+close $listing
+set listing [open $::env(FLOW_REPORTS)/7_eco_nets.txt w]
+foreach name [lsort [dict keys $new_nets]] { puts $listing $name }
+close $listing
+
 run_hook eco_holdoff
 save_stage 7_2_route
 
