@@ -135,7 +135,21 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
          end
          if (wd_pending && smp_valid) begin
            wd_pending = 1'b0;
-@@ -1201,9 +1243,12 @@
+@@ -959,6 +1001,13 @@
+   task automatic test_delays();
+     same_cycle_delays = 1'b1;
+     run_case("delays");
++    same_cycle_delays = 1'b0;
++
++    // hold-off streams on REF_FREQ 0xFC_0FFF
++    // The first delay is taken in the cycle of sample 256, so samples 256 and 257 both start a
++    // chirp. The second stream reads DELAY between a transfer and the sample that applies it.
++    holdoff_offset(3);
++    holdoff_cadence();
+   endtask
+ 
+   task automatic test_cadence();
+@@ -1201,9 +1250,12 @@
          drive_sample(0);
          wd_valid = 1'b1;
          wd_delay = 24'h0C_8000;
@@ -148,7 +162,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
          end
          @(negedge clk);
          wd_valid = 1'b0;
-@@ -1222,7 +1267,8 @@
+@@ -1222,7 +1274,8 @@
      reg_expect(ADDR_REF_FREQ, 32'h0, "REF_FREQ after a core reset");
      reg_expect(ADDR_SCALE, SCALE_RESET, "SCALE after a core reset");
      check_status(5'b00000, "after the first samples out of reset");
@@ -158,7 +172,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
  
      // the whole case again from a quiet reset
      core_reset(6);
-@@ -1347,6 +1393,141 @@
+@@ -1347,6 +1400,145 @@
      reg_expect(ADDR_BIST_RESULT, 32'h0000_1FFF, "BIST_RESULT in test mode");
    endtask
  
@@ -206,6 +220,25 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
 +    first_offer_timed = 1'b0;
 +    check_transfer(0, wd_settle_cycle + (shift < 2 ? 2 : shift), what);
 +    finish_holdoff(what);
++  endtask
++
++  // The first delay is taken as the hold-off ends, and the input then pauses before sample 256,
++  // which restarts the stream. The second delay comes after the restart.
++  task automatic holdoff_cadence();
++    core_reset(6);
++    load_case("holdoff/cadence");
++    load_registers();
++    start_checking(CHECK_STRICT);
++    fork
++      send_stream(0, samples_count);
++      begin
++        wait (samples_sent == HOLD_OFF_SAMPLES && delay_next > 0);
++        reg_expect(ADDR_DELAY, {8'd0, DELAY_MIN}, "DELAY after a transfer and before the next sample");
++        if (samples_sent != HOLD_OFF_SAMPLES) fail("sample 256 came before DELAY was read");
++      end
++    join
++    check_transfer(0, wd_settle_cycle + 2, "cadence error");
++    finish_holdoff("cadence error");
 +  endtask
 +
 +  task automatic test_holdoff();
@@ -264,22 +297,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
 +    // delays offered around samples 254 to 256 and the first rise of wd_ready
 +    for (shift = -4; shift <= 4; shift++) holdoff_offset(shift);
 +
-+    // The first delay is taken as the hold-off ends, and the input then pauses before sample 256,
-+    // which restarts the stream. The second delay comes after the restart.
-+    core_reset(6);
-+    load_case("holdoff/cadence");
-+    load_registers();
-+    start_checking(CHECK_STRICT);
-+    fork
-+      send_stream(0, samples_count);
-+      begin
-+        wait (samples_sent == HOLD_OFF_SAMPLES && delay_next > 0);
-+        reg_expect(ADDR_DELAY, {8'd0, DELAY_MIN}, "DELAY after a transfer and before the next sample");
-+        if (samples_sent != HOLD_OFF_SAMPLES) fail("sample 256 came before DELAY was read");
-+      end
-+    join
-+    check_transfer(0, wd_settle_cycle + 2, "cadence error");
-+    finish_holdoff("cadence error");
++    holdoff_cadence();
 +
 +    // self-test, then a core reset that starts the hold-off from sample 0
 +    run_self_test(BIST_CYCLES);
@@ -300,7 +318,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
    task automatic test_registers();
      int entry;
      int n;
-@@ -1441,14 +1622,15 @@
+@@ -1441,14 +1633,15 @@
      reg_write(ADDR_SCALE, SCALE_RESET);
      samples_mem[0] = 48'd16;
      for (n = 1; n <= 16; n++) samples_mem[n] = {36'd0, 12'(n * 64)};
@@ -319,7 +337,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
      reg_expect(ADDR_STATUS, 32'h0, "STATUS at a steady cadence");
  
      lone_delay(24'hFF_F000);
-@@ -1468,7 +1650,7 @@
+@@ -1468,7 +1661,7 @@
      reg_expect(ADDR_STATUS, 32'h3, "STATUS after a late sample and a delay below range");
      reg_write(ADDR_STATUS, 32'h3);
      reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing both");
@@ -328,7 +346,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
  
      // A steady train with CADENCE cleared, then one sample 1, 2, 4 or 5 cycles
      // after the one before it, which must be taken and set CADENCE.
-@@ -1501,7 +1683,7 @@
+@@ -1501,7 +1694,7 @@
        repeat (40) @(negedge clk);
        reg_expect(ADDR_STATUS, 32'h1, $sformatf("STATUS after a sample %0d cycles after the one before", spacings[entry]));
      end
@@ -337,7 +355,7 @@ diff -ruN a/tb/pnc_tb.sv b/tb/pnc_tb.sv
      reg_write(ADDR_STATUS, 32'h1);
  
      // a core reset returns every register but the weights to its reset value
-@@ -1552,6 +1734,7 @@
+@@ -1552,6 +1745,7 @@
      else if (test_name == "bist") test_bist();
      else if (test_name == "registers") test_registers();
      else if (test_name == "saturation") test_saturation();
