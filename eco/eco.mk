@@ -109,8 +109,8 @@ check-holdoff-gates: eco-src
 	SIM_THREADS=$(CHECK_THREADS) $(HOLDOFF_START) python3 checks/bench_gates.py $(ECO_CHECKS_DIR)/equivalence/6_final.v \
 	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff --simulator $(CHECK_SIMULATE) -- $(HOLDOFF_RUN)
 check-holdoff-gates-case: eco-src
-	$(MAKE) --no-print-directory equivalence-netlist
-	if SIM_THREADS=$(CHECK_THREADS) $(HOLDOFF_START) python3 checks/bench_gates.py $(CHECKS_DIR)/equivalence/6_final.v \
+	$(MAKE) --no-print-directory equivalence-netlist CHECKS_DIR=$(ECO_CHECKS_DIR)/release_1_1
+	if SIM_THREADS=$(CHECK_THREADS) $(HOLDOFF_START) python3 checks/bench_gates.py $(ECO_CHECKS_DIR)/release_1_1/equivalence/6_final.v \
 	    --bench $(ECO_SRC)/tb/pnc_tb.sv --out $(ECO_CHECKS_DIR)/holdoff_release_1_1 --simulator $(CHECK_SIMULATE) \
 	    -- $(HOLDOFF_RUN) > $(ECO_CHECKS_DIR)/holdoff_release_1_1.log; then \
 	    echo "release_1_1: the hold-off run passed on release 1.1's netlist"; exit 1; fi
