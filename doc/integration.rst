@@ -8,11 +8,29 @@ clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views come from the final database of run 51 and from that run's
-whole sign-off. Run 51 is the layout of release 1.1, since the release
-run (run 53, from a fresh clone of commit 067d90b) rebuilt its final DEF
-byte for byte (SHA-256 ``2a78e516...``). Release 1.1 keeps release 1.0's
-RTL, outline, pins and supply taps, and lays the block out again with
+The views are those of release 1.2. They come from the final database of
+release 1.2's ECO and from that layout's whole sign-off (run 60, from a
+fresh clone of the release commit, final DEF SHA-256 8d090f4898992e9c...).
+Release 1.2 is release 1.1's layout with one functional change: after a
+core reset, ``wd_ready`` stays low until 256 samples have been taken and
+first rises two cycles after the cycle of sample 255's ``smp_valid``
+(interface document, Window delay). The top's range processor may then
+offer the first window delay at any time. A top built for release 1.1,
+which waits 256 samples before its first delay, works unchanged.
+
+The ECO added 13 cells and routed 36 nets again, and left every port,
+pin shape, pin order, the outline, the supply taps, the place and size of
+every release 1.1 cell and the clock tree as they were, but for the new
+flag as one more clock sink. The abstract, the pin table and the timing
+arcs of the views are therefore those of release 1.1. Only the
+``wd_valid`` input path into the ``wd_ready`` register gained a gate.
+Figures below that name run 51 are those of release 1.1's layout, which
+run 53 rebuilt byte for byte and run 60 rebuilt and signed off again.
+Release 1.2's own sign-off gives the same worst figures: setup +0.764 ns
+in ``func`` and ``bist``, hold +0.120 ns in ``func``, +0.108 ns in
+``bist`` and +0.081 ns in ``shift``, drop 8.0 mV on ``VDD`` and 9.6 mV on
+``VSS``, and taps at 41.2% of their limit. Release 1.1 kept release 1.0's
+RTL, outline, pins and supply taps, and laid the block out again with
 these changes (runs record Layout of release 1.1):
 
 * every data net is held to 0.5 ns of transition and every clock net to
@@ -23,14 +41,6 @@ these changes (runs record Layout of release 1.1):
   in ``func`` and ``shift``, with 584 hold cells in all,
 * no rail via stacks stand within 30 um of the inner edge of a macro
   column, and a keep-out lies outside each channel mouth.
-
-Sign-off's worst setup slack is +0.764 ns in the ``func`` and ``bist``
-modes at the slow corner, and its worst hold slack at the fast corner is
-+0.120 ns in ``func``, +0.104 ns in ``bist`` and +0.081 ns in ``shift``
-(run 51). Run 51's sign-off passed every check except the comparison with
-the figures recorded for release 1.0, because its cell area and setup
-slack have moved, and the release run was started with ``--record`` to
-record the new ones.
 
 ``make handoff`` writes the views into ``build/handoff``. It refuses a
 sign-off run whose recorded final DEF differs from the one the views are
@@ -82,7 +92,8 @@ Liberty gives it no signal pin, which holds for the fill cells
 (``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``) and the decap cells
 (``sg13g2_decap_4``, ``_8``). The kit has no tap cell. The antenna diode
 ``sg13g2_antennanp`` has an input pin in the Liberty and loads its net, so
-it would stay in both netlists, but the layout of release 1.1 has none.
+it would stay in both netlists, but the layouts of releases 1.1 and 1.2
+have none.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +103,12 @@ it would stay in both netlists, but the layout of release 1.1 has none.
      - Fill cells
      - Supply pins
    * - ``pnc_logical.v``
-     - 57,250
+     - 57,263
      - none
      - none
    * - ``pnc_physical.v``
-     - 185,450
-     - 128,200
+     - 185,468
+     - 128,205
      - ``VDD`` and ``VSS`` as ports and on every cell
 
 Outline and pins

@@ -84,7 +84,8 @@ Both causes were worked on:
   sign-off's grid, drop and current checks pass. The worst Metal1 rail
   current of VSS at 1.25 times the power rose from 19.0% to 32.5% of the
   limit, at (862.52, 1190.7) um, outside the corridors, and the static
-  drop of VSS from 9.0 to 9.6 mV; the cause of the rise was not traced.
+  drop of VSS from 9.0 to 9.6 mV; the cause of the rise was not traced
+  here, and the runs record Supply current trace (run 55) traces it later.
 * Floorplan: a keep-out outside each channel mouth, 30 um past the halo
   and 30 um above and below the channel, keeps cells from crowding the
   turn. With the stacks kept (run 45) it did not shorten the rip-up, and

@@ -13,7 +13,7 @@ flow's log of the grid stage says::
 At 1.25 times the workload's power, sign-off of that layout found the
 worst Metal1 rail current of ``VSS`` at 32.5% of the limit instead of
 19.0%, and the drop of ``VSS`` at 9.6 mV instead of 9.0 mV. This record
-traces both rises.
+traces both rises (run 55).
 
 Release 1.0's figures come from run 35
 (``/var/cache/pnc-release/build/signoff/pnc``, final DEF SHA-256
