@@ -568,3 +568,75 @@ and fill.
      - 0
      - 929,815
      - release_1_1.rst
+   * - 55
+     - supply current of release 1.1 (run 53) beside release 1.0 (run 35),
+       and run 53's layout with the rail stacks put back
+     - drop analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - supply_current_trace.rst
+   * - 56
+     - release 1.2 ECO, first whole stage
+     - frozen check
+     - +0.815
+     - 0.00
+     - +0.122
+     - 0
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - 57
+     - release 1.2 ECO with release 1.1's cells locked through the repair
+     - sign-off without the function group
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,987
+     - release_1_2.rst
+   * - 58
+     - release 1.2 benches, coverage and mutants
+     - sign-off function group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - 59
+     - release 1.2 ECO, make eco-signoff in the tree
+     - sign-off, stopped in DRC; own checks
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - n/a
+     - 929,987
+     - release_1_2.rst
+   * - 60
+     - release 1.2, commit f41e614, from a fresh clone: make signoff of
+       release 1.1 and of the ECO
+     - sign-off of both
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,987
+     - release_1_2.rst
+   * - 61
+     - run 60's build with the ECO's release bars
+     - sign-off
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,987
+     - release_1_2.rst
