@@ -5,7 +5,6 @@ SHELL := bash
 THREADS ?= 8
 include tools/tools.mk
 include checks/checks.mk
-include eco/eco.mk
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -19,7 +18,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: signoff-release-1-1 all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -166,7 +165,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases ci-eco
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -250,26 +249,22 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
 
-# the whole sign-off: release 1.1's layout from committed files, the sign-off command and the project's own
-# checks, and the same for release 1.2's ECO on that layout, the two side by side
+# the whole sign-off: the layout from committed files, the sign-off command and the project's own checks
 # SIGNOFF_ARGS takes the sign-off command's own options, such as --release or --record.
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds eco-final
-	$(MAKE) --no-print-directory -j 2 signoff-release-1-1 eco-signoff
-
-signoff-release-1-1: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases
 
-# Views for the chip integrator, from release 1.2's final database and the sign-off run of that layout. Each corner
+# Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
 # is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's
 # constraints are timed again as plain SDC, and their port slacks are compared with the project's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FLOW ?= $(ECO_FLOW)
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_RUN)
-HANDOFF_CONFIG ?= signoff/pnc_eco.toml
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
+HANDOFF_CONFIG ?= signoff/pnc.toml
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
 HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \

@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "reg_clk",
@@ -70,7 +70,6 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=drain",
       "+test=carrier",
       "+test=delays",
       "+test=cadence",
@@ -79,7 +78,8 @@
       "+test=corereset",
       "+test=bist",
       "+test=registers",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=holdoff"
     ]
   },
   "spec": "doc/plan.rst",

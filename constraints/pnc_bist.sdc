@@ -1,4 +1,4 @@
-set clk_period 7.407
+set clk_period 6.667
 set reg_clk_period 20.0
 
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -100,8 +100,8 @@ def noise_case(seed, count, delays, deskew=True, breaks=(), windows=None):
     rng = np.random.RandomState(seed)
     laser = Laser(rng, count, 1100)
 
-    # These cases send their first delay before sample 0, where the held carrier step is 0.
-    # Keep the carrier step well inside half a turn so that the tap differences unwrap.
+    # These cases offer their first delay before sample 0, and it applies from sample 256. The
+    # carrier step stays well inside half a turn, which release 1.1's chirp at sample 0 needed.
     carrier = rng.uniform(-0.4, 0.4)
     targets = []
     for window in windows or [delays[0][1]]:
@@ -120,6 +120,34 @@ def carrier_case(seed, step_units):
     samples = make_samples(rng, count, laser, step_units / 65536, targets, beat_noise=30.0)
     return dict(samples=samples, delays=[(index, delay_word(d)) for index, d in windows],
                 breaks=[], deskew=False)
+
+
+def holdoff_cases():
+    # One stimulus near half a turn serves every hold-off case. The cases differ only in when
+    # their delays are offered. The one with a break pauses before sample 256 with its first
+    # delay taken, and runs past sample 511.
+    rng = np.random.RandomState(10)
+    count = 640
+    # The fractions set every bit of mu between them, and REF_FREQ mirrors the other cases'
+    # 0x03_F000, so every bit of it takes both values over the cases.
+    windows = (200 + 0x2A55 / 16384, 300 + 0x15AA / 16384)
+    ref_freq = 0xFC0FFF
+    laser = Laser(rng, count, 1100, step_noise=200)
+    targets = [(900.0, int(window * OVERSAMPLE), 0.0) for window in (4.0,) + windows]
+    samples = make_samples(rng, count, laser, 32586 / 65536, targets, beat_noise=30.0,
+                           ref_freq=ref_freq)
+    first, second = (delay_word(window) for window in windows)
+
+    def case(length, delays, breaks=()):
+        return dict(samples=samples[:length], delays=delays, breaks=list(breaks), deskew=False,
+                    ref_freq=ref_freq)
+
+    return {
+        "holdoff/none": case(384, []),
+        "holdoff/early": case(384, [(0, first), (320, second)]),
+        "holdoff/late": case(384, [(257, first), (320, second)]),
+        "holdoff/cadence": case(count, [(0, first), (400, second)], breaks=[256]),
+    }
 
 
 def new_samples(log2_len):
@@ -157,6 +185,9 @@ def build_cases(log2_len):
     cases["saturation"].update(scale=0x1510, weight_gain=1.9)
 
     cases["registers"] = dict(samples=[], delays=[], breaks=[], deskew=False, registers_only=True)
+
+    # window delays around the hold-off after a core reset
+    cases.update(holdoff_cases())
     return cases
 
 
@@ -186,12 +217,13 @@ def write_case(folder, case, log2_len):
     folder.mkdir(parents=True, exist_ok=True)
     weights = deskew_weights(log2_len, gain=case.get("weight_gain", 1.0)) if case["deskew"] else []
     scale = case.get("scale", model.DEFAULT_SCALE)
+    ref_freq = case.get("ref_freq", REF_FREQ)
     registers = []
     if not case.get("registers_only"):
-        registers = [(model.REG_REF_FREQ, REF_FREQ), (model.REG_SCALE, scale),
+        registers = [(model.REG_REF_FREQ, ref_freq), (model.REG_SCALE, scale),
                      (model.REG_CONTROL, int(case["deskew"]))]
 
-    options = dict(delays=case["delays"], breaks=case["breaks"], ref_freq=REF_FREQ,
+    options = dict(delays=case["delays"], breaks=case["breaks"], ref_freq=ref_freq,
                    scale=scale, enable=case["deskew"], log2_len=log2_len)
     output, trace, _ = model.run(case["samples"], weights=weights, **options)
     alternate = []

@@ -12,6 +12,7 @@ LOG2_LEN = 7
 
 DELAY_MIN = 4 << 14
 DELAY_MAX = 1019 << 14
+SETTLE_SAMPLES = 256
 DEFAULT_SCALE = 0x00FF
 
 REG_CONTROL = 0x001
@@ -124,7 +125,12 @@ class PhasePath:
         self.sweep = 0
         self.sweep_step = 0
 
+    # A delay offered before sample 256 is held at the port until the hold-off ends, and the
+    # port holds one delay only.
     def set_delay(self, raw):
+        if self.pending is not None:
+            raise ValueError(f"a second window delay offered before sample {SETTLE_SAMPLES}, "
+                             "while the first is still held off")
         self.pending, clamped = clamp_delay(raw)
         self.clamps += clamped
 
@@ -140,11 +146,12 @@ class PhasePath:
 
     def step(self, ref_i, ref_q, beat_i, beat_q):
         n = self.count
-        if self.pending is not None:
+        settling = n < SETTLE_SAMPLES
+        if self.pending is not None and not settling:
             self.delay = self.pending
             self.pending = None
             self.start_chirp()
-        elif n == 0:
+        elif n in (0, SETTLE_SAMPLES):
             self.start_chirp()
 
         # integrator and carrier loop
@@ -450,6 +457,37 @@ def selftest(corrupt=False):
     verdict = "ok" if worst <= 2 else "MISMATCH"
     failures += verdict != "ok"
     print(f"interpolator on a carrier ramp: largest error {worst:.0f} units {verdict}")
+
+    # hold-off on a noisy carrier ramp near half a turn
+    # A delay of 200.5 offered at reset must wait for sample 256 and take a settled carrier
+    # step, around which every tap difference unwraps the same way. The loop may settle on
+    # either side of half a turn, and the midpoint between two taps follows that side. With
+    # the step of 0 that a chirp holds at reset, some differences would unwrap the other way.
+    # Before sample 256 the delay is 4.0.
+    carrier = 32650
+    ref_freq = 0x03F000
+    steps = carrier + rng.randint(-200, 201, size=SETTLE_SAMPLES + 64)
+    path = PhasePath(ref_freq)
+    path.set_delay(int(200.5 * 16384))
+    worst = 0
+    for n, step in enumerate(steps):
+        turns = ((n * ref_freq) % (1 << 24)) / (1 << 24) + step / 65536
+        ref_i = int(round(1950 * math.cos(2 * math.pi * turns)))
+        ref_q = int(round(1950 * math.sin(2 * math.pi * turns)))
+        _, phid, _ = path.step(ref_i, ref_q, 0, 0)
+        if n < SETTLE_SAMPLES:
+            expect = path.tap(n - 4)
+        else:
+            side = path.held_carrier + wrap16(carrier - path.held_carrier)
+            newer, older = path.tap(n - 200), path.tap(n - 201)
+            expect = newer - (side + wrap16(newer - older - side)) / 2
+        if corrupt and n == SETTLE_SAMPLES:
+            expect += 400
+        worst = max(worst, abs(wrap16(round(phid - expect))))
+    verdict = "ok" if worst <= 100 else "MISMATCH"
+    failures += verdict != "ok"
+    print(f"delay held off to sample {SETTLE_SAMPLES} on a carrier near half a turn: "
+          f"largest error {worst} units {verdict}")
 
     return failures
 

@@ -77,6 +77,7 @@ module pnc_phase_path #(
         .smp_valid(smp_valid),
         .ref_freq(ref_freq),
         .take(take),
+        .count_low(sample_count[7:0]),
         .issue(issue),
         .issue_held(issue_held),
         .delay_int(delay_int),

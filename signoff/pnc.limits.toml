@@ -11,14 +11,14 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [timing]
-max_delay_ns = 7.407
+max_delay_ns = 6.667
 
-# clocks
+# clocks of the 150 MHz grade
 [[timing.clock]]
 name = "clk"
 modes = ["func", "bist"]
-period_ns = 7.407
-uncertainty_ns = [0.05, 0.222]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.200]
 
 [[timing.clock]]
 name = "clk"
@@ -41,9 +41,9 @@ optional = true
 
 [[timing.clock]]
 name = "*"
-uncertainty_ns = [0.05, 0.222]
+uncertainty_ns = [0.05, 0.200]
 
-# interfaces
+# interfaces, in ns as the neighbours give them
 [[timing.port]]
 name = "smp_*"
 modes = ["func", "bist"]

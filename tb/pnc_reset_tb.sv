@@ -2,7 +2,7 @@
 
 module pnc_reset_tb;
 
-    localparam real CLK_PERIOD_NS = 7.407;
+    localparam real CLK_PERIOD_NS = 6.667;
     localparam real REG_CLK_PERIOD_NS = 20.0;
     localparam int RESET_CYCLES = 16;
 

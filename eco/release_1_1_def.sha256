@@ -1,1 +1,0 @@
-2a78e5166491f36d83d5f614d2a029a6facc0a96c34cb58d446004cd80c600c3
