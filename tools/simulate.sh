@@ -9,12 +9,6 @@ files=$3
 shift 3
 threads=${SIM_THREADS:-2}
 
-# SIM_RANDOM_START=SEED starts the registers of module SIM_RANDOM_MODULE from random values instead of X
-start=()
-if [ -n "$SIM_RANDOM_START" ]; then
-    start=(--two-state=random:"$SIM_RANDOM_START" --two-state-module "$SIM_RANDOM_MODULE")
-fi
-
 mkdir -p "$work"
 exec poppy sim -f "$files" --top "$top" -nospecify --threads "$threads" --build-threads "$threads" \
-    --cache "$work/cache" "${start[@]}" "$@"
+    --cache "$work/cache" "$@"
