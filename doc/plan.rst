@@ -17,7 +17,7 @@ is an overlap-save filter on *N*-point blocks, built on one pipelined FFT engine
 inverse transforms around a weighting by the spectrum's bin.
 
 The block is hardened flat in IHP SG13G2 as the level ``pnc``. Everything
-but the register port handshake runs on the 135 MHz clock ``clk``.
+but the register port handshake runs on the 150 MHz clock ``clk``.
 Samples arrive once every three cycles, so the sample-rate units share
 their arithmetic over three cycles, and the FFT engine runs at one sample
 a cycle. The ports and registers are given in the interface document
@@ -125,9 +125,9 @@ by about half, and not the plan.
      - *N* = 256
      - Derivation
    * - core clock
-     - 135 MHz, 7.407 ns
-     - 135 MHz, 7.407 ns
-     - three times the 45 MSa/s sample rate
+     - 150 MHz, 6.667 ns
+     - 150 MHz, 6.667 ns
+     - three times the 50 MSa/s sample rate
    * - overlap
      - 32 samples
      - 64 samples
@@ -270,11 +270,6 @@ register port reset, a cadence error with its stream restart, and the
 self-test leave the flag as it is, since the phase path keeps its state
 through them, and no sample is counted while ``bist_mode`` is high. The
 flag stays set when ``SAMPLE_COUNT`` wraps.
-
-Release 1.1 has no hold-off: its ``wd_ready`` rises in the first cycle
-after the core leaves reset, and sample 256 starts no chirp, so there the
-range processor must send the first window delay at least 256 samples
-after the start.
 
 Phase history
 ~~~~~~~~~~~~~
@@ -645,7 +640,7 @@ Clocks, resets and crossings
      - Period
      - Domain
    * - ``clk``
-     - 7.407 ns (functional and self-test), 40 ns in scan shift
+     - 6.667 ns (functional and self-test), 40 ns in scan shift
      - everything but the register port handshake
    * - ``reg_clk``
      - 20 ns, asynchronous
@@ -677,7 +672,7 @@ and clears the handshake flops and ``rp_ack`` synchronously, so that
 reset synchronizers are bypassed and ``rst_n`` resets every register.
 
 Every crossing path is bounded by a maximum delay of one core period
-(7.407 ns), with no hold check.
+(6.667 ns), with no hold check.
 
 Test
 ----
@@ -865,64 +860,111 @@ kit's limits on each output pin, which no net reaches before its
 transition limit. The limits are the sign-off command's too
 (``max_slew_ns``), which reads transitions on its own extraction.
 
-Release 1.2 ECO
----------------
+Timing budget
+-------------
 
-Release 1.2 adds the window delay hold-off to release 1.1's routed
-database and keeps everything else of that layout. The synthesized RTL of
-release 1.2, compared register by register with release 1.1's synthesized
-netlist, differs in the next state of ``wd_ready`` and of the first-sample
-flag of ``pnc_window`` (held inverted in the netlist) and adds the
-``settled`` flag. The ECO adds eight cells for this:
+``clk`` runs at 150 MHz (6.667 ns) in ``func`` and ``bist``, three times
+the 50 MSa/s sample rate, and at 25 MHz in ``shift``. ``reg_clk`` runs at
+50 MHz. Setup is timed at the slow corner (1.08 V, 125 C) with 5% derates
+on cells and nets, early and late, and with an uncertainty of 3% of each
+period (0.200 ns on ``clk``). Hold is timed at every corner with 50 ps of
+uncertainty.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Function
-   * - ``sg13g2_nand4_1`` (two)
-     - the low and high halves of ``SAMPLE_COUNT[7:0]`` all ones
-   * - ``sg13g2_nor3_1``
-     - all eight ones and the flag still clear
-   * - ``sg13g2_nand2_1``
-     - that, on a taken sample (inverted)
-   * - ``sg13g2_nand2b_1``
-     - the flag's next state
-   * - ``sg13g2_sdfrbpq_1``
-     - the flag, a scan flop of the core reset
-   * - ``sg13g2_and2_1`` (two)
-     - ``wd_ready``'s next state gated by the flag's next state, and the
-       first-sample flag set again by sample 255
-
-Each new cell goes into the fill beside its loads, and every release 1.1
-cell stays where it is and keeps its size. The flag's clock comes from a
-leaf of the main tree with at most seven sinks, so that the leaf stays
-within the fanout limit of eight, and the flag follows a flop of that
-leaf in its scan chain, so that the new hop shares a leaf. Its reset and
-scan enable come from branches of their buffer trees with room for one
-more load. Transition and hold are repaired on new nets alone, with at
-most one buffer a new net, since the new nets join the count, the flag
-and the window's registers, which lie up to about 500 um apart. Eight
-new nets and 15 nets of release 1.1 (eight count bits, ``take``, the two
-old next states, the reset and scan enable branches, the chain hop and
-the clock leaf) change, and each is routed again. The router may move
-about as many neighbouring nets again. These give the ECO's bounds:
+The neighbours' delays do not shrink with this block's clock, so the
+port budgets keep their figures in ns, and the block's own share of the
+period falls by 0.740 ns at every core port against the 135 MHz grade:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Bound
-     - Derivation
-   * - cells added
-     - 16
-     - eight cells and one buffer for each of the eight new nets
-   * - cells removed, resized, moved
-     - 0
-     - every release 1.1 cell is kept (fill is not counted)
-   * - nets rerouted
-     - 60
-     - 31 changed nets at most, and as many neighbours again
+   * - Ports
+     - Outside delay
+     - Block's share
+     - Share less uncertainty
+   * - ``smp_*`` in
+     - 2.96 ns
+     - 3.707 ns
+     - 3.507 ns
+   * - ``wd_delay``, ``wd_valid`` in, ``wd_ready`` out
+     - 3.70 ns
+     - 2.967 ns
+     - 2.767 ns
+   * - ``out_ready`` in, ``out_*`` out
+     - 3.33 ns
+     - 3.337 ns
+     - 3.137 ns
+   * - resets and test ports on ``clk``
+     - 40% of the period, 2.667 ns
+     - 4.000 ns
+     - 3.800 ns
+   * - ``rp_*`` on ``reg_clk``
+     - 9 ns
+     - 11 ns
+     - 10.4 ns
 
-Every target and margin of release 1.1 holds on the ECO's layout. The
-clock tree gains one sink and is otherwise unchanged.
+Every port is registered beside its pin, so a port path holds at most
+one gate and the wire to the pin. The tightest is ``wd_valid`` into the
+``wd_ready`` register, where the hold-off flag's next state also enters
+the gate. ``wd_valid`` therefore enters at the last gate before the
+register.
+
+A register-to-register stage has 6.667 ns less 0.200 ns of uncertainty,
+0.3 ns of placed margin, 0.5 ns of clock-to-output, 0.35 ns of setup of a
+scan flop, 0.2 ns of skew and 0.25 ns of derate, which leaves about
+4.9 ns of cell and wire delay at the slow corner. The twiddle and
+weighting products, the butterflies, the CORDIC iteration pairs, the
+rotator's start angle and the sweep step's product were the stages over
+that budget (runs record Timing budget of the 150 MHz grade). Each was
+made faster within its cycle or had its work moved between the unit's own
+stages, and no stage was added, so every unit keeps its latency, the
+schedule, the delay lines and the latency count below are unchanged.
+
+The macros give read data 5.1 to 5.3 ns after their clock at the slow
+corner (5.57 ns with the late derate). Their clock pins are fed 0.85 ns
+ahead of the register sinks' mean arrival, so a read capture register
+within 50 um of the pins keeps about 6.667 - (5.57 - 0.85) - 0.35 setup -
+0.2 uncertainty - 0.3 of wire and buffer, about +1.3 ns. The registered
+macro inputs have about 6.667 - 0.85 - 0.5 - 0.2, about 5.1 ns, before
+the advanced edge. Their hold of up to 1.07 ns (``DIN``) and 0.92 ns
+(``ADDR``) at the slow corner needs the data to change no earlier than
+1.07 - 0.85, about 0.22 ns, after the register sinks' edge, which the
+channel registers' clock-to-output of 0.35 to 0.5 ns gives. The advance
+therefore stays at 0.85 ns, and the project's clock check holds it between
+0.6 and 1.0 ns. The macros' shortest clock pulse of 0.4 ns lies far inside
+either phase of 3.333 ns.
+
+Each crossing between ``reg_clk`` and ``clk`` is bounded by one core
+period, 6.667 ns. The handshake is four-phase, so it does not depend on
+the ratio of the clocks. A first synchronizer stage has about
+6.667 - 0.5 - 0.35, about 5.8 ns, to settle before the second samples
+it. After a register port reset the request stays low for at least two
+``reg_clk`` cycles, 40 ns or six core cycles, so the core's two-flop
+synchronizer always sees it fall. The qualified data are held from the
+taken request until its acknowledge, and the core copies them at least
+two core cycles after they were last changed.
+
+The routed skew of the register sinks is aimed at 150 ps at the slow
+corner, 2.25% of the period, which leaves 50 ps of the stage budget's
+0.2 ns for the spread between the flow's extraction and sign-off's. The
+project's clock check keeps its limit of 300 ps.
+
+The workload's power scales with the clock: release 1.2's 58.46 mW at
+135 MHz (run 60) gives about 65.0 mW at 150 MHz, and 81.2 mW at 1.25
+times. Release 1.2's drop of 8.0 mV (``VDD``) and 9.6 mV (``VSS``) and
+its tap current of 41.2% of the limit scale to about 8.9 mV, 10.7 mV and
+46%, within the 24 mV and 70% allowed, so the grid is kept and checked
+again on the new layout. The memory self-test accesses all 13 macros in
+every cycle, about 420 pJ a cycle at the kit's typical access energies
+(37.7 pJ for a 256x32 access, 20.3 pJ for a 256x16 one), or about 63 mW
+of macro power at 150 MHz, much of it in the history banks, the output
+reorder and the ring, which lie farthest from the taps. The workload stays
+the peak load for the grid's targets, and drop and current are also run
+at 1.25 times the self-test's activity.
+
+No stage was added, so the latency stays at 611 cycles at most at 128
+points, 603 in the workload run, against 1,200, which is 4.0 us at
+150 MHz.
+
+Cell area may grow by at most about 3% over release 1.2's 929,987 um2 at
+sign-off, that is to about 958,000 um2, which keeps placed utilization
+under about 54% in the kept outline.
