@@ -29,12 +29,10 @@ module pnc_cordic_vec (
         endcase
     endfunction
 
-    // one iteration on {x, y, z}, turning y towards zero from the side that
-    // negative gives
+    // one iteration on {x, y, z}, turning y towards zero
     function [47:0] iterate;
         input [47:0] state;
         input integer i;
-        input negative;
         reg signed [15:0] x;
         reg signed [15:0] y;
         reg        [15:0] z;
@@ -42,93 +40,11 @@ module pnc_cordic_vec (
             x = state[47:32];
             y = state[31:16];
             z = state[15:0];
-            if (!negative) begin
+            if (!y[15]) begin
                 iterate = {x + (y >>> i), y - (x >>> i), z + arctan(i)};
             end else begin
                 iterate = {x - (y >>> i), y + (x >>> i), z - arctan(i)};
             end
-        end
-    endfunction
-
-    // sign of a + b + carry_in, with the carry into bit 15 looked ahead
-    function sum_sign;
-        input [15:0] a;
-        input [15:0] b;
-        input        carry_in;
-        reg   [15:0] carry_generate;
-        reg   [15:0] carry_propagate;
-        integer span;
-        integer j;
-        begin
-            carry_generate = a & b;
-            carry_propagate = a | b;
-            carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
-            for (span = 1; span < 16; span = span * 2) begin
-                for (j = 15; j >= span; j = j - 1) begin
-                    carry_generate[j] = carry_generate[j] | (carry_propagate[j] & carry_generate[j - span]);
-                    carry_propagate[j] = carry_propagate[j] & carry_propagate[j - span];
-                end
-            end
-            sum_sign = a[15] ^ b[15] ^ carry_generate[14];
-        end
-    endfunction
-
-    // sign of y after iteration i, formed beside the iteration's own adder
-    // so that the second iteration of a stage need not wait for its carry
-    function y_sign_after;
-        input [47:0] state;
-        input integer i;
-        reg signed [15:0] x;
-        reg        [15:0] shifted;
-        reg               subtract;
-        begin
-            x = state[47:32];
-            shifted = x >>> i;
-            subtract = ~state[31];
-            y_sign_after = sum_sign(state[31:16], shifted ^ {16{subtract}}, subtract);
-        end
-    endfunction
-
-    // a + b or a - b, with the upper byte formed for both carries of the lower
-    function [15:0] add_select;
-        input [15:0] a;
-        input [15:0] b;
-        input        subtract;
-        reg   [15:0] operand;
-        reg   [8:0]  low;
-        reg   [7:0]  high_clear;
-        reg   [7:0]  high_set;
-        begin
-            operand = b ^ {16{subtract}};
-            low = {1'b0, a[7:0]} + {1'b0, operand[7:0]} + {8'd0, subtract};
-            high_clear = a[15:8] + operand[15:8];
-            high_set = a[15:8] + operand[15:8] + 8'd1;
-            add_select = {low[8] ? high_set : high_clear, low[7:0]};
-        end
-    endfunction
-
-    // iterations i and i + 1
-    // The second direction comes from the looked-ahead sign, and its x, y and
-    // z are formed for both directions before it arrives.
-    function [47:0] iterate_pair;
-        input [47:0] state;
-        input integer i;
-        reg        [47:0] first;
-        reg signed [15:0] x;
-        reg signed [15:0] y;
-        reg        [15:0] z;
-        reg        [15:0] z_up;
-        reg        [15:0] z_down;
-        reg               negative;
-        begin
-            first = iterate(state, i, state[31]);
-            x = first[47:32];
-            y = first[31:16];
-            z = first[15:0];
-            negative = y_sign_after(state, i);
-            z_up = z + arctan(i + 1);
-            z_down = z - arctan(i + 1);
-            iterate_pair = {add_select(x, y >>> (i + 1), negative), add_select(y, x >>> (i + 1), ~negative), negative ? z_down : z_up};
         end
     endfunction
 
@@ -168,7 +84,7 @@ module pnc_cordic_vec (
     reg  [47:0] first_state;
 
     always @(posedge stage_clk[0]) begin
-        first_state <= iterate(folded, 0, folded[31]);
+        first_state <= iterate(folded, 0);
     end
 
     assign state[0] = first_state;
@@ -178,7 +94,7 @@ module pnc_cordic_vec (
             reg [47:0] stage_state;
 
             always @(posedge stage_clk[s]) begin
-                stage_state <= iterate_pair(state[s-1], 2 * s - 1);
+                stage_state <= iterate(iterate(state[s-1], 2 * s - 1), 2 * s);
             end
 
             assign state[s] = stage_state;

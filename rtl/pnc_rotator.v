@@ -37,12 +37,10 @@ module pnc_rotator (
         endcase
     endfunction
 
-    // one iteration on {x, y, z}, turning z towards zero from the side that
-    // negative gives
+    // one iteration on {x, y, z}, turning z towards zero
     function [47:0] iterate;
         input [47:0] state;
         input integer i;
-        input negative;
         reg signed [15:0] x;
         reg signed [15:0] y;
         reg        [15:0] z;
@@ -50,79 +48,11 @@ module pnc_rotator (
             x = state[47:32];
             y = state[31:16];
             z = state[15:0];
-            if (!negative) begin
+            if (!z[15]) begin
                 iterate = {x - (y >>> i), y + (x >>> i), z - arctan(i)};
             end else begin
                 iterate = {x + (y >>> i), y - (x >>> i), z + arctan(i)};
             end
-        end
-    endfunction
-
-    // sign of a + b + carry_in, with the carry into bit 15 looked ahead
-    function sum_sign;
-        input [15:0] a;
-        input [15:0] b;
-        input        carry_in;
-        reg   [15:0] carry_generate;
-        reg   [15:0] carry_propagate;
-        integer span;
-        integer j;
-        begin
-            carry_generate = a & b;
-            carry_propagate = a | b;
-            carry_generate[0] = carry_generate[0] | (carry_propagate[0] & carry_in);
-            for (span = 1; span < 16; span = span * 2) begin
-                for (j = 15; j >= span; j = j - 1) begin
-                    carry_generate[j] = carry_generate[j] | (carry_propagate[j] & carry_generate[j - span]);
-                    carry_propagate[j] = carry_propagate[j] & carry_propagate[j - span];
-                end
-            end
-            sum_sign = a[15] ^ b[15] ^ carry_generate[14];
-        end
-    endfunction
-
-    // a + b or a - b, with the upper byte formed for both carries of the lower
-    function [15:0] add_select;
-        input [15:0] a;
-        input [15:0] b;
-        input        subtract;
-        reg   [15:0] operand;
-        reg   [8:0]  low;
-        reg   [7:0]  high_clear;
-        reg   [7:0]  high_set;
-        begin
-            operand = b ^ {16{subtract}};
-            low = {1'b0, a[7:0]} + {1'b0, operand[7:0]} + {8'd0, subtract};
-            high_clear = a[15:8] + operand[15:8];
-            high_set = a[15:8] + operand[15:8] + 8'd1;
-            add_select = {low[8] ? high_set : high_clear, low[7:0]};
-        end
-    endfunction
-
-    // iterations i and i + 1
-    // The second direction is compared from z alone, and its x, y and z are
-    // formed for both directions before it arrives.
-    function [47:0] iterate_pair;
-        input [47:0] state;
-        input integer i;
-        reg        [47:0] first;
-        reg signed [15:0] x;
-        reg signed [15:0] y;
-        reg        [15:0] z;
-        reg        [15:0] z_up;
-        reg        [15:0] z_down;
-        reg               subtract;
-        reg               negative;
-        begin
-            first = iterate(state, i, state[15]);
-            x = first[47:32];
-            y = first[31:16];
-            z = first[15:0];
-            subtract = ~state[15];
-            negative = sum_sign(state[15:0], arctan(i) ^ {16{subtract}}, subtract);
-            z_up = z + arctan(i + 1);
-            z_down = z - arctan(i + 1);
-            iterate_pair = {add_select(x, y >>> (i + 1), ~negative), add_select(y, x >>> (i + 1), negative), negative ? z_up : z_down};
         end
     endfunction
 
@@ -283,7 +213,7 @@ module pnc_rotator (
     reg         first_break;
 
     always @(posedge stage_clk[0]) begin
-        first_state <= iterate_pair(folded, 0);
+        first_state <= iterate(iterate(folded, 0), 1);
         first_break <= start_break;
     end
 
@@ -296,7 +226,7 @@ module pnc_rotator (
             reg        stage_break;
 
             always @(posedge stage_clk[k]) begin
-                stage_state <= iterate_pair(state[k-1], 2 * k);
+                stage_state <= iterate(iterate(state[k-1], 2 * k), 2 * k + 1);
                 stage_break <= break_flag[k-1];
             end
 
@@ -305,7 +235,7 @@ module pnc_rotator (
         end
     endgenerate
 
-    wire [47:0] last = iterate_pair(state[5], 12);
+    wire [47:0] last = iterate(iterate(state[5], 12), 13);
 
     always @(posedge stage_clk[6]) begin
         rotated_data <= last[47:16];
