@@ -44,14 +44,14 @@ module pnc_window (
     // after the next sample, so its register looks at the pins directly. It
     // takes the flag's next state, so that it can first rise two cycles after
     // sample 255 is at the pins.
-    // wd_valid is kept to the last gate before wd_ready, because its input
-    // delay leaves the least of the cycle. ready_free is wd_ready's next state
-    // without a transfer.
+    // wd_valid only selects between the two next states of wd_ready, because
+    // its input delay leaves it the least of the cycle.
     reg  waiting;
     wire transfer = wd_valid & wd_ready;
     wire sample_at_pins = smp_valid & ~bist_mode;
     wire waiting_next = transfer | (waiting & ~sample_at_pins);
-    wire ready_free = ~bist_mode & ~(waiting & ~sample_at_pins) & settled_next;
+    wire ready_idle = ~bist_mode & ~(waiting & ~sample_at_pins) & settled_next;
+    wire ready_offered = ready_idle & ~wd_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,7 +59,7 @@ module pnc_window (
             wd_ready <= 1'b0;
         end else begin
             waiting <= waiting_next;
-            wd_ready <= ready_free & ~transfer;
+            wd_ready <= wd_valid ? ready_offered : ready_idle;
         end
     end
 
