@@ -1,5 +1,6 @@
 source flow/setup.tcl
 load_stage $::env(FLOW_IN)
+advance_macro_clocks
 
 # timing-driven placement of the stitched netlist
 global_placement -density $place_density -skip_io -timing_driven -incremental
@@ -8,6 +9,7 @@ global_placement -density $place_density -skip_io -timing_driven -incremental
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_electrical $slew_margin $cap_margin
+advance_macro_clocks
 detailed_placement
 
 # setup repair with ideal clocks

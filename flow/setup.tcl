@@ -58,3 +58,17 @@ proc repair_electrical {slew_margin cap_margin} {
         set_propagated_clock [all_clocks]
     }
 }
+
+# Until the tree is built, the macro clock pins are given the advance that it will build, so that the read
+# captures are timed and placed as they will be clocked.
+proc advance_macro_clocks {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set name [[$iterm getMTerm] getName]
+            if {[string match *_CLK $name]} { lappend pins [get_pins [$inst getName]/$name] }
+        }
+    }
+    set_clock_latency [expr {-$::macro_clock_advance}] $pins
+}
