@@ -74,7 +74,7 @@ proc add_mouth {x0 y0 x1 y1} {
 # macro at MX, so that both face the shared channel. Macro edges sit on the row grid, so a channel can come
 # out a little over its minimum.
 proc place_column {pairs master x_left y_top mouth_side} {
-    global row_height core_y0 pair_channel pair_gap macro_halo mouth_depth
+    global row_height core_y0 pair_channel wide_channels pair_gap macro_halo mouth_depth
     set dbu [[ord::get_db_block] getDefUnits]
     set top $y_top
     foreach pair $pairs {
@@ -82,8 +82,12 @@ proc place_column {pairs master x_left y_top mouth_side} {
         set lower [find_macro [lindex $pair 1] $master]
         set width [expr {[[$upper getMaster] getWidth] / double($dbu)}]
         set height [expr {[[$upper getMaster] getHeight] / double($dbu)}]
+        set channel $pair_channel
+        if {[dict exists $wide_channels [lindex $pair 0]]} {
+            set channel [dict get $wide_channels [lindex $pair 0]]
+        }
         set upper_y [snap [expr {$top - $height}] $row_height $core_y0 down]
-        set lower_y [snap [expr {$upper_y - $pair_channel - $height}] $row_height $core_y0 down]
+        set lower_y [snap [expr {$upper_y - $channel - $height}] $row_height $core_y0 down]
         fix_macro $upper $x_left $upper_y R0
         fix_macro $lower $x_left $lower_y MX
         set channel_y0 [expr {$lower_y + $height}]

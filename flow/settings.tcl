@@ -19,8 +19,13 @@ set die_margin 40.0
 set north_strip 60.0
 set macro_halo 10.0
 set pair_channel 80.0
+# The delay pair's channel also holds the first two butterfly levels, which read and write its macros. At
+# 80 um their logic and the lower macro's registers spilled behind that macro, and about a hundred nets
+# ran round its east end. The room comes from the gaps between the pairs, so that the column ends where
+# it did and no west pin moves.
+set wide_channels {*u_delay128?u_mem 125.0}
 set lone_channel 60.0
-set pair_gap 20.0
+set pair_gap 5.0
 set mouth_depth 30.0
 
 # west column from north to south, each pair as {upper lower} with the pins facing
