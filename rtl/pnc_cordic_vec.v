@@ -48,6 +48,25 @@ module pnc_cordic_vec (
         end
     endfunction
 
+    // The same iteration, turned by registered copies of the sign of y, one
+    // for each of x, y and z. The sign bit alone would drive 48 selects.
+    function [47:0] iterate_turned;
+        input [47:0] state;
+        input integer i;
+        input [2:0] turn;
+        reg signed [15:0] x;
+        reg signed [15:0] y;
+        reg        [15:0] z;
+        begin
+            x = state[47:32];
+            y = state[31:16];
+            z = state[15:0];
+            iterate_turned[47:32] = turn[0] ? x - (y >>> i) : x + (y >>> i);
+            iterate_turned[31:16] = turn[1] ? y + (x >>> i) : y - (x >>> i);
+            iterate_turned[15:0] = turn[2] ? z - arctan(i) : z + arctan(i);
+        end
+    endfunction
+
     // stage valids
     reg [7:1] valid;
 
@@ -81,30 +100,39 @@ module pnc_cordic_vec (
 
     // two iterations a stage, the first stage only one
     wire [47:0] state [0:6];
+    wire [2:0]  turn [0:6];
+    wire [47:0] first_next = iterate(folded, 0);
     reg  [47:0] first_state;
+    reg  [2:0]  first_turn;
 
     always @(posedge stage_clk[0]) begin
-        first_state <= iterate(folded, 0);
+        first_state <= first_next;
+        first_turn <= {3{first_next[31]}};
     end
 
     assign state[0] = first_state;
+    assign turn[0] = first_turn;
 
     generate
         for (s = 1; s < 7; s = s + 1) begin : g_stage
-            reg [47:0] stage_state;
+            wire [47:0] stage_next = iterate(iterate_turned(state[s-1], 2 * s - 1, turn[s-1]), 2 * s);
+            reg  [47:0] stage_state;
+            reg  [2:0]  stage_turn;
 
             always @(posedge stage_clk[s]) begin
-                stage_state <= iterate(iterate(state[s-1], 2 * s - 1), 2 * s);
+                stage_state <= stage_next;
+                stage_turn <= {3{stage_next[31]}};
             end
 
             assign state[s] = stage_state;
+            assign turn[s] = stage_turn;
         end
     endgenerate
 
     // last iteration moves z only
     wire [15:0] last_z = state[6][15:0];
 
-    assign angle = state[6][31] ? last_z - 16'd1 : last_z + 16'd1;
+    assign angle = turn[6][2] ? last_z - 16'd1 : last_z + 16'd1;
     assign angle_valid = valid[7];
 
 endmodule

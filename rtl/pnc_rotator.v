@@ -56,6 +56,26 @@ module pnc_rotator (
         end
     endfunction
 
+    // The same iteration, turned by registered copies of the sign of z, one
+    // for each of x, y and z. The sign bit alone would drive 48 selects and
+    // cost the stage about 0.8 ns of buffers.
+    function [47:0] iterate_turned;
+        input [47:0] state;
+        input integer i;
+        input [2:0] turn;
+        reg signed [15:0] x;
+        reg signed [15:0] y;
+        reg        [15:0] z;
+        begin
+            x = state[47:32];
+            y = state[31:16];
+            z = state[15:0];
+            iterate_turned[47:32] = turn[0] ? x + (y >>> i) : x - (y >>> i);
+            iterate_turned[31:16] = turn[1] ? y - (x >>> i) : y + (x >>> i);
+            iterate_turned[15:0] = turn[2] ? z + arctan(i) : z - arctan(i);
+        end
+    endfunction
+
     // beat samples and partial angles wait in eight slots
     // Every stage here counts from the sample's own step strobe, not from the
     // interpolator, so a sample that meets another in the shared multiplier
@@ -208,34 +228,43 @@ module pnc_rotator (
 
     // two iterations a stage
     wire [47:0] state [0:5];
+    wire [2:0]  turn [0:5];
     wire [5:0]  break_flag;
+    wire [47:0] first_next = iterate(iterate(folded, 0), 1);
     reg  [47:0] first_state;
+    reg  [2:0]  first_turn;
     reg         first_break;
 
     always @(posedge stage_clk[0]) begin
-        first_state <= iterate(iterate(folded, 0), 1);
+        first_state <= first_next;
+        first_turn <= {3{first_next[15]}};
         first_break <= start_break;
     end
 
     assign state[0] = first_state;
+    assign turn[0] = first_turn;
     assign break_flag[0] = first_break;
 
     generate
         for (k = 1; k < 6; k = k + 1) begin : g_stage
-            reg [47:0] stage_state;
-            reg        stage_break;
+            wire [47:0] stage_next = iterate(iterate_turned(state[k-1], 2 * k, turn[k-1]), 2 * k + 1);
+            reg  [47:0] stage_state;
+            reg  [2:0]  stage_turn;
+            reg         stage_break;
 
             always @(posedge stage_clk[k]) begin
-                stage_state <= iterate(iterate(state[k-1], 2 * k), 2 * k + 1);
+                stage_state <= stage_next;
+                stage_turn <= {3{stage_next[15]}};
                 stage_break <= break_flag[k-1];
             end
 
             assign state[k] = stage_state;
+            assign turn[k] = stage_turn;
             assign break_flag[k] = stage_break;
         end
     endgenerate
 
-    wire [47:0] last = iterate(iterate(state[5], 12), 13);
+    wire [47:0] last = iterate(iterate_turned(state[5], 12, turn[5]), 13);
 
     always @(posedge stage_clk[6]) begin
         rotated_data <= last[47:16];
