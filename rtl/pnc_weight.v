@@ -186,11 +186,16 @@ module pnc_weight #(
     end
 
     // stage 2, complex sums with the rounding constant
-    wire signed [33:0] common = $signed({common_high[24], common_high, 8'd0}) + $signed({{8{common_low[25]}}, common_low});
-    wire signed [33:0] real_part = $signed({real_high[24], real_high, 8'd0}) + $signed({{9{real_low[24]}}, real_low});
-    wire signed [33:0] imag_part = $signed({imag_high[24], imag_high, 8'd0}) + $signed({{9{imag_low[24]}}, imag_low});
-    wire signed [33:0] rounded_i = common - real_part + 34'sd8192;
-    wire signed [33:0] rounded_q = common + imag_part + 34'sd8192;
+    // Each sum is written from the byte products directly. A common term of
+    // both sums would be built as a word of its own, with a second carry
+    // chain behind it.
+    wire signed [33:0] common_low_word = {{8{common_low[25]}}, common_low};
+    wire signed [33:0] real_low_word = {{9{real_low[24]}}, real_low};
+    wire signed [33:0] imag_low_word = {{9{imag_low[24]}}, imag_low};
+    wire signed [33:0] real_high_difference = $signed({common_high[24], common_high, 8'd0}) - $signed({real_high[24], real_high, 8'd0});
+    wire signed [33:0] imag_high_sum = $signed({common_high[24], common_high, 8'd0}) + $signed({imag_high[24], imag_high, 8'd0});
+    wire signed [33:0] rounded_i = common_low_word - real_low_word + 34'sd8192 + real_high_difference;
+    wire signed [33:0] rounded_q = common_low_word + imag_low_word + 34'sd8192 + imag_high_sum;
     reg  signed [19:0] scaled_i;
     reg  signed [19:0] scaled_q;
 
