@@ -58,12 +58,14 @@ module pnc_fft #(
     // level chain
     wire [31:0] stage_data [0:LOG2_LEN];
     wire        stage_start [0:LOG2_LEN];
+    wire        stage_start_next [0:LOG2_LEN];
     wire [8:0]  stage_marker [0:LOG2_LEN];
     wire [31:0] delay_write [0:LOG2_LEN-1];
     wire [31:0] delay_read [0:LOG2_LEN-1];
 
     assign stage_data[0] = input_data;
     assign stage_start[0] = input_start;
+    assign stage_start_next[0] = fft_in_start;
     assign stage_marker[0] = input_marker;
 
     genvar level;
@@ -75,6 +77,7 @@ module pnc_fft #(
 
             wire [31:0] level_data;
             wire        level_start;
+            wire        level_start_next;
             wire [8:0]  level_marker;
 
             pnc_fft_butterfly #(
@@ -86,11 +89,13 @@ module pnc_fft #(
                 .rst_n(rst_n),
                 .in_data(stage_data[level]),
                 .in_start(stage_start[level]),
+                .in_start_next(stage_start_next[level]),
                 .in_marker(stage_marker[level]),
                 .delay_in(delay_write[level]),
                 .delay_out(delay_read[level]),
                 .out_data(level_data),
                 .out_start(level_start),
+                .out_start_next(level_start_next),
                 .out_marker(level_marker)
             );
 
@@ -116,11 +121,13 @@ module pnc_fft #(
                     .in_marker(level_marker),
                     .out_data(stage_data[level+1]),
                     .out_start(stage_start[level+1]),
+                    .out_start_next(stage_start_next[level+1]),
                     .out_marker(stage_marker[level+1])
                 );
             end else begin : gen_direct
                 assign stage_data[level+1] = level_data;
                 assign stage_start[level+1] = level_start;
+                assign stage_start_next[level+1] = level_start_next;
                 assign stage_marker[level+1] = level_marker;
             end
         end

@@ -7,11 +7,13 @@ module pnc_fft_butterfly #(
     input             rst_n,
     input      [31:0] in_data,
     input             in_start,
+    input             in_start_next,
     input      [8:0]  in_marker,
     output     [31:0] delay_in,
     input      [31:0] delay_out,
     output reg [31:0] out_data,
     output reg        out_start,
+    output            out_start_next,
     output     [8:0]  out_marker
 );
 
@@ -19,11 +21,14 @@ module pnc_fft_butterfly #(
     localparam LATENCY = (1 << PHASE_BIT) + 1;
 
     // pass position
+    // The combine and swap selects come from registers loaded with the next
+    // cycle's position, which the start of the level ahead gives a cycle early.
     reg  [LOG2_BLOCK-1:0] count;
     reg                   pending;
+    reg                   combine;
     wire [LOG2_BLOCK-1:0] index = in_start ? {LOG2_BLOCK{1'b0}} : count;
-    wire                  combine = index[PHASE_BIT];
-    wire                  swap = (ROTATE != 0) && index[LOG2_BLOCK-1];
+    wire [LOG2_BLOCK-1:0] next_count = index + 1'b1;
+    wire [LOG2_BLOCK-1:0] next_index = in_start_next ? {LOG2_BLOCK{1'b0}} : next_count;
     wire                  emit = pending && (index == LATENCY - 1);
     wire                  halve = out_marker[LEVEL];
 
@@ -32,12 +37,35 @@ module pnc_fft_butterfly #(
             count <= {LOG2_BLOCK{1'b0}};
             pending <= 1'b0;
             out_start <= 1'b0;
+            combine <= 1'b0;
         end else begin
-            count <= index + 1'b1;
+            count <= next_count;
             pending <= in_start | (pending & ~emit);
             out_start <= emit;
+            combine <= next_index[PHASE_BIT];
         end
     end
+
+    // second half of a rotating level
+    wire swap;
+
+    generate
+        if (ROTATE != 0) begin : gen_rotate
+            reg second_half;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    second_half <= 1'b0;
+                end else begin
+                    second_half <= next_index[LOG2_BLOCK-1];
+                end
+            end
+            assign swap = second_half;
+        end else begin : gen_plain
+            assign swap = 1'b0;
+        end
+    endgenerate
+
+    assign out_start_next = emit;
 
     // marker bits for this and later levels
     genvar position;

@@ -9,6 +9,7 @@ module pnc_fft_twiddle_mult #(
     input      [8:0]  in_marker,
     output reg [31:0] out_data,
     output            out_start,
+    output            out_start_next,
     output     [8:0]  out_marker
 );
 
@@ -28,6 +29,7 @@ module pnc_fft_twiddle_mult #(
     end
 
     assign out_start = start_delay[2];
+    assign out_start_next = start_delay[1];
 
     // marker bits for the later levels
     genvar position;
