@@ -185,26 +185,33 @@ module pnc_weight #(
         imag_low <= x_i * w_difference_low;
     end
 
-    // stage 2, complex sums with the rounding constant
-    // Each sum is written from the byte products directly. A common term of
-    // both sums would be built as a word of its own, with a second carry
-    // chain behind it.
-    wire signed [33:0] common_low_word = {{8{common_low[25]}}, common_low};
-    wire signed [33:0] real_low_word = {{9{real_low[24]}}, real_low};
-    wire signed [33:0] imag_low_word = {{9{imag_low[24]}}, imag_low};
-    wire signed [33:0] real_high_difference = $signed({common_high[24], common_high, 8'd0}) - $signed({real_high[24], real_high, 8'd0});
-    wire signed [33:0] imag_high_sum = $signed({common_high[24], common_high, 8'd0}) + $signed({imag_high[24], imag_high, 8'd0});
-    wire signed [33:0] rounded_i = common_low_word - real_low_word + 34'sd8192 + real_high_difference;
-    wire signed [33:0] rounded_q = common_low_word + imag_low_word + 34'sd8192 + imag_high_sum;
-    reg  signed [19:0] scaled_i;
-    reg  signed [19:0] scaled_q;
+    // stage 2, byte sums
+    // The high and the low bytes are summed apart, and stage 3 adds the two
+    // words ahead of the saturation. The low word's last byte cannot carry into
+    // the high word, so only its upper bits are kept.
+    wire signed [25:0] common_high_word = common_high;
+    wire signed [26:0] common_low_word = common_low;
+    wire signed [26:0] real_low_word = real_low;
+    wire signed [26:0] imag_low_word = imag_low;
+    wire signed [26:0] low_i = common_low_word - real_low_word + 27'sd8192;
+    wire signed [26:0] low_q = common_low_word + imag_low_word + 27'sd8192;
+    reg  signed [25:0] high_sum_i;
+    reg  signed [25:0] high_sum_q;
+    reg  signed [18:0] low_sum_i;
+    reg  signed [18:0] low_sum_q;
 
     always @(posedge data_clk) begin
-        scaled_i <= rounded_i[33:14];
-        scaled_q <= rounded_q[33:14];
+        high_sum_i <= common_high_word - real_high;
+        high_sum_q <= common_high_word + imag_high;
+        low_sum_i <= low_i[26:8];
+        low_sum_q <= low_q[26:8];
     end
 
-    // stage 3, saturate
+    // stage 3, final sums and saturation
+    wire signed [25:0] total_i = high_sum_i + low_sum_i;
+    wire signed [25:0] total_q = high_sum_q + low_sum_q;
+    wire signed [19:0] scaled_i = total_i[25:6];
+    wire signed [19:0] scaled_q = total_q[25:6];
     reg         [15:0] result_i;
     reg         [15:0] result_q;
 
