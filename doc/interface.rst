@@ -2,7 +2,7 @@ Interface of the phase-noise compensator
 ========================================
 
 The block ``pnc`` takes reference-interferometer and beat samples at
-45 MSa/s, one every three cycles of the 135 MHz core clock ``clk``, and
+50 MSa/s, one every three cycles of the 150 MHz core clock ``clk``, and
 returns the compensated and deskewed beat signal as a 16-bit I/Q
 valid/ready stream. Software loads parameters and the 256 deskew weights
 through a request/acknowledge register port on its own 50 MHz clock
@@ -114,7 +114,7 @@ its pin. All buses are two's complement unless stated.
      - 1
      -
      - west
-     - core clock, 135 MHz; also the scan shift clock (25 MHz) in test
+     - core clock, 150 MHz; also the scan shift clock (25 MHz) in test
    * - ``reg_clk``
      - in
      - 1
@@ -201,9 +201,8 @@ comes at the nominal spacing. Sample 256 starts a new chirp in any case,
 with the delay transferred before it or else with the current one (4.0
 after reset). The hold-off ends once per core reset. A register port
 reset, a cadence error and the self-test do not start it again.
-Release 1.1 of the block has no hold-off: its ``wd_ready`` rises in the
-first cycle after the core leaves reset, and there the range processor
-must send the first window delay at least 256 samples after the start.
+Release 1.1 had no hold-off, so with it the range processor had to wait
+256 samples after the start before sending the first window delay.
 
 A delay transferred in cycle *t* applies to every beat sample taken in a
 cycle after *t*, until the next delay applies. A sample taken in the same
