@@ -7,7 +7,9 @@ generates the stimulus and the expected output stream of each case into
 ``tests/cases/``, and the self-checking testbench (``tb/pnc_tb.sv``)
 drives the ports from those files and compares every output sample. The
 testbench is written from the specification and the interface document,
-and runs the same in Verilator and in the four-state simulator.
+and runs the same in Verilator and in the four-state simulator. It takes
+its clock period from ``+period_ns``, and the sign-off command gives every
+run 6.667 ns, on the RTL and on the netlists alike.
 
 Case files
 ----------
@@ -51,7 +53,12 @@ generator, and its first word is the number of entries that follow it.
      - the model's internal values a sample, for debugging only
 
 The generator is ``model/make_cases.py``. ``make cases`` rebuilds every
-case, and the committed files must equal its output.
+case, and ``make ci-model`` checks that the committed files equal its
+output byte for byte. The testbench and its cases are locked.
+
+Sample 256 starts a chirp in every stream (specification, Window delay),
+so every stream case of release 1.1 was rebuilt when the hold-off came in
+with release 1.2. The cases have not changed since.
 
 Runs
 ----
@@ -69,15 +76,17 @@ Runs
      - ``out_ready`` low in bursts below the overflow point with no block
        lost, then held low past it with the dropped block and
        ``OVERFLOW`` predicted exactly
-   * - ``+test=drain``
-     - the input stops after a block and every kept sample of the last
-       block comes out; the first block after reset
    * - ``+test=carrier``
      - constant carrier steps near 90 and 179 degrees with fractional
        delays
    * - ``+test=delays``
      - window delays of 4.0 and 1,019.0, out of range on both sides
-       (``CLAMP``), a delay arriving mid-stream, ``wd_ready``
+       (``CLAMP``), a delay arriving mid-stream, ``wd_ready``; then two
+       hold-off streams, each from a core reset. In ``holdoff/late`` the
+       first delay is offered in the cycle of sample 256's
+       ``smp_valid``, so samples 256 and 257 both start a chirp. In
+       ``holdoff/cadence`` ``DELAY`` is read between the transfer of the
+       first delay and sample 256, and must still be 4.0.
    * - ``+test=cadence``
      - a cadence break, ``CADENCE`` status, the completed blocks, and the
        restarted stream
@@ -91,7 +100,11 @@ Runs
    * - ``+test=corereset``
      - core reset during a register read (``rp_ack`` and data), core reset
        alone in mid-traffic, a sample, a delay and a request in the first
-       cycle after it
+       cycle after it. The delay waits out the hold-off while samples go
+       on at the steady cadence and is transferred two cycles after sample
+       255. Six more samples follow, ``DELAY`` must read 0x0C_8000, and
+       the whole blocks of those samples must come out, with no output
+       after them.
    * - ``+test=bist``
      - self-test with samples streaming and register accesses during it,
        ``bist_done``, ``bist_fail`` and ``BIST_RESULT``
@@ -99,117 +112,51 @@ Runs
      - reset values, read and write of every register, reserved
        addresses, ``STATUS`` clearing, ``CARRIER`` and ``OBSERVE`` read
        back, and ``OBSERVE`` after one sample from reset, in which the
-       bits of the history banks that were not written must not change
+       bits of the history banks that were not written must not change.
+       256 samples are sent before the lone delays, so that these are
+       taken after the hold-off.
    * - ``+test=saturation``
      - full-scale beat samples with ``SCALE`` 0x1510 and weights of gain
        1.9, so that the butterflies, twiddle products and weighting
        saturate in both passes, compared bit for bit
-
-Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, has a watchdog, and
-the runs together take less than 40 seconds in Verilator. The self-test
-run checks ``bist_done`` to the cycle (5,138 cycles after ``rst_n`` rises,
-5,136 in test mode), and its test-mode part checks that every disabled
-macro fails.
-
-Own checks
-----------
-
-These scripts cover what the sign-off command does not measure. Each is
-run by ``make checks`` (or its own target) and is seen to fail on the bad
-inputs in ``tests/cases/`` by its ``-cases`` target.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Check
-   * - ``check-scan``
-     - scan shift through every chain of the latest layout's netlist, in
-       the four-state simulator with the kit's cell models
-       (``checks/scan_shift.sv``)
-   * - ``check-equivalence``
-     - the final netlist, written from the final database, proved equal to
-       the RTL by the equivalence checker with ``scan_en`` held at 0,
-       ``scan_out`` taken off both designs, and both designs starting from
-       a reset of both domains (``rst_n`` and ``reg_rst_n`` low for two
-       cycles). An undecided proof or a time-out fails. Its bad case must
-       end with the difference found, and an undecided end fails it too.
-   * - ``check-reset``
-     - a short four-state simulation of the RTL in which no control
-       output is unknown after both resets (``tb/pnc_reset_tb.sv``)
-   * - ``check-power``
-     - static drop per rail and current density of every supply wire and
-       via at 1.25 times the workload's power, from the sign-off run's
-       drop analysis, against 2% and 70% of the LEF's DC limits
-   * - ``check-clock``
-     - skew against 300 ps and insertion delay by clock, and the macro
-       clock advance against 0.6 to 1.0 ns, at the slow corner
-   * - ``ci-floorplan``
-     - utilization, the die's height over its width, halos, pin sides and
-       order, macro orientation, scan chain count and balance, and routing
-       layers of the placed layout
-
-Release 1.2
------------
-
-Release 1.2 holds window delays off after a core reset until 256 samples
-have been taken, and starts a chirp at sample 256 in every stream
-(specification, Window delay). Release 1.1's RTL, model, testbench and
-cases stay as they are. The changes to them are patches in ``eco/``, and
-``make eco-src`` applies them to a copy under the build folder whose
-``design.json`` names the copy's files. The changed model keeps its
-self-test, which gains a delay held off to sample 256 on a carrier step
-near half a turn. ``make eco-cases-patch`` rebuilds every case from it,
-and ``make ci-eco-model`` checks that it rebuilds the patched cases
-exactly.
-
-The ECO's sign-off configuration runs the twelve runs of the patched
-testbench and, as an extra bench of the same top, the hold-off run
-``+test=holdoff``. At a release an extra bench counts for neither
-coverage nor mutants, so the twelve runs must reach both bars on their
-own.
-
-Patched testbench
-~~~~~~~~~~~~~~~~~
-
-The window delay monitor, which is active in every run, expects
-``wd_ready`` low from the core reset until two cycles after the cycle in
-which sample 255's ``smp_valid`` is high, and high in that cycle unless
-``bist_mode`` is high. From then on it applies release 1.1's rule. A
-delay that a case gives for a sample before 256 must be transferred
-before sample 256, and any later one before its own sample.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Change in release 1.2
-   * - ``+test=corereset``
-     - The delay offered with sample 0 in the first cycle out of reset
-       waits out the hold-off while samples go on at the steady cadence,
-       and is transferred two cycles after sample 255. Six more samples
-       follow, ``DELAY`` must read 0x0C_8000, and the whole blocks of
-       those samples must come out, with no output after them.
-   * - ``+test=registers``
-     - 256 samples are sent before the lone delays, so that these are
-       taken after the hold-off, and every ``SAMPLE_COUNT`` reading is 252
-       higher.
-   * - ``+test=delays``
-     - After the case ``delays``, two hold-off streams follow, each from
-       a core reset. In ``holdoff/late`` the first delay is offered in the
-       cycle of sample 256's ``smp_valid``, so samples 256 and 257 both
-       start a chirp. In ``holdoff/cadence`` ``DELAY`` is read between
-       the transfer of the first delay and sample 256, and must still be
-       4.0.
    * - ``+test=holdoff``
-     - extra bench, fourteen streams (below)
+     - the window delay hold-off after a core reset, in fourteen streams
+       (Hold-off run)
 
-The other runs are those of release 1.1, against the rebuilt cases.
+Every stream run stops its input after its last block and compares
+every kept sample of that block and of the first block after reset. The
+sign-off command takes at most twelve runs, so the drain run
+(``+test=drain``), which checks only that on the case ``drain``, gave its
+place to the hold-off run. It stays in the sign-off configuration as an
+extra bench of the same top, which counts for coverage and mutants but
+not at a release, and which the gate-level check does not run.
 
-Each stream of the hold-off run compares every output with its case,
-reads ``STATUS``, ``SAMPLE_COUNT``, ``BLOCK_COUNT`` and ``DELAY`` at its
-end, and checks that ``wd_ready`` first rose exactly two cycles after
-sample 255's ``smp_valid``.
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+The twelve runs take about 3.7 s of simulation together in Verilator,
+the longest (``holdoff``) 0.73 s. The self-test run checks ``bist_done``
+to the cycle (5,138 cycles after ``rst_n`` rises, 5,136 in test mode),
+and its test-mode part checks that every disabled macro fails. The
+sign-off command's gate-level check runs the twelve runs on the
+synthesized and on the final netlist.
+
+Window delay monitor
+~~~~~~~~~~~~~~~~~~~~
+
+A monitor of the window delay port is active in every run. After a core
+reset it expects ``wd_ready`` low until two cycles after the cycle in
+which sample 255's ``smp_valid`` is high, and high in that cycle unless
+``bist_mode`` is high. From then on ``wd_ready`` must be low from a
+transfer until the next sample taken and high otherwise. A delay that a
+case gives for a sample before 256 must be transferred before sample 256,
+and any later one before its own sample.
+
+Hold-off run
+~~~~~~~~~~~~
+
+Each stream of the hold-off run starts from a core reset, compares every
+output with its case, reads ``STATUS``, ``SAMPLE_COUNT``,
+``BLOCK_COUNT`` and ``DELAY`` at its end, and checks that ``wd_ready``
+first rose exactly two cycles after sample 255's ``smp_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -251,64 +198,9 @@ sample 255's ``smp_valid``.
      - a self-test, then a core reset with ``bist_mode`` low, after which
        the hold-off runs from sample 0 again
 
-Release 1.1's RTL fails the hold-off run. Built with every patch except
-the RTL's, the run fails from the first cycle in which release 1.1 raises
-``wd_ready``::
-
-    ERROR [holdoff] cycle 28: wd_ready is high during the hold-off, after 0 samples since the core reset
-    ERROR [holdoff] cycle 181: wd_ready is high during the hold-off, after 1 samples since the core reset
-    ...
-    15951 errors
-    BENCH FAIL
-
-The ``delays``, ``corereset`` and ``registers`` runs fail on it in the
-same way. ``make check-holdoff-gates`` runs the hold-off run on the ECO's
-final netlist, and ``make check-holdoff-gates-case`` on release 1.1's
-final netlist, where it must fail.
-
-Rebuilt cases
-~~~~~~~~~~~~~
-
-Sample 256 starts a chirp in every stream, so every stream case differs
-from release 1.1's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - What changed
-   * - ``workload``
-     - 600.3125 offered before sample 0 applies from sample 256, so
-       samples 0 to 255 use the reset delay of 4.0 and the sweep starts
-       again at 256. Every rotated sample from sample 1 on and all 2,304
-       outputs change, ``phi`` does not.
-   * - ``backpressure``
-     - as ``workload``. All 3,072 outputs change, and the predicted drops
-       are the same.
-   * - ``drain``
-     - as ``workload``, with 150.25. All 768 outputs change.
-   * - ``carrier90``
-     - The first delay still comes at sample 384, but sample 256 starts
-       the default chirp again. Rotated samples 256 to 383 and outputs 192
-       to 479 change (287 of 288 differ).
-   * - ``carrier179``
-     - as ``carrier90``
-   * - ``delays``
-     - 4.0 offered before sample 0 applies from sample 256 and starts a
-       chirp there. Rotated samples 256 to 399 change, until 1,019.0
-       starts the next chirp at sample 400, and outputs 192 to 479 change.
-   * - ``cadence``
-     - as ``workload``, with 400.5. The break at sample 1,104 restarts
-       the stream but not the hold-off, and all 2,208 outputs of both
-       streams change.
-   * - ``weights``
-     - as ``workload``. All 8,160 outputs change, in ``expect.mem`` and
-       in ``expect_alt.mem``.
-   * - ``saturation``
-     - as ``workload``, with 150.25. All 768 outputs change, and the case
-       still reaches full scale.
-   * - ``registers``
-     - unchanged (no samples)
+Release 1.1's RTL, which has no hold-off, failed this run from the first
+cycle in which it raised ``wd_ready``, and failed the ``delays``,
+``corereset`` and ``registers`` runs in the same way.
 
 Hold-off cases
 ~~~~~~~~~~~~~~
@@ -351,67 +243,114 @@ the two delays set every bit of *mu* between them.
 
 The delays are 200 + 0x2A55/2^14 and 300 + 0x15AA/2^14 samples.
 
-Results
-~~~~~~~
+Own checks
+----------
 
-These are the figures of the sign-off command on the patched copy. The
-twelve runs take about 3 s together in its bench build, the longest
-(``weights``) 0.6 s and ``delays`` 0.35 s, and the hold-off run about
-0.6 s.
+These scripts cover what the sign-off command does not measure. Each is
+run by ``make checks`` (or its own target) and is seen to fail on the bad
+inputs in ``tests/cases/`` by its ``-cases`` target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``check-scan``
+     - scan shift through every chain of the latest layout's netlist, in
+       the four-state simulator with the kit's cell models
+       (``checks/scan_shift.sv``)
+   * - ``check-equivalence``
+     - the final netlist, written from the final database, proved equal to
+       the RTL by the equivalence checker with ``scan_en`` held at 0,
+       ``scan_out`` taken off both designs, and both designs starting from
+       a reset of both domains (``rst_n`` and ``reg_rst_n`` low for two
+       cycles). An undecided proof or a time-out fails. Its bad case must
+       end with the difference found, and an undecided end fails it too.
+   * - ``check-reset``
+     - a short four-state simulation of the RTL, clocked at 6.667 ns, in
+       which no control output is unknown after both resets
+       (``tb/pnc_reset_tb.sv``)
+   * - ``check-power``
+     - static drop per rail and current density of every supply wire and
+       via at 1.25 times the workload's power, from the sign-off run's
+       drop analysis, against 2% and 70% of the LEF's DC limits
+   * - ``check-clock``
+     - skew against 300 ps and insertion delay by clock, and the macro
+       clock advance against 0.6 to 1.0 ns, at the slow corner
+   * - ``ci-floorplan``
+     - utilization, the die's height over its width, halos, pin sides and
+       order, macro orientation, scan chain count and balance, and routing
+       layers of the placed layout
+
+Results
+-------
+
+The figures below are those of the sign-off command's function group in
+run 62, on the RTL before the timing changes of the 150 MHz grade. Those
+changes leave the function as it was, and the figures will be taken again
+on the final RTL. The bench check took 94 s there with its build.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Bar
-     - Twelve runs
-     - With the hold-off run
+     - Result
+   * - twelve runs
+     - ``BENCH PASS`` in each
+     - all pass, 3 cycles a sample, latency 603 cycles
    * - lines
      - 90%
      - 96.2% (1,162 of 1,208)
-     - 96.2%
    * - branches
      - 90%
      - 92.2% (546 of 592)
-     - 92.2%
    * - mutants, all
      - 26 of 30
-     - 27 of 30
-     - 27 of 30
+     - 28 of 30
    * - mutants, control logic
      - 14 of 20
-     - 18 of 20
-     - 18 of 20
+     - 20 of 20
 
-Mutants are drawn in ``pnc_window`` and ``pnc_phase_path`` alone, since
-every other module is release 1.1's. The ``delays`` run catches the
-mutants that only the hold-off streams can show: a bit of the fraction or
-of ``REF_FREQ`` stuck at the value that the other cases always give it, a
-lost bit of the sweep step's partial product, a sweep step that is not
-ready for a chirp three cycles after the previous one, and
-``current_delay`` loaded before the sample that takes the delay.
+The twelve runs reach the same coverage and mutant figures without the
+drain run. Mutants are drawn over the whole design.
 
-Five mutants survive.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants of this draw survive. Five more survived release 1.2's draw,
+which was made in ``pnc_window`` and ``pnc_phase_path`` alone, and no
+test can reach them either.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutants
+   * - Draw
      - Change
      - Why no run catches it
-   * - 13, 96, 97
+   * - run 62
+     - ``u_sample_in.sample_count[30]`` stuck at 0 in its increment
+     - A run would reach it only after 2^30 samples.
+   * - run 62
+     - ``real_part[30]`` stuck at 1 in the limit function's
+       ``value[17:15] == 3'b111`` in the twiddle multiplier of
+       ``gen_level[5]``
+     - The saturation of the last twiddle stage is a case that the
+       arithmetic cannot reach.
+   * - release 1.2 (three)
      - ``held_chirp`` stuck at 0
      - ``held_chirp`` marks a chirp start only for a sample whose CORDIC
        issue was held back, which happens only off the three-cycle
-       cadence. Such a sample is a cadence error, and a case can express
-       only a pause of 3,000 cycles, after which the sample is issued at
-       once. The ``registers`` run sends off-cadence samples but compares
-       no output.
-   * - 21, 26
+       cadence. Such a sample is a cadence error, whose output the
+       specification leaves open, and a case can express only a pause of
+       3,000 cycles, after which the sample is issued at once. The
+       ``registers`` run sends off-cadence samples but compares no
+       output.
+   * - release 1.2 (two)
      - ``clamp_event`` or ``product_phase`` without reset
      - Both registers run on the free clock and are reloaded from cleared
        signals within two cycles of ``rst_n`` falling, and every core
-       reset of the testbench lasts at least six cycles.
+       reset lasts at least six cycles.
 
 Not simulated
 ~~~~~~~~~~~~~
