@@ -35,7 +35,8 @@ that covers it. Cycles are ``clk`` cycles.
      - The engine is clocked in every cycle of a frame, empty slots run
        zero passes, stages follow a pass marker, and the clock is gated
        only after the last real pass has left.
-     - ``+test=drain`` (last block complete, first block after reset)
+     - the last block of every stream run (last block complete, first
+       block after reset), and ``+test=drain``, now an extra bench
    * - 3
      - The west macro column does not fit: four face-to-face pairs take
        about 1,500 um against 1,360 um, and the column is 713 um wide.
@@ -208,10 +209,10 @@ sharing). The rows say what the built change did with each case.
        with it
 
 A fourth review read the plan for release 1.2, which holds window delays
-off until the carrier loop has settled and makes the change as an ECO on
-release 1.1's routed database, and added seven cases (R1.2-1 to R1.2-7).
-The hold-off run is ``+test=holdoff`` of the patched testbench, which runs
-beside its twelve runs.
+off until the carrier loop has settled, and added seven cases (R1.2-1 to
+R1.2-7). Release 1.2 made the change as an ECO on release 1.1's routed
+database, so R1.2-3 and R1.2-4 concerned that ECO alone and were covered
+by release 1.2's sign-off. The hold-off run is ``+test=holdoff``.
 
 .. list-table::
    :header-rows: 1
@@ -231,15 +232,15 @@ beside its twelve runs.
        rises two cycles after sample 255 is at the pins, and a delay
        transferred then applies from sample 256.
      - The hold-off run, with delays offered before, at and after the
-       first rise, on the patched RTL and on the ECO's final netlist
+       first rise, on the RTL and in sign-off's gate-level check
    * - R1.2-2
      - Every stream case changes, since sample 256 starts a chirp, not
        only those with an early first delay.
      - serious
      - Every stream case is rebuilt from the changed model, and the
        record lists each with its reason.
-     - The twelve runs of the patched testbench against the rebuilt
-       cases, and the check that the changed model rebuilds them exactly
+     - The twelve runs against the rebuilt cases, and ``make ci-model``,
+       which checks that the model rebuilds them exactly
    * - R1.2-3
      - Repairing after routing and fill leaves new cells unplaced and
        unrouted, or moves frozen cells.
@@ -247,15 +248,15 @@ beside its twelve runs.
      - The ECO places the new cells into the fill with every release 1.1
        cell locked, repairs with only new cells and nets free, then
        routes the changed nets, repairs antennas and fills again.
-     - The ECO's sign-off run: placement, routing, antenna, frozen and
-       LVS checks
+     - Release 1.2's sign-off run: placement, routing, antenna, frozen
+       and LVS checks
    * - R1.2-4
      - The ECO's configuration cannot include the locked limits of
        another name.
      - serious
      - The ECO's configuration includes its own locked limits, which
        equal release 1.1's.
-     - ``signoff lock`` and the lock check of the ECO's sign-off run
+     - ``signoff lock`` and the lock check of release 1.2's sign-off run
    * - R1.2-5
      - The chirp term was put on the chirp state's clock-gate enable, and
        the timing remark named the output path.
@@ -270,7 +271,7 @@ beside its twelve runs.
      - moderate
      - The flag's clock comes from a leaf with at most seven sinks (three
        in the ECO), and its reset and scan enable from branches with room.
-     - Sign-off's fanout check on the ECO's layout
+     - Sign-off's fanout check
    * - R1.2-7
      - The count register was misnamed, and it wraps while the flag stays
        set.
@@ -279,3 +280,74 @@ beside its twelve runs.
        hold-off's status.
      - The interface document (Window delay, Resets, register map)
 
+Release 2.0's plan, the 150 MHz speed grade, was reviewed in the same
+way, and five cases were found (R2.0-1 to R2.0-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2.0-1
+     - Every path loses 0.718 ns at 6.667 ns, so every endpoint under
+       +1.02 ns in release 1.2's sign-off misses the +0.3 ns aim, but the
+       budget named only the two worst products. The CORDIC stages and
+       the sample-rate selects are among those endpoints, and the
+       rotator's slots and the Farrow's schedule take the CORDIC result
+       at a fixed cycle.
+     - serious
+     - Before any RTL change, the endpoints under +1.02 ns in release
+       1.2's sign-off are listed by unit, and each unit's fix is chosen
+       from that list: a stage boundary moved where the latency is free,
+       a faster stage within its cycle, or a later result with the
+       schedule moved.
+     - runs record Timing budget of the 150 MHz grade, and placed slack
+       at the slow corner against +0.3 ns
+   * - R2.0-2
+     - A register port reset during a held-off weight access, with a new
+       request raised at once, could leave the core acknowledging the old
+       access while the port waits.
+     - not a fault
+     - None. The core marks the access withdrawn when its synchronized
+       request falls during the wait, and the port takes a new request
+       only from its third ``reg_clk`` cycle after the reset, so the
+       request is low for at least two ``reg_clk`` cycles (six core
+       cycles at 150 MHz).
+     - ``+test=regreset`` at 6.667 ns
+   * - R2.0-3
+     - Extra register stages push placed utilization past 52% in the kept
+       outline. A stage added to four complex products of three
+       multipliers costs about 800 scan flops, 0.05 mm2.
+     - moderate
+     - Stage boundaries are moved before stages are added. Cell area may
+       grow by at most about 3% over release 1.2's, which keeps placed
+       utilization under about 54%, and the outline is derived again only
+       if more is needed.
+     - the floorplan check's utilization at placement, and the release
+       table's cell area
+   * - R2.0-4
+     - The self-test loads the north end harder than the workload. March
+       C- accesses all 13 macros in every cycle, about 63 mW of macro
+       power at 150 MHz, much of it in the macros farthest from the taps,
+       and drop and current were checked on the workload alone.
+     - moderate
+     - The workload stays the grid's peak load, and drop and current are
+       also run at 1.25 times the self-test's activity. A miss there is
+       traced, and its fix goes into the specification before the
+       self-test changes.
+     - a drop and current run on the self-test's activity, recorded
+       beside the workload's (runs record Supply drop under the
+       self-test)
+   * - R2.0-5
+     - The estimate for the ``wd_valid`` input path started from release
+       1.1's slack, without the hold-off's term that release 1.2 added to
+       the path.
+     - minor
+     - The estimate starts from release 1.2's own slack on the path
+       (+1.855 ns at 135 MHz, about +1.1 ns at 150 MHz), and ``wd_valid``
+       enters at the last gate before the ``wd_ready`` register.
+     - the input path's slack at placement and at sign-off
