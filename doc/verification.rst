@@ -81,8 +81,8 @@ Runs
        delays
    * - ``+test=delays``
      - window delays of 4.0 and 1,019.0, out of range on both sides
-       (``CLAMP``), a delay arriving mid-stream, ``wd_ready``; then two
-       hold-off streams, each from a core reset. In ``holdoff/late`` the
+       (``CLAMP``), a delay arriving mid-stream, and ``wd_ready``. Two
+       hold-off streams follow, each from a core reset. In ``holdoff/late`` the
        first delay is offered in the cycle of sample 256's
        ``smp_valid``, so samples 256 and 257 both start a chirp. In
        ``holdoff/cadence`` ``DELAY`` is read between the transfer of the
@@ -340,10 +340,10 @@ test can reach them either.
    * - release 1.2 (three)
      - ``held_chirp`` stuck at 0
      - ``held_chirp`` marks a chirp start only for a sample whose CORDIC
-       issue was held back, which happens only off the three-cycle
+       start was held back, which happens only off the three-cycle
        cadence. Such a sample is a cadence error, whose output the
        specification leaves open, and a case can express only a pause of
-       3,000 cycles, after which the sample is issued at once. The
+       3,000 cycles, after which the sample is started at once. The
        ``registers`` run sends off-cadence samples but compares no
        output.
    * - release 1.2 (two)
