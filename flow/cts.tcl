@@ -45,6 +45,14 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm X] connect $root_net
 detailed_placement
 
+# The builder prices clock wire by the layers' values and ignores set_wire_rc -clock. The platform's values
+# are three to six times the extracted resistance of Metal2 and Metal3, where most leaf wire runs. They stay
+# for the rest of the stage, so the macro taps are picked on the same wires, while data nets keep the
+# estimate of set_wire_rc.
+foreach {layer resistance capacitance} $clock_wire_rc {
+    set_layer_rc -layer $layer -resistance [expr {$resistance / 1000.0}] -capacitance [expr {$capacitance / 1000.0}]
+}
+
 # Leaves of eight at most, because the kit's fanout limit binds the tree too.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_size 8 \
     -max_skew $clock_max_skew

@@ -109,6 +109,14 @@ set cap_margin 20
 
 # clock tree
 set clock_max_skew 0.15
+# ohm and fF a micron of clock wire by layer, fitted to the flow's extraction of the routed clock nets at 6.667 ns
+set clock_wire_rc {
+    Metal1 0.686 0.090
+    Metal2 0.439 0.137
+    Metal3 0.439 0.134
+    Metal4 0.440 0.102
+    Metal5 0.440 0.114
+}
 # the kit's fanout limit, which binds the clock nets too
 set clock_max_fanout 8
 set clock_entry_buffer sg13g2_buf_16
