@@ -108,7 +108,7 @@ set slew_margin 20
 set cap_margin 20
 
 # clock tree
-set clock_max_skew 0.15
+set clock_max_skew 0.10
 # ohm and fF a micron of clock wire by layer, fitted to the flow's extraction of the routed clock nets at 6.667 ns
 set clock_wire_rc {
     Metal1 0.686 0.090
