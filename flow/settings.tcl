@@ -108,6 +108,8 @@ set slew_margin 20
 set cap_margin 20
 
 # clock tree
+# The builder stops once its own skew is within the limit, and on the extracted wire figures below that skew
+# carries into the routed tree.
 set clock_max_skew 0.10
 # ohm and fF a micron of clock wire by layer, fitted to the flow's extraction of the routed clock nets at 6.667 ns
 set clock_wire_rc {
