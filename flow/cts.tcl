@@ -45,10 +45,10 @@ foreach iterm [$port_net getITerms] {
 [$root findITerm X] connect $root_net
 detailed_placement
 
-# The builder prices clock wire by the layers' values and ignores set_wire_rc -clock. The platform's values
-# are three to six times the extracted resistance of Metal2 and Metal3, where most leaf wire runs. They stay
-# for the rest of the stage, so the macro taps are picked on the same wires, while data nets keep the
-# estimate of set_wire_rc.
+# The builder prices the nets above the leaves by the values of Metal2 and Metal3, and ignores set_wire_rc
+# -clock. The platform's values there are three to six times the extracted resistance. The layers' values
+# stay for the rest of the stage, so the macro taps are picked on the same wires, while data and leaf nets
+# keep the signal figure of set_wire_rc.
 foreach {layer resistance capacitance} $clock_wire_rc {
     set_layer_rc -layer $layer -resistance [expr {$resistance / 1000.0}] -capacitance [expr {$capacitance / 1000.0}]
 }
