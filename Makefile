@@ -256,7 +256,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
-	    check-equivalence-cases
+	    check-equivalence-cases selftest-power selftest-window-cases
 
 # Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
 # is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's

@@ -17,6 +17,7 @@ SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
 CLOCK_DATABASE = $(FLOW_DIR)/$(CLOCK_STAGE).odb
 
 .PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
+    selftest-power selftest-window-cases \
     check-clock check-clock-cases scan-netlist check-equivalence check-equivalence-cases equivalence-netlist
 
 checks: check-scan check-reset check-power check-clock check-equivalence
@@ -166,4 +167,31 @@ check-equivalence-cases: equivalence-netlist
 	    if [ $$status -eq 2 ]; then echo "$$name: the proof ended with no answer, so the difference was not found: $$verdict"; exit 1; fi; \
 	    if [ $$status -ne 1 ]; then echo "$$name: the proof did not run to a verdict (exit $$status): $$verdict"; exit 1; fi; \
 	    echo "$$name: $$verdict"; \
+	done
+
+# Drop and current at 1.25 times the self-test's activity: the bist run's self-test on working macros, from the
+# release of rst_n to bist_done, as measured on the RTL, is the power window of a copy of the sign-off
+# configuration. This is an analysis of the test mode beside the workload's figures.
+SELFTEST_RUN ?= build/signoff/pnc-selftest
+SELFTEST_THREADS ?= 4
+selftest-power:
+	@mkdir -p $(CHECKS_DIR)/selftest build/selftest
+	python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest --simulator $(CHECK_SIMULATE) \
+	    | tee $(CHECKS_DIR)/selftest/window.txt
+	python3 checks/selftest_config.py signoff/pnc.toml $(CHECKS_DIR)/selftest/window.txt > build/selftest/pnc.toml
+	signoff run build/selftest/pnc.toml --only power,ir -j $(SELFTEST_THREADS) --out $(SELFTEST_RUN) \
+	    | tee $(CHECKS_DIR)/selftest/signoff.log
+	grep -q '^PASS  ir' $(CHECKS_DIR)/selftest/signoff.log
+	python3 checks/power_grid.py $(SELFTEST_RUN)
+
+# A run without a self-test must leave the window unmeasured.
+SELFTEST_CASES := $(wildcard tests/cases/selftest_window/*.args)
+selftest-window-cases:
+	for case in $(SELFTEST_CASES); do \
+	    name=$$(basename $$case .args); \
+	    if python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest_$$name --simulator $(CHECK_SIMULATE) \
+	        --run "$$(cat $$case)" > $(CHECKS_DIR)/selftest_$$name.log; then \
+	        echo "$$name: the window was measured"; exit 1; \
+	    fi; \
+	    echo "$$name: $$(cat $(CHECKS_DIR)/selftest_$$name.log)"; \
 	done
