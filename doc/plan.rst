@@ -764,8 +764,12 @@ outline stays as above, and the placed design fills 52.95% of the core.
        west end
 
 A face-to-face pair shares a channel of 80 um that holds its capture,
-address, observe and self-test registers and its hold cells, and pairs
-stand 20 um apart. Every macro keeps a halo of 10 um, and soft blockages
+address, observe and self-test registers and its hold cells. The delay
+pair's channel is 125 um, because it also holds the first two butterfly
+levels, which read and write its two macros (runs record Layout of
+release 2.0). The room comes from the gaps between the pairs, which are
+5 um, so the column ends where it did and the west pins keep their places.
+Every macro keeps a halo of 10 um, and soft blockages
 30 um deep keep the channel mouths free for routing. Outside each mouth a
 further soft blockage reaches 30 um past the halo and 30 um above and
 below the channel, where the channel's routes fan out along the column. The north pins sit on
@@ -797,27 +801,31 @@ Clock tree
 centre of the core. The flow puts an entry buffer for that trunk at the
 port, and the tree builder buffers the port's net again: two of its
 buffers drive the way in from the port, and the entry buffer comes to
-stand beside the root. Below the root the tree is built with a skew limit
-of 150 ps on estimated wires, and the builder mixes six, seven and eight
-buffer levels, evened out with wire.
+stand beside the root. Below the root the tree is built in leaves of at
+most eight sinks with a skew limit of 100 ps.
 
-The routed aim is 210 ps at the slow corner, within the 300 ps that the
-project's clock check allows. The 150 ps holds only for estimated wires.
-On the extracted layout the six-level branches, whose long runs reach the
-north strip and the far west of the core, arrive about 50 ps before the mean, and
-the eight-level branches behind the clock gates about 25 ps after it, so
-the register sinks spread over 207 ps at the slow corner and 128 ps at
-the typical corner (run 24). A tighter limit for the builder gave a
-deeper tree that spread over more once routed, and clock wires at twice
-the spacing left global routing with overflow (runs record Clock skew
-trace). The skew takes at most 0.21 ns of the 7.407 ns period. In
-release 1.1 the register sinks spread over 202 ps at the slow corner, and
-the spread was traced again to the builder's estimate of clock wire,
-which it prices at about three times the resistance that extraction gives
-the routed clock nets (runs record Layout of release 1.1). Hold is
-repaired on the routed database in ``func`` and ``bist`` up to a margin of
-0.1 ns on the flow's extraction, and in ``shift`` up to 0.05 ns, with 584
-hold cells in all (runs records Hold margin and Layout of release 1.1).
+The builder prices clock wire by layer. The platform's figures put three
+to six times the resistance on it that the flow's extraction gives the
+routed clock nets (0.44 ohm and 0.10 to 0.14 fF a micron on Metal2 to
+Metal5), so a tree balanced on them spread over 174 ps once routed. The
+builder now takes the extracted figures of each layer, fitted to the
+routed clock nets of the first layout at 6.667 ns (runs record Clock tree
+at 150 MHz), and the nets above the leaves are balanced on them. It still
+prices the leaf nets by the data wire figure, which no clock setting
+reaches. The routed aim is 150 ps at the slow corner (Timing budget). On
+the release layout the register sinks spread over 194 ps at the slow
+corner and 148 ps at the typical one on sign-off's parasitics, because the
+builder's own tree already held 136 ps against its limit, with eight to
+ten levels, and the sinks at the north and east ends, whose leaves it
+priced too slow, arrive 50 to 80 ps early (runs record Layout of release
+2.0). The aim is not met, the skew takes 2.9% of the period, and the
+project's clock check allows 300 ps. Hold is repaired on the routed
+database in ``func`` and ``bist`` up to a margin of 0.1 ns on the flow's
+extraction, and in ``shift`` up to 0.05 ns, with 701 hold cells in all.
+
+Until the tree is built, the macro clock pins carry its planned advance
+as an ideal latency of -0.85 ns, so that placement times and places the
+read captures as they will be clocked.
 
 The macro clock pins are taken off the clock before the
 tree is built and fed afterwards through three buffers each, 0.85 ns ahead of
@@ -914,10 +922,17 @@ scan flop, 0.2 ns of skew and 0.25 ns of derate, which leaves about
 4.9 ns of cell and wire delay at the slow corner. The twiddle and
 weighting products, the butterflies, the CORDIC iteration pairs, the
 rotator's start angle and the sweep step's product were the stages over
-that budget (runs record Timing budget of the 150 MHz grade). Each was
-made faster within its cycle or had its work moved between the unit's own
-stages, and no stage was added, so every unit keeps its latency, the
-schedule, the delay lines and the latency count below are unchanged.
+that budget (runs record Timing budget of the 150 MHz grade). No stage
+was added, so every unit keeps its latency, and the schedule, the delay
+lines and the latency count below are unchanged. Each CORDIC stage
+register carries three copies of the bit that turns the stage's first
+iteration, one each for x, y and z, since that bit alone drove 48
+selects. The weighting writes each rounding sum straight from its byte
+products and adds the high and low words in its third stage, ahead of
+the saturation. The butterflies take their combine and swap selects from
+registers loaded a cycle ahead. The twiddle products, the rotator's start
+angle and the sweep step's product keep their structure and meet the
+aim once placed (runs record Layout of release 2.0).
 
 The macros give read data 5.1 to 5.3 ns after their clock at the slow
 corner (5.57 ns with the late derate). Their clock pins are fed 0.85 ns

@@ -640,3 +640,93 @@ and fill.
      - 0
      - 929,987
      - release_1_2.rst
+   * - 62
+     - release 1.2's RTL with the hold-off folded in, release 1.1's floorplan and flow, clk at 6.667 ns
+     - final
+     - +0.38
+     - 0.00
+     - +0.12
+     - 0
+     - 0
+     - 939,054
+     - release_2_0_layout.rst
+   * - 63
+     - sign-off of run 62's layout
+     - sign-off, stopped in the deck's extra rules
+     - +0.370
+     - 0.00
+     - not read
+     - 0
+     - not read
+     - 939,054
+     - release_2_0_layout.rst
+   * - 64
+     - run 62 with the macro clock advance as ideal latency at placement
+     - placement
+     - +0.69
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - not read
+     - release_2_0_layout.rst
+   * - 65
+     - run 64 with the delay pair's channel at 140 um, the column 60 um longer
+     - placement, floorplan check failed on the west pins
+     - +0.59
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - not read
+     - release_2_0_layout.rst
+   * - 66
+     - run 64 with the delay pair's channel at 125 um and 5 um between the pairs
+     - final
+     - +0.22
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - not read
+     - release_2_0_layout.rst
+   * - 67
+     - run 66 with the CORDICs' direction copies, the weighting's split sum and the butterflies' selects
+     - final
+     - +0.50
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - not read
+     - release_2_0_layout.rst
+   * - 68
+     - run 62's layout, clock tree on extracted wire figures by layer (three tries)
+     - final
+     - +0.369
+     - 0.00
+     - +0.137
+     - 0
+     - 0
+     - not read
+     - clock_tree_150.rst
+   * - 69
+     - run 67 with the clock tree of run 68
+     - final
+     - +0.68
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 946,520
+     - release_2_0_layout.rst
+   * - 70
+     - run 69 with the tree built without timing
+     - final, not kept
+     - +0.53
+     - 0.00
+     - +0.12
+     - 0
+     - 0
+     - 954,139
+     - release_2_0_layout.rst

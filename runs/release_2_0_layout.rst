@@ -1,0 +1,194 @@
+Layout of release 2.0
+=====================
+
+Release 2.0 is laid out anew from its RTL at 6.667 ns, on release 1.1's
+outline, pins and grid. Runs 62 to 71 brought it from release 1.2's RTL
+to the layout that was signed off. Setup is at the slow corner with 5%
+derates and 0.200 ns of uncertainty. Placed figures are read with ideal
+clocks after the placement repair, the others with propagated clocks on
+the flow's estimate (tree and global route) or its extraction (final
+stage).
+
+Release 1.2's RTL at 6.667 ns
+-----------------------------
+
+Run 62 took release 1.2's RTL, with the hold-off folded in, through
+release 1.1's flow at 6.667 ns. Placed setup was +0.15 ns, set by the
+read captures of ``u_delay64``, whose registers the placer had drawn
+behind the macro (185 um from the pins by 556 um of route). Those paths
+gain the tree's 0.85 ns macro clock advance later, and the worst register
+path was the weighting's sum at +0.36 ns. The tree left +0.26 ns, global
+routing +0.41 ns and the final stage +0.38 ns, with hold at +0.12 ns.
+
+Run 63 signed that layout off as far as the deck's extra rules, which were
+stopped after 30 minutes to free the machine: every other check passed,
+with setup +0.370 ns on the rotator's stage 1 to stage 2 path. Its drop at
+1.25 times the workload was 9.2 mV (``VDD``) and 12.6 mV (``VSS``), the
+taps carried 44.8% of their limit, and one ``VSS`` Metal1 rail segment
+beside the clock root (861, 1183) carried 56.6%.
+
+Macro clock advance at placement
+--------------------------------
+
+Until the tree is built, every clock is ideal, so the read captures were
+timed 0.85 ns shorter than the tree makes them. The placement repair
+spent itself on them, and the timing-driven placer pulled capture
+registers toward their loads (the weight macro's by up to 900 um in one
+trial). From run 64 the macro clock pins carry the planned advance as an
+ideal latency of -0.85 ns until the tree replaces it. On release 1.1's
+floorplan the placed setup went from +0.15 to +0.69 ns, with the
+CORDICs, twiddle products and weighting as the worst paths.
+
+Level 0 butterfly and ``u_delay64``
+-----------------------------------
+
+The delay pair is the southern pair of the west column. ``u_delay128``
+(level 0) and ``u_delay64`` (level 1) face their shared channel, north of
+``u_delay64``, while the engine's later levels lie in the south band. In
+run 62, as in release 1.2, the 80 um channel was full with the two
+wrappers' registers, and the level 0 butterfly's ``out_data`` registers,
+level 1's logic and ``u_delay64``'s capture and write registers stood
+south of ``u_delay64``. Every net between them and the channel ran round
+the macro's east end. Placed register positions (median y in um, the
+channel between y 904 and 986 in run 62, 904 and 1,032 in run 66):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Run 62
+     - Run 66
+   * - level 0 ``out_data``
+     - 726
+     - 941
+   * - ``u_delay64`` read and port A captures
+     - 741
+     - 926
+   * - ``u_delay64`` write data
+     - 711
+     - 748
+   * - ``u_delay128`` read and port A captures
+     - 960
+     - 1,002
+   * - level 1 ``out_data``
+     - 635
+     - 673
+
+A count of placed nets with pins both north and south of ``u_delay64``
+within the column gave 123 in run 62, 23 of them on the level 0
+butterfly's registers, and 88 in run 66, none of them level 0's. What
+remains belongs to level 1: its logic follows its twiddle multiplier into
+the south band, so the capture-to-logic nets and ``u_delay64``'s write
+data, which has more than 4 ns to spare, still pass the macro.
+
+Run 65 widened the channel to 140 um by moving ``u_delay64`` down, which
+kept ``u_delay64``'s registers in the channel but put the register port's
+first west pins beside the column, and the floorplan check failed it. Run
+66 takes the room from the gaps between the pairs instead (20 to 5 um,
+halos only) and gives the delay pair 125 um, so the column ends where it
+did and none of the 211 pins moved. Its placed setup was +0.70 ns, and the
+final stage +0.22 ns on the rotator.
+
+RTL
+---
+
+The endpoints of release 1.2 under +1.02 ns are listed in the runs record
+Timing budget of the 150 MHz grade. The changes kept every unit's latency,
+so the locked testbench and cases apply unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cause
+     - Fix
+   * - rotator, vectoring CORDIC
+     - The register bit that turns the first iteration of a stage (the
+       sign of z, of y) drives 48 selects, 0.8 ns of buffers on the worst
+       routed path of run 66.
+     - Each stage register carries three copies of it, one for each of
+       x, y and z (39 flops).
+   * - weighting
+     - The two rounding sums shared one named word, built with its own
+       carry chain ahead of a second chain.
+     - Each sum is written straight from the byte products, and the high
+       and low words are added in the third stage, ahead of the unchanged
+       saturation (50 flops).
+   * - butterflies
+     - The combine and swap selects came from the count and ``in_start``
+       in the same cycle.
+     - Both come from registers loaded a cycle ahead (10 flops).
+   * - window delay
+     - ``wd_valid`` entered ahead of the hold-off term.
+     - ``wd_valid`` selects between two next states of ``wd_ready``.
+       Synthesis builds the same netlist, +1.16 ns at placement.
+   * - twiddle multipliers
+     - 16 by 17 products in one stage.
+     - None. Byte products with their sum moved into the complex-sum
+       stage cost 159 flops and about 24,000 um2 and gave nothing at
+       placement, so they were not taken.
+   * - rotator start angle
+     - ``h_value`` drives the Farrow's loop and the rotator's product
+       580 to 990 um apart, and is new only in the cycle that the
+       rotator takes it.
+     - None. A copy beside the rotator would cost 22 flops, and the path
+       met the aim.
+
+Looked-ahead second directions in both CORDICs were also tried (bit-exact,
+212 cells fewer) and were not taken: synthesis built them to the same
+depth, and the placement that they drew moved untouched paths of the
+phase path by as much. A trial synthesis aimed at 90% of the period
+lifted the phase path by 0.1 to 0.4 ns for 0.43% more area and was not
+committed.
+
+Run 67 has these changes on run 66's floorplan: placed setup +0.60 ns,
+tree +0.53 ns, global route +0.42 ns, final +0.50 ns, hold +0.14 ns. One
+change of RTL draws the whole placement anew, and an untouched path moved
+by up to 0.25 ns between such runs, so the units are judged on the final
+placement together. On run 69's placement the worst placed endpoint of
+each unit is: Farrow +0.60, twiddle multipliers +0.69, weighting +0.78,
+vectoring CORDIC +0.79, rotator +0.81, butterflies' register delay lines
++0.83, butterflies +0.85 and window delay +0.85 ns.
+
+Clock tree
+----------
+
+Run 68 is the runs record Clock tree at 150 MHz. On run 69's layout the
+same settings gave a tree of 135.6 ps by the builder's own estimate
+against its limit of 100 ps, with eight to ten levels, and the project's
+clock check read 181 ps at the slow corner and 129 ps at the typical one
+on the flow's extraction. The early sinks are the history banks' wrappers
+(-80 ps from the mean), the weight wrapper (-70 ps), the output stage's
+skid registers (-69 ps) and the sample port registers (-56 ps), at the
+north and east ends, and the late ones are the output queue (+68 ps), the
+phase accumulator (+50 to +62 ps) and the rotator's stages (+44 ps).
+Run 70 built the tree without looking at the data paths: 221 ps, one slew
+miss and setup +0.53 ns, so it was not kept.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 62
+     - Run 69
+   * - placed setup (ns)
+     - +0.15
+     - +0.60
+   * - tree (ns)
+     - +0.26
+     - +0.74
+   * - global route (ns)
+     - +0.41
+     - +0.59
+   * - final stage, setup and hold (ns)
+     - +0.38, +0.12
+     - +0.68, +0.13
+   * - placed utilization
+     - 53.1%
+     - 53.3%
+   * - cell area, final (um2)
+     - 939,054
+     - 946,520
