@@ -306,7 +306,7 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        a faster stage within its cycle, or a later result with the
        schedule moved.
      - runs record Timing budget of the 150 MHz grade, and placed slack
-       at the slow corner against +0.3 ns
+       at the slow corner against +0.3 ns: +0.60 ns (run 69)
    * - R2.0-2
      - A register port reset during a held-off weight access, with a new
        request raised at once, could leave the core acknowledging the old
@@ -317,7 +317,8 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        only from its third ``reg_clk`` cycle after the reset, so the
        request is low for at least two ``reg_clk`` cycles (six core
        cycles at 150 MHz).
-     - ``+test=regreset`` at 6.667 ns
+     - ``+test=regreset`` at 6.667 ns, on the RTL and on both netlists
+       (run 71)
    * - R2.0-3
      - Extra register stages push placed utilization past 52% in the kept
        outline. A stage added to four complex products of three
@@ -327,8 +328,8 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        grow by at most about 3% over release 1.2's, which keeps placed
        utilization under about 54%, and the outline is derived again only
        if more is needed.
-     - the floorplan check's utilization at placement, and the release
-       table's cell area
+     - the floorplan check's utilization at placement (53.3%, run 69),
+       and the release table's cell area (+1.8%)
    * - R2.0-4
      - The self-test loads the north end harder than the workload. March
        C- accesses all 13 macros in every cycle, about 63 mW of macro
@@ -341,7 +342,8 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        self-test changes.
      - a drop and current run on the self-test's activity, recorded
        beside the workload's (runs record Supply drop under the
-       self-test)
+       self-test): 11.5 and 13.2 mV and taps at 55.0% at 1.25 times
+       (run 73), no miss
    * - R2.0-5
      - The estimate for the ``wd_valid`` input path started from release
        1.1's slack, without the hold-off's term that release 1.2 added to
@@ -350,4 +352,5 @@ way, and five cases were found (R2.0-1 to R2.0-5).
      - The estimate starts from release 1.2's own slack on the path
        (+1.855 ns at 135 MHz, about +1.1 ns at 150 MHz), and ``wd_valid``
        enters at the last gate before the ``wd_ready`` register.
-     - the input path's slack at placement and at sign-off
+     - the input path's slack at placement and at sign-off: +1.16 and
+       +1.232 ns (run 71)

@@ -16,9 +16,11 @@ release commit.
 Release 2.0 takes samples at 50 MSa/s on a core clock ``clk`` of 150 MHz.
 Its function is that of release 1.2, and it keeps release 1.2's ports,
 pin order, pin edges, outline, supply taps and registers. The block was
-laid out again from its RTL at 6.667 ns on the same floorplan and grid,
-so the netlists, the parasitics and the timing arcs are new, and the pin
-shapes of the abstract may have moved slightly. Release 1.2, the 135 MHz
+laid out again from its RTL at 6.667 ns on the same outline, pins and
+grid, with a wider channel between the two delay-line macros at the
+south end of the west column, so the netlists, the parasitics and the
+timing arcs are new. No pin moved: every pin of the final DEF stands
+where release 1.2's stood. Release 1.2, the 135 MHz
 part, is commit f41e614, where ``make signoff`` rebuilds and signs off
 releases 1.1 and 1.2. Release 1.0 rebuilds from commit d36cc7d.
 
@@ -59,7 +61,7 @@ needs the faster clock, the new abstract and the new timing views.
      - 6.667 ns
    * - outline, pins, pin order and edges, supply taps
      - 1,693.44 by 2,370.06 um, 211 signal pins, 10 taps
-     - unchanged, but pin shapes may have moved slightly
+     - unchanged, every pin in its place
    * - function, registers, window delay hold-off
      - interface document
      - unchanged

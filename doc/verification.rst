@@ -285,10 +285,9 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
 Results
 -------
 
-The figures below are those of the sign-off command's function group in
-run 62, on the RTL before the timing changes of the 150 MHz grade. Those
-changes leave the function as it was, and the figures will be taken again
-on the final RTL. The bench check took 94 s there with its build.
+The figures below are those of the sign-off command on the release RTL
+(run 71, and again in the release run). The bench check took 238 s there
+with its build, and the twelve runs about 4 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +300,10 @@ on the final RTL. The bench check took 94 s there with its build.
      - all pass, 3 cycles a sample, latency 603 cycles
    * - lines
      - 90%
-     - 96.2% (1,162 of 1,208)
+     - 96.3% (1,198 of 1,244)
    * - branches
      - 90%
-     - 92.2% (546 of 592)
+     - 92.5% (564 of 610)
    * - mutants, all
      - 26 of 30
      - 28 of 30
@@ -328,10 +327,10 @@ test can reach them either.
    * - Draw
      - Change
      - Why no run catches it
-   * - run 62
+   * - release 2.0
      - ``u_sample_in.sample_count[30]`` stuck at 0 in its increment
      - A run would reach it only after 2^30 samples.
-   * - run 62
+   * - release 2.0
      - ``real_part[30]`` stuck at 1 in the limit function's
        ``value[17:15] == 3'b111`` in the twiddle multiplier of
        ``gen_level[5]``

@@ -163,7 +163,13 @@ skid registers (-69 ps) and the sample port registers (-56 ps), at the
 north and east ends, and the late ones are the output queue (+68 ps), the
 phase accumulator (+50 to +62 ps) and the rotator's stages (+44 ps).
 Run 70 built the tree without looking at the data paths: 221 ps, one slew
-miss and setup +0.53 ns, so it was not kept.
+miss and setup +0.53 ns, so it was not kept. Run 72 let the router's own
+tree repair even out the routed tree on the kit's extraction. It counts
+the macro clock pins, which lead by 0.85 ns on purpose, in its skew
+(934 ps), so it undid its only round and left the tree as it was. On
+sign-off's parasitics (run 71) the register sinks of the kept tree spread
+over 194 ps at the slow corner and 148 ps at the typical one, and the
+macros lead by 0.75 to 0.89 ns. The aim of 150 ps is not met.
 
 Stages
 ------

@@ -730,3 +730,33 @@ and fill.
      - 0
      - 954,139
      - release_2_0_layout.rst
+   * - 71
+     - sign-off of run 69's layout in the project's tree
+     - sign-off, failed only its record against release 1.1's figures
+     - +0.642
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 946,520
+     - release_2_0_layout.rst
+   * - 72
+     - run 69 with the router's tree repair on the routed database
+     - final, round undone, not kept
+     - +0.68
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - not read
+     - release_2_0_layout.rst
+   * - 73
+     - drop and current at the self-test's power, run 69's layout
+     - drop analysis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - selftest_drop.rst

@@ -57,3 +57,55 @@ The list was read from run 60's ``timing/func/slow_1p08V_125C/sta.tsv``
 and ``timing/bist/slow_1p08V_125C/sta.tsv`` (rows of kind ``slack``, setup,
 under 1.02 ns). The fix chosen for each unit, and the placed slack that it
 gave, are in the section below.
+
+Fixes and placed slack
+----------------------
+
+The fixes are described in the runs record Layout of release 2.0 (section
+RTL). None moves a unit's latency. Placed slack at the slow corner, with
+ideal clocks, the macro clock pins at the tree's planned advance, scan
+flops, clock gates, 5% derates and 0.200 ns of uncertainty, on run 69's
+placement (the release RTL and flow), worst endpoint of each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2's sign-off, at 7.407 ns
+     - Fix
+     - Placed at 6.667 ns (run 69)
+   * - weighting
+     - +0.764
+     - rounding sums from the byte products, the carry split over two
+       stages
+     - +0.78
+   * - twiddle multipliers
+     - +0.799
+     - none
+     - +0.69
+   * - butterflies
+     - +0.890
+     - combine and swap selects a cycle ahead; the delay pair's channel
+       widened for level 0
+     - +0.85 (register delay lines +0.83)
+   * - rotator
+     - +0.880
+     - three copies of each stage's direction bit
+     - +0.81
+   * - vectoring CORDIC
+     - +0.947
+     - three copies of each stage's direction bit
+     - +0.79
+   * - window delay
+     - +0.972
+     - ``wd_valid`` as the last select of ``wd_ready``
+     - +0.85
+   * - Farrow interpolator
+     - over +1.02
+     - none
+     - +0.60
+
+The block's worst placed slack is +0.60 ns, on the Farrow interpolator,
+against the aim of +0.3 ns. At sign-off (run 71) the worst setup slack is
++0.642 ns, on the level 3 twiddle product, and ``wd_valid`` into the
+``wd_ready`` register has +1.232 ns.
