@@ -150,6 +150,74 @@ each unit is: Farrow +0.60, twiddle multipliers +0.69, weighting +0.78,
 vectoring CORDIC +0.79, rotator +0.81, butterflies' register delay lines
 +0.83, butterflies +0.85 and window delay +0.85 ns.
 
+Hold-off flag in the placement
+------------------------------
+
+In release 1.2 the hold-off was an ECO, and its new cells sat 200 to
+500 um from the window's registers behind five buffers. In release 2.0
+the flag ``settled`` is synthesized and placed with the rest of the
+window. ``flow/cell_groups.py`` reads the release run's final DEF (run
+74)::
+
+    python3 flow/cell_groups.py build/flow/6_final.def \
+        --group 'window registers=u_phase_path.u_window.*_DFF*' \
+        --group 'sample counter=u_phase_path.u_sample_in.sample_count*' \
+        --group 'counter bits 0 to 7=u_phase_path.u_sample_in.sample_count[[][0-7]]*' \
+        --group 'hold-off flag=u_phase_path.u_window.settled*' \
+        --group 'wd_ready register=u_phase_path.u_window.wd_ready*' \
+        --group 'sample port register=u_phase_path.u_sample_in.port_valid*' \
+        --cone 'u_phase_path.u_window.settled$_DFF_PP0_'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - x (um)
+     - y (um)
+     - Median (um)
+   * - window registers
+     - 268
+     - 776 to 1,356
+     - 945 to 1,474
+     - (1,192, 1,168)
+   * - sample counter
+     - 32
+     - 1,020 to 1,143
+     - 654 to 1,017
+     - (1,095, 890)
+   * - counter bits 0 to 7
+     - 8
+     - 1,076 to 1,140
+     - 941 to 1,009
+     - (1,095, 954)
+   * - hold-off flag ``settled``
+     - 1
+     - 1,064
+     - 1,259
+     -
+   * - ``wd_ready`` register
+     - 1
+     - 947
+     - 1,289
+     -
+   * - sample port register ``port_valid``
+     - 1
+     - 1,079
+     - 1,255
+     -
+
+The flag stands inside the window's register box, 20 um from the sample
+port's valid register and 150 um from ``wd_ready``, which it feeds. Its
+cone holds five gates within 40 um of it, and the eight low counter bits
+are decoded by a ``nand4``, a ``nand3`` and an ``or2`` beside the
+counter. Two unbuffered nets of 237 and 295 um half-perimeter join the
+decode to the flag, since the counter lies with the sample port's other
+logic 240 um to the south. The only buffers in the cone are four
+inverters on ``bist_mode``, a static pin on the west edge. The flag's
+data input has +4.150 ns of setup slack at the slow corner in sign-off's
+timing (run 74).
+
 Clock tree
 ----------
 
