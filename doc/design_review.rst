@@ -318,7 +318,7 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        request is low for at least two ``reg_clk`` cycles (six core
        cycles at 150 MHz).
      - ``+test=regreset`` at 6.667 ns, on the RTL and on both netlists
-       (run 71)
+       (runs 71 and 74)
    * - R2.0-3
      - Extra register stages push placed utilization past 52% in the kept
        outline. A stage added to four complex products of three
@@ -343,7 +343,7 @@ way, and five cases were found (R2.0-1 to R2.0-5).
      - a drop and current run on the self-test's activity, recorded
        beside the workload's (runs record Supply drop under the
        self-test): 11.5 and 13.2 mV and taps at 55.0% at 1.25 times
-       (run 73), no miss
+       (run 73, and again in run 74), no miss
    * - R2.0-5
      - The estimate for the ``wd_valid`` input path started from release
        1.1's slack, without the hold-off's term that release 1.2 added to
@@ -353,4 +353,4 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        (+1.855 ns at 135 MHz, about +1.1 ns at 150 MHz), and ``wd_valid``
        enters at the last gate before the ``wd_ready`` register.
      - the input path's slack at placement and at sign-off: +1.16 and
-       +1.232 ns (run 71)
+       +1.232 ns (runs 71 and 74)

@@ -11,7 +11,12 @@ document (Interface of the phase-noise compensator).
 The views are those of release 2.0, the 150 MHz speed grade. They are
 written from release 2.0's final database and come with that layout's
 whole sign-off, made with ``make signoff`` from a fresh clone of the
-release commit.
+release commit 7722752 (run 74, final DEF SHA-256 ``7567e2e3...``), and
+the release bars of the sign-off command passed on that build (run 75).
+Sign-off's worst setup slack is +0.642 ns in the ``func`` and ``bist``
+modes at the slow corner and +17.66 ns in ``shift``, and its worst hold
+slack at the fast corner is +0.124 ns in ``func`` and ``bist`` and
++0.033 ns in ``shift`` (run 74).
 
 Release 2.0 takes samples at 50 MSa/s on a core clock ``clk`` of 150 MHz.
 Its function is that of release 1.2, and it keeps release 1.2's ports,
@@ -174,17 +179,26 @@ edge (y 0 to 2 um).
 
 The specification allows the taps up to 70% of the TopMetal2 DC limit at
 1.25 times the workload's power. ``power/grid_1p25x.txt`` gives the
-current of every tap and the use of every supply wire and via at that
-power.
+worst use of each layer and via of each rail at that power. Sign-off's
+drop analysis at the workload's power (63.1 mW, 52.6 mA a rail, run 74)
+times 1.25 puts the taps at up to 44.4% on ``VDD`` and 44.6% on ``VSS``
+(14.3 mA in a tap), and every other supply wire and via of the block
+below 31%.
 
 The block is analysed with its taps as ideal sources, so the drop of the
 top's grid up to the taps adds to the block's own. The specification
-allows 24 mV (2% of 1.2 V) in all at 1.25 times the workload's power, so
-the top's grid may drop at the block's taps what the block's own worst
-drop on each rail leaves of 24 mV. The workload is the grid's peak load.
+allows 24 mV (2% of 1.2 V) in all at 1.25 times the workload's power.
+The block's own worst drop at that power is 8.6 mV on ``VDD`` and
+10.0 mV on ``VSS`` (run 74), so the top's grid may drop at most 15.4 mV
+on ``VDD`` and 14.0 mV on ``VSS`` at the block's taps while it delivers
+65.7 mA a rail. The workload is the block's load in the ``func`` mode.
 Drop and current are also analysed at 1.25 times the activity of the
-memory self-test, which accesses all 13 macros in every cycle (runs
-record Supply drop under the self-test).
+memory self-test, which accesses all 13 macros in every cycle and takes
+75.5 mW: the block's own drop is then 11.5 mV on ``VDD`` and 13.2 mV on
+``VSS``, and a tap carries up to 55.0% of its limit (run 74, typical
+corner; runs record Supply drop under the self-test). During the self-test the
+top's grid may therefore drop at most 12.5 mV on ``VDD`` and 10.8 mV on
+``VSS`` at the taps, at 78.7 mA a rail.
 
 Clocks and resets
 -----------------
@@ -222,12 +236,32 @@ two clocks lies inside the block.
 
 Each clock's tree is built inside the block. The mean clock arrival at the
 block's registers, counted from the clock pin, is the latency that the
-port budgets start from. The hand-off's constraints hold it for each clock
-and corner, measured on the release layout with sign-off's parasitics.
-The macros' clock pins are fed from the same tree, ahead of the registers
-by the advance that the specification derives (Timing budget) and the
-project's clock check holds between 0.6 and 1.0 ns at the slow corner,
-and need nothing from the top.
+port budgets start from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``reg_clk`` (ns)
+   * - slow
+     - 1.830
+     - 0.929
+   * - typical
+     - 1.184
+     - 0.590
+   * - fast
+     - 0.807
+     - 0.402
+
+These are the values in the hand-off's constraints of the ``func`` mode,
+measured on the release layout with run 74's parasitics; ``clk`` arrives
+within 1.6 ps of them in the ``bist`` and ``shift`` modes. The project's
+clock check read 1.833 and 1.187 ns for ``clk`` at the slow and typical
+corners, with the registers spread over 194 and 148 ps. The macros' clock
+pins are fed from the same tree, ahead of the registers by the advance
+that the specification derives (Timing budget), 0.75 to 0.89 ns at the
+slow corner (run 74), and need nothing from the top.
 
 Port timing
 -----------
@@ -290,7 +324,30 @@ this costs about 5% of the mean arrival. On an output the change depends
 on the port's register and can be negative, which fits a credit for the
 part of the tree that this register shares with the reference register.
 ``make handoff`` times every port path under both in each mode and
-corner.
+corner. On the release layout with run 74's parasitics, the plain files
+change the port slack as below, with each range taken over the three
+modes and over setup and hold. Every port path keeps positive slack under
+both. The worst under the project's constraints is +0.899 ns for input
+setup (``func`` and ``bist``, slow corner), +1.166 ns for output setup
+(``bist``, slow corner) and +0.053 ns for hold (``shift`` mode, fast
+corner), and +0.99, +1.195 and +0.093 ns on the same paths with the
+plain files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - inputs
+     - +0.046 to +0.092
+     - +0.029 to +0.059
+     - +0.020 to +0.040
+   * - outputs
+     - -0.051 to +0.030
+     - -0.034 to +0.018
+     - -0.022 to +0.011
 
 The constraints also hold what the top stands in for during sign-off:
 

@@ -286,8 +286,8 @@ Results
 -------
 
 The figures below are those of the sign-off command on the release RTL
-(run 71, and again in the release run). The bench check took 238 s there
-with its build, and the twelve runs about 4 s of simulation.
+(run 71, and again in the release runs 74 and 75). The bench check took
+238 s in run 71 with its build, and the twelve runs about 4 s of simulation.
 
 .. list-table::
    :header-rows: 1

@@ -760,3 +760,23 @@ and fill.
      - n/a
      - n/a
      - selftest_drop.rst
+   * - 74
+     - release 2.0: ``make signoff`` from a fresh clone of commit 7722752
+     - sign-off passed, own checks passed, figures recorded
+     - +0.642
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 946,520
+     - release_2_0.rst
+   * - 75
+     - release bars on run 74's build
+     - sign-off passed at release
+     - +0.642
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 946,520
+     - release_2_0.rst
