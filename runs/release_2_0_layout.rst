@@ -242,27 +242,69 @@ macros lead by 0.75 to 0.89 ns. The aim of 150 ps is not met.
 Stages
 ------
 
+Release 1.1's stages, which release 1.2 keeps, are read from run 76: a
+fresh clone of commit f41e614 built release 1.1's layout with ``make
+THREADS=4 final`` and gave the final DEF of release 1.1's sign-off bit
+for bit (SHA-256 ``2a78e5166491f36d...``). Release 1.1 is timed at
+7.407 ns with 0.222 ns of uncertainty, runs 62 and 69 at 6.667 ns with
+0.200 ns, so a path of equal delay has 0.718 ns less slack in the later
+runs. Hold is at the slow and fast corners with the flow's 0.1 ns repair
+margin; the tree and global route rows give setup and hold.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Release 1.1 (run 76)
      - Run 62
-     - Run 69
+     - Run 69 (release 2.0)
+   * - logic cells and flops at synthesis
+     - 45,137 and 6,939
+     - not read
+     - 45,361 and 7,036
    * - placed setup (ns)
+     - +0.62
      - +0.15
      - +0.60
-   * - tree (ns)
-     - +0.26
-     - +0.74
-   * - global route (ns)
-     - +0.41
-     - +0.59
+   * - cells at placement
+     - 55,535
+     - not read
+     - 55,298
+   * - tree, setup and hold (ns)
+     - +0.78, +0.10
+     - +0.26, not read
+     - +0.74, +0.10
+   * - cells after the tree
+     - 56,588
+     - not read
+     - 56,681
+   * - global route, setup and hold (ns)
+     - +0.68, +0.04
+     - +0.41, not read
+     - +0.59, +0.05
+   * - global route, extra rounds to no overflow
+     - 5
+     - not read
+     - 4
    * - final stage, setup and hold (ns)
+     - +0.81, +0.13
      - +0.38, +0.12
      - +0.68, +0.13
+   * - hold cells in the final layout
+     - 584
+     - not read
+     - 701
    * - placed utilization
+     - 52.9%
      - 53.1%
      - 53.3%
    * - cell area, final (um2)
+     - 929,815
      - 939,054
      - 946,520
+
+At the same delays, release 1.1's stages would read 0.718 ns lower at
+6.667 ns: about -0.10 placed, +0.06 after the tree, -0.04 at global route
+and +0.09 ns at the final stage. Release 2.0 stands 0.70, 0.68, 0.63 and
+0.59 ns above that at those stages. Run 69's figures were read again in
+the release run (run 74), which rebuilt the same stages.

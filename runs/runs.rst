@@ -780,3 +780,13 @@ and fill.
      - 0
      - 946,520
      - release_2_0.rst
+   * - 76
+     - release 1.1's layout rebuilt from a fresh clone of commit f41e614, for its stage figures
+     - final, DEF equal to release 1.1's
+     - +0.81
+     - 0.00
+     - +0.13
+     - 0
+     - 0
+     - 929,815
+     - release_2_0_layout.rst
