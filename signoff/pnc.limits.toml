@@ -84,7 +84,8 @@ max = 3.0
 figure = "bench_latency_cycles"
 max = 1200
 
-# outline at RTL freeze: die 1,693.44 by 2,370.06 um, 1.4 times as tall as wide, 52% utilization
+# outline of the 256-point design: a ceiling over the estimate of 4.29 mm2 at 52% utilization and 1.4 to 1;
+# the die itself is derived from the placed design
 [[goal]]
 figure = "die_area_um2"
-max = 4014000
+max = 4400000
