@@ -247,7 +247,7 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses count 32-bit words. Reserved bits read as 0 and ignore writes.
-Addresses 0x00B to 0x0FF and 0x200 to 0x3FF are reserved, read as 0 and
+Addresses 0x00C to 0x0FF and 0x200 to 0x3FF are reserved, read as 0 and
 ignore writes.
 
 .. list-table::
@@ -261,8 +261,9 @@ ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x504E_4301
-     - block identifier
+     - 0x504E_4302
+     - block identifier of the 256-point part (the 128-point part of
+       releases 1.0 to 2.0 reads 0x504E_4301)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -320,12 +321,18 @@ ignore writes.
      - bits 12:0, the macro input observe registers, in the bit order of
        ``BIST_RESULT``; a bit changes only with an access of its macro or
        a self-test
+   * - 0x00B
+     - ``LENGTH``
+     - RO
+     - 0x0000_0008
+     - bits 3:0 ``LOG2_LEN``, the base-2 logarithm of the transform
+       length (8 for 256 points)
    * - 0x100 to 0x1FF
      - ``WEIGHT[m]``
      - RW
      - none
      - weight of bin *m*: bits 31:16 real, bits 15:0 imaginary, 16384
-       for 1.0; a transform of 128 points uses *m* = 0 to 127
+       for 1.0; all 256 bins are in use, and the weights have no reset
 
 Every access is idempotent: a read has no side effect, and a write of
 the same value twice leaves the same state as one write. ``STATUS`` bits
@@ -382,7 +389,7 @@ forward transform has already started are completed and output. Samples
 are then still taken by the phase path, which keeps its state, but are not
 passed to the deskew until the transform engine is idle. The first sample
 taken after that starts a new stream, exactly as after reset: its first
-block has 32 zero samples of overlap (64 at a transform length of 256). When the input stops, the last
+block has 64 zero samples of overlap. When the input stops, the last
 blocks are completed in the same way. The engine is idle at most 1,800
 cycles after the last sample of a stream.
 

@@ -1,5 +1,5 @@
 module pnc #(
-    parameter LOG2_LEN = 7
+    parameter LOG2_LEN = 8
 ) (
     output [15:0] out_i,
     output [15:0] out_q,
@@ -114,7 +114,7 @@ module pnc #(
     wire [3:0]  phase_observe;
     wire [8:0]  deskew_observe;
 
-    pnc_regs u_regs (
+    pnc_regs #(.LOG2_LEN(LOG2_LEN)) u_regs (
         .clk(clk),
         .rst_n(core_rst_n),
         .scan_en(scan_en),

@@ -1,4 +1,6 @@
-module pnc_regs (
+module pnc_regs #(
+    parameter LOG2_LEN = 8
+) (
     input         clk,
     input         rst_n,
     input         scan_en,
@@ -34,7 +36,12 @@ module pnc_regs (
     input  [12:0] observe
 );
 
-    localparam [31:0] BLOCK_ID = 32'h504E_4301;
+    // ID names the part: 0x504E_4302 for the 256-point transform, 0x504E_4301
+    // for the 128-point one, so that software can tell which weight set to load
+    localparam [31:0] BLOCK_ID = (LOG2_LEN == 8) ? 32'h504E_4302 : 32'h504E_4301;
+
+    // the length field: the transform's LOG2_LEN in bits 3:0
+    localparam [31:0] LENGTH_FIELD = LOG2_LEN;
 
     localparam [1:0] IDLE   = 2'd0;
     localparam [1:0] ACCESS = 2'd1;
@@ -212,6 +219,7 @@ module pnc_regs (
             10'h008: register_value = {8'd0, carrier};
             10'h009: register_value = block_count;
             10'h00A: register_value = {19'd0, observe};
+            10'h00B: register_value = LENGTH_FIELD;
             default: register_value = 32'd0;
         endcase
     end
