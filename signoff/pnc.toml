@@ -67,7 +67,7 @@ reason = "read data and returned tag are held stable by the handshake, and are t
 [power]
 mode = "func"
 sources.VDD = [["TopMetal2", 115.32, 1.00], ["TopMetal2", 415.32, 1.00], ["TopMetal2", 815.32, 1.00], ["TopMetal2", 1115.32, 1.00], ["TopMetal2", 1415.32, 1.00]]
-sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 565.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1565.32, 1.00]]
+sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 665.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1665.32, 1.00]]
 
 # The bench allows twelve runs, and the hold-off run took the place of the drain run, whose stream stop
 # and last block every other stream run also checks. It still counts for coverage and mutants here.
