@@ -1,17 +1,20 @@
 """Where groups of cells stand in a placed DEF, and the logic cone of one register.
 
-    python3 flow/cell_groups.py LAYOUT.def --group NAME=PATTERN ... [--cone INSTANCE]
+    python3 flow/cell_groups.py LAYOUT.def --group NAME=PATTERN ... [--cone INSTANCE] [--round MACRO ...]
 
 Each group is the instances whose names match a shell pattern (backslashes of the DEF taken out). For
 each, the count, the bounding box and the median position are printed in um. --cone walks back from the
 data inputs of one register through combinational cells up to the registers, macros and ports that feed
 it, and prints each cell with its depth, master and position, and each net with its pins' half-perimeter.
 A pattern that matches nothing, or a cone instance that is not in the layout, ends the script with an
-error.
+error. --round counts the nets that pass round a macro: those with a pin north of it and a pin south of it,
+both within its width and the 100 um east or west of it, listed by the unit of their driver.
 """
 
 import argparse
 import fnmatch
+import glob
+import os
 import re
 import statistics
 import sys
@@ -75,6 +78,58 @@ def read_def(path):
     return cells, driver, inputs, net_pins
 
 
+def macro_sizes():
+    sizes = {}
+    for path in glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "*.lef")):
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    master = words[1]
+                elif words[:1] == ["SIZE"] and master:
+                    sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def unit_of(name):
+    parts = name.split(".")
+    return ".".join(parts[:3]) if len(parts) > 3 else ".".join(parts[:-1]) or name
+
+
+def source_of(net, cells, driver, inputs):
+    # back through buffers and logic, by each cell's first data input, to a register, macro or port
+    instance = driver.get(net)
+    for _ in range(100):
+        if instance is None:
+            return None
+        master = cells[instance][0]
+        if "df" in master or "sram" in master or master.startswith("RM_") or "lgcp" in master:
+            return instance
+        pins = [pin for pin in sorted(inputs.get(instance, {})) if pin not in SIDE_PINS]
+        if not pins:
+            return instance
+        instance = driver.get(inputs[instance][pins[0]])
+    return instance
+
+
+def round_nets(cells, driver, inputs, net_pins, macro, sizes, reach=100.0):
+    master, x0, y0 = cells[macro]
+    if master not in sizes:
+        sys.exit(f"{macro}: no size for {master}")
+    width, height = sizes[master]
+    x1, y1 = x0 + width, y0 + height
+    counts = {}
+    for net, pins in net_pins.items():
+        placed = [cells[name] for name in pins if name in cells and name != macro]
+        inside = [(x, y) for _, x, y in placed if x0 - reach <= x <= x1 + reach]
+        if any(y >= y1 for _, y in inside) and any(y <= y0 for _, y in inside):
+            source = source_of(net, cells, driver, inputs)
+            unit = unit_of(source) if source else "port"
+            counts[unit] = counts.get(unit, 0) + 1
+    return counts
+
+
 def half_perimeter(cells, pins):
     points = [cells[name][1:] for name in pins if name in cells]
     if len(points) < 2:
@@ -89,6 +144,7 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("--group", action="append", default=[], metavar="NAME=PATTERN")
     parser.add_argument("--cone", metavar="INSTANCE")
+    parser.add_argument("--round", action="append", default=[], metavar="MACRO")
     args = parser.parse_args()
 
     cells, driver, inputs, net_pins = read_def(args.layout)
@@ -138,6 +194,15 @@ def main():
                     stack.append((source, depth + 1))
         for depth, name, master, x, y, length in sorted(rows, key=lambda row: (row[0], row[1])):
             print(f"{depth:>5}  {name:<56} {master:<20} {x:>7.1f} {y:>7.1f}  {length:.0f}")
+    sizes = macro_sizes() if args.round else {}
+    for macro in args.round:
+        if macro not in cells:
+            print(f"{macro}: not in {args.layout}", file=sys.stderr)
+            sys.exit(1)
+        counts = round_nets(cells, driver, inputs, net_pins, macro, sizes)
+        print(f"\nnets round {macro}: {sum(counts.values())}")
+        for unit, count in sorted(counts.items(), key=lambda item: -item[1]):
+            print(f"  {count:>5}  {unit}")
     if failed:
         sys.exit(1)
 
