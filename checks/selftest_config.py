@@ -21,7 +21,9 @@ def main():
     power = re.search(r"^\[power\]\n(?:(?!\[).*\n)*", text, re.MULTILINE)
     if not power or not re.search(r'^mode = "func"$', power.group(0), re.MULTILINE):
         sys.exit(f"{args.config}: no [power] table with the func mode")
-    table = power.group(0).replace('mode = "func"\n', 'mode = "bist"\nworkload = "test=bist"\n'
+    # the workload's own window gives way to the self-test's
+    table = re.sub(r'^(from_ns|to_ns|workload) = .*\n', '', power.group(0), flags=re.MULTILINE)
+    table = table.replace('mode = "func"\n', 'mode = "bist"\nworkload = "test=bist"\n'
                                    f"from_ns = {match.group(1)}\nto_ns = {match.group(2)}\n", 1)
     sys.stdout.write(text[:power.start()] + table + text[power.end():])
     return 0

@@ -150,8 +150,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 
 # repair on the routed database
-# Sign-off read scan shift hold 0.04 ns worse than the flow's extraction, and a margin of 0.1 ns there took
-# 1,346 hold cells on the chains, so shift is repaired to 0.05 ns.
-set eco_hold_margins {func 0.1 bist 0.1 shift 0.05}
+# Every mode is repaired to the same hold margin. Sign-off reads scan shift hold up to 0.04 ns worse than
+# the flow's extraction, and a smaller shift margin left release 2.0's shift hold at +0.033 ns.
+set eco_hold_margins {func 0.1 bist 0.1 shift 0.1}
 # Sign-off's extraction read transitions up to 8% above the flow's on the routed database.
 set eco_slew_margin 10
