@@ -8,7 +8,7 @@ import numpy as np
 
 import pnc_model as model
 
-SAMPLE_RATE = 45e6
+SAMPLE_RATE = 50e6
 LINEWIDTH = 100e3
 OVERSAMPLE = 16
 REF_FREQ = 0x03F000

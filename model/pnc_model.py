@@ -8,7 +8,7 @@ import numpy as np
 
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 
-LOG2_LEN = 7
+LOG2_LEN = 8
 
 DELAY_MIN = 4 << 14
 DELAY_MAX = 1019 << 14
