@@ -11,6 +11,12 @@ and runs the same in Verilator and in the four-state simulator. It takes
 its clock period from ``+period_ns``, and the sign-off command gives every
 run 6.667 ns, on the RTL and on the netlists alike.
 
+The testbench and the cases are made for the transform length of the
+design, 256 points (``LOG2_LEN`` = 8). A block then brings 192 new samples
+and a frame takes 576 cycles. The testbench derives every block size,
+window and latency bound from ``LOG2_LEN`` by the specification's
+formulas, and its case limits follow the length as well.
+
 Case files
 ----------
 
@@ -52,13 +58,22 @@ generator, and its first word is the number of entries that follow it.
      - 64 bits: ``phi`` (63:48), ``phid`` (47:32), rotated sample (31:0)
      - the model's internal values a sample, for debugging only
 
+A case holds at most 64 *N* samples and *N* blocks, which is 16,384
+samples and 256 blocks at 256 points. The testbench sizes its arrays by
+these limits and fails a case whose count word exceeds them. At 8,192
+samples the ``weights`` case would hold only 42 blocks of 192 samples,
+and its stream would end before the rewrite of the weights does.
+
 The generator is ``model/make_cases.py``. ``make cases`` rebuilds every
 case, and ``make ci-model`` checks that the committed files equal its
-output byte for byte. The testbench and its cases are locked.
+output byte for byte. The testbench and its cases go into the lock when
+the 256-point part is released.
 
 Sample 256 starts a chirp in every stream (specification, Window delay),
 so every stream case of release 1.1 was rebuilt when the hold-off came in
-with release 1.2. The cases have not changed since.
+with release 1.2. The cases were rebuilt again at 256 points, with the
+laser phase noise drawn at 50 MSa/s, the sample rate of the 150 MHz
+grade.
 
 Runs
 ----
@@ -71,7 +86,8 @@ Runs
    * - ``+test=workload``
      - full-scale noise-like inputs, weights loaded and deskew on, engine
        at full duty, every sample compared; prints
-       ``FIGURE cycles_per_sample`` and ``FIGURE latency_cycles``
+       ``FIGURE cycles_per_sample``, ``FIGURE latency_cycles`` and the
+       stream window (Workload figures)
    * - ``+test=backpressure``
      - ``out_ready`` low in bursts below the overflow point with no block
        lost, then held low past it with the dropped block and
@@ -91,8 +107,9 @@ Runs
      - a cadence break, ``CADENCE`` status, the completed blocks, and the
        restarted stream
    * - ``+test=weights``
-     - weights written and read back while the engine runs, each block
-       equal to the old or the new weights
+     - all 256 weights written and read back while the engine runs, each
+       block equal to the old or the new weights, and at least a quarter
+       of the blocks after the change
    * - ``+test=regreset``
      - register port reset during a held-off weight write, an access in
        the first ``reg_clk`` cycle after it, both addresses read back;
@@ -109,8 +126,10 @@ Runs
      - self-test with samples streaming and register accesses during it,
        ``bist_done``, ``bist_fail`` and ``BIST_RESULT``
    * - ``+test=registers``
-     - reset values, read and write of every register, reserved
-       addresses, ``STATUS`` clearing, ``CARRIER`` and ``OBSERVE`` read
+     - reset values, read and write of every register, ``ID``
+       (0x504E_4302) and ``LENGTH`` (``LOG2_LEN`` = 8, other bits 0) at
+       reset and after a write of ones, reserved addresses from 0x00C,
+       ``STATUS`` clearing, ``CARRIER`` and ``OBSERVE`` read
        back, and ``OBSERVE`` after one sample from reset, in which the
        bits of the history banks that were not written must not change.
        256 samples are sent before the lone delays, so that these are
@@ -132,12 +151,56 @@ extra bench of the same top, which counts for coverage and mutants but
 not at a release, and which the gate-level check does not run.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
-The twelve runs take about 3.7 s of simulation together in Verilator,
-the longest (``holdoff``) 0.73 s. The self-test run checks ``bist_done``
-to the cycle (5,138 cycles after ``rst_n`` rises, 5,136 in test mode),
+The twelve runs take about 4 to 5 s of simulation together in Verilator,
+against the bench's budget of 40 s, and the longest (``weights``) about
+1 s. The self-test run checks ``bist_done`` to the cycle (5,138 cycles
+after ``rst_n`` rises, 5,136 in test mode),
 and its test-mode part checks that every disabled macro fails. The
 sign-off command's gate-level check runs the twelve runs on the
 synthesized and on the final netlist.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+The workload run measures the throughput from the first output sample
+of the first and of the last block, and the latency of each block from
+the input cycle of its last new sample to the output cycle of its first
+sample, against the bound of the specification (Latency).
+
+It also prints ``FIGURE stream_start_ns`` and ``FIGURE stream_end_ns``,
+the window in which the engine is at full duty on the continuous stream,
+for the power analysis. The window is derived from the input cycles of
+the samples, because the testbench does not look inside the design. Let
+*c*\ :sub:`0` be the input cycle of the last new sample of block 0 and
+*c*\ :sub:`K-1` that of the last block. A forward pass starts at most 34
+cycles after its block's last sample (30 through the phase path to the
+ring and 4 to the forward start), and the inverse pass of the same block
+ends *F* + 2*N* = 1,088 cycles after that forward start. The window is
+therefore taken from *c*\ :sub:`0` + 34 to *c*\ :sub:`K-1` + 1,088, which
+lies inside the span from the first forward pass to the end of the last
+inverse pass wherever the forward start falls within its bound. Each
+cycle is given as the time of the rising edge at which the design takes
+that cycle's inputs. With the 12 blocks of ``workload`` the window is
+7,390 cycles long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - RTL, 6.667 ns
+   * - ``cycles_per_sample``
+     - 3.0 at most
+     - 3.0000
+   * - ``latency_cycles``
+     - 1,155 at most
+     - 1,148
+   * - ``stream_start_ns``
+     -
+     - 56,559.495
+   * - ``stream_end_ns``
+     -
+     - 105,828.625
 
 Window delay monitor
 ~~~~~~~~~~~~~~~~~~~~
@@ -313,6 +376,13 @@ The figures below are those of the sign-off command on the release RTL
 
 The twelve runs reach the same coverage and mutant figures without the
 drain run. Mutants are drawn over the whole design.
+
+These are the figures of the 128-point release. At 256 points every run
+passes on the RTL at 6.667 ns: the twelve runs in Verilator through the
+sign-off command, the drain run in the same Verilator build, and all
+thirteen in the four-state simulator, with the workload figures above.
+Coverage, mutants and the runs on the netlists have not yet been run at
+256 points.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
