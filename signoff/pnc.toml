@@ -63,9 +63,12 @@ from = ["u_regs.read_data", "u_regs.copy_tag"]
 to = ["u_regport.rdata_out", "u_regport.pending", "u_regport.ack_out"]
 reason = "read data and returned tag are held stable by the handshake, and are taken only while the synchronized acknowledge is high"
 
-# five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them
+# five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them; power and
+# drop are taken over the workload's full-duty stream window, the peak load of the specification
 [power]
 mode = "func"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 sources.VDD = [["TopMetal2", 115.32, 1.00], ["TopMetal2", 415.32, 1.00], ["TopMetal2", 815.32, 1.00], ["TopMetal2", 1115.32, 1.00], ["TopMetal2", 1415.32, 1.00]]
 sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 665.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1665.32, 1.00]]
 
