@@ -157,6 +157,10 @@ ci-model:
 	python3 model/pnc_model.py --selftest
 	! python3 model/pnc_model.py --selftest-bad > /dev/null
 	python3 model/check_window_centre.py
+	python3 model/gen_twiddle_rom.py --output build/pnc_twiddle_rom.v && cmp build/pnc_twiddle_rom.v rtl/pnc_twiddle_rom.v
+	python3 model/gen_twiddle_rom.py --coverage-exclusions 8 > build/twiddle_exclusions.toml
+	python3 -c 'import sys; sys.exit(open("build/twiddle_exclusions.toml").read() not in open("signoff/pnc.toml").read())' \
+	    || { echo "signoff/pnc.toml lacks the twiddle tables' coverage exclusion that the generator writes"; exit 1; }
 	! python3 model/check_window_centre.py --no-sweep > /dev/null
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --out build/cases > /dev/null

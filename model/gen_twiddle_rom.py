@@ -3,6 +3,11 @@
 
 Each table holds W_M^e for e = 0 .. 3M/4 - 1, as the three factors of the
 three-product complex multiplier: c, d - c and c + d for W = (c, d).
+
+The multiplier reads exponent n * k for n < M/4 and k = 0 to 3, so some words
+are never addressed. --coverage-exclusions LOG2_LEN prints them, for the tables
+that a transform of that length uses, as a coverage exclusion of the sign-off
+configuration.
 """
 
 import argparse
@@ -78,11 +83,42 @@ def render():
     return "\n".join(lines) + "\n"
 
 
+def used_exponents(block):
+    return {column * k for column in range(block // 4) for k in range(4)}
+
+
+def coverage_exclusions(log2_len):
+    # tables of the levels that rotate: blocks of N, N/4, N/16 ... down to 8 points
+    blocks = [1 << size for size in range(log2_len, 2, -2)]
+    texts = []
+    for block in blocks:
+        log2_block = block.bit_length() - 1
+        used = used_exponents(block)
+        texts += [f"{log2_block}'d{exponent}: entry" for exponent in range(3 * block // 4) if exponent not in used]
+    lines = [
+        f"# written by model/gen_twiddle_rom.py --coverage-exclusions {log2_len}",
+        "[[coverage.exclude]]",
+        'module = "pnc_twiddle_rom"',
+        "text = [",
+    ]
+    lines += [f'    "{text}",' for text in texts + ["default: entry"]]
+    lines += [
+        "]",
+        'reason = "the twiddle multiplier addresses only exponents n * k with n below a quarter of the block and k up to 3, '
+        'so these words and the default are never read"',
+    ]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     root = pathlib.Path(__file__).resolve().parent.parent
     parser.add_argument("--output", type=pathlib.Path, default=root / "rtl" / "pnc_twiddle_rom.v")
+    parser.add_argument("--coverage-exclusions", type=int, metavar="LOG2_LEN")
     args = parser.parse_args()
+    if args.coverage_exclusions:
+        print(coverage_exclusions(args.coverage_exclusions), end="")
+        return
     args.output.write_text(render())
 
 
