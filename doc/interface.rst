@@ -216,7 +216,7 @@ Output stream
 
 A sample is transferred in a cycle in which ``out_valid`` and
 ``out_ready`` are both high. ``out_valid`` stays high, and the sample
-unchanged, until it is transferred. The stream carries 96 samples a block (192 at a transform length of 256)
+unchanged, until it is transferred. The stream carries 192 samples a block
 in order, as the specification describes, and ``out_valid`` may fall
 between samples. ``out_valid`` is low while the core is in reset.
 

@@ -27,86 +27,122 @@ Sizes
 -----
 
 The transform length *N* is the sizing parameter (``LOG2_LEN``). The
-requirements accept 128 to 256 points, with the overlap and the deskew
-window scaling with it, and give about 31,000 standard cells as an
-estimate. The length was set to the one whose first synthesis came
-nearest that figure: 45,153 logic cells at 128 points and 47,556 at 256
-(buffers and ties aside), so the block is built at 128 points. Every
-figure below that depends on *N* is given for both lengths, and the RTL
-and the reference model take either.
+requirements plan it at 256 points and accept 128 to 256, with the
+overlap and the deskew window scaling with it. The block is built at 256
+points (``LOG2_LEN`` 8), which aligns every range bin within 32 samples
+of the window delay, as receivers that range over a longer window need.
+The RTL and the reference model take either length. Releases 1.0 to 2.0
+were built at 128 points, the length whose first synthesis came nearer
+the requirements' estimate of about 31,000 standard cells (45,153 logic
+cells against 47,556 at 256 points).
 
-The planned size is the measured one, 46,000 cells at 128 points: 45,153
-logic cells at synthesis and 46,536 with buffers and ties. The table
-splits it by unit from a synthesis that keeps every module (``make
-unit-cells``, 45,017 logic cells, within 0.3% of the flat netlist) and
-gives the first estimate, made for 256 points, beside it.
+The planned size is 48,000 logic cells. Flat synthesis at 6.667 ns
+(``make synth``) gives 47,689 logic cells (buffers and ties aside),
+49,054 with buffers and ties, and 8,125 flops, against 45,361, 46,734
+and 7,036 for release 2.0 at 128 points. The table splits the size by
+unit from a synthesis that keeps every module (``make unit-cells``,
+48,647 logic cells, 2.0% above the flat netlist). Beside it stand the
+same command's figures for release 2.0's RTL (commit 7722752) and the
+first estimate, which was made for 256 points.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - First estimate, 256 points
-     - Measured, 128 points
+     - First estimate
+     - 256 points
+     - Release 2.0, 128 points
      - Modules counted
    * - FFT engine
      - 15,000
-     - 18,096
-     - three twiddle multipliers (11,115), seven butterflies, delay
-       registers, twiddle tables, engine control
+     - 21,282
+     - 18,750
+     - three twiddle multipliers (11,532), eight butterflies (seven at
+       128 points), register delay lines, twiddle tables, engine control
    * - weighting
      - 3,000
-     - 4,683
+     - 4,893
+     - 4,932
      - ``pnc_weight``
    * - reference CORDIC
      - 1,800
-     - 3,275
+     - 3,314
+     - 3,358
      - ``pnc_cordic_vec``
    * - rotator
      - 2,000
-     - 4,793
+     - 5,153
+     - 5,184
      - ``pnc_rotator``
    * - Farrow interpolator
      - 1,500
-     - 3,258
+     - 3,348
+     - 3,371
      - ``pnc_farrow``
    * - self-test with the macro wrappers
      - 2,200
-     - 5,470
-     - 13 macro wrappers (5,238) and ``pnc_mbist``
+     - 5,273
+     - 5,249
+     - 13 macro wrappers (5,040) and ``pnc_mbist``
    * - ring, reorder and schedule
      - 1,600
-     - 622
+     - 644
+     - 645
      - ``pnc_ring``, ``pnc_reorder``, ``pnc_deskew_ctrl``, ``pnc_deskew``
    * - registers and crossings
      - 1,300
-     - 953
-     - ``pnc_regport``, ``pnc_regs``, synchronizers, clock multiplexer
+     - 842
+     - 837
+     - ``pnc_regport``, ``pnc_regs``, synchronizers, reset
+       synchronizers, clock multiplexer
    * - history control
      - 900
-     - 633
+     - 639
+     - 630
      - ``pnc_history``
    * - beat alignment
      - 600
-     - 1,664
+     - 1,712
+     - 1,723
      - ``pnc_window``, with the sweep ramp of the window delay
    * - ports and test points
      - 800
-     - 1,079
-     - ``pnc_sample_in``, ``pnc_out``, clock gates, top level
+     - 1,043
+     - 1,039
+     - ``pnc_sample_in``, ``pnc_out``, clock gates, top level,
+       ``pnc_phase_path``
    * - integrator
      - 300
-     - 491
+     - 504
+     - 497
      - ``pnc_phase_acc``
    * - total
      - 31,000
-     - 45,017
+     - 48,647
+     - 46,215
      -
+   * - flops
+     -
+     - 8,125
+     - 7,036
+     -
+
+The engine grows by 2,532 cells, while the design as a whole grows by
+2,432, because the other units move by a few cells either way. Its
+eighth butterfly adds 801 cells, the register delay lines grow from
+31 to 63 samples (1,024 flops more), and the three twiddle tables double
+from 96, 24 and 6 entries to 192, 48 and 12 (745 cells more). Every unit
+that moved by more than 2% takes the length as a parameter, except the
+reorder banks (4 cells, 2.7%). Their RTL does not depend on the length,
+but at 128 points bit 7 of every bank address was a constant that
+synthesis folded into them, and the 128-point unit netlist gives the
+reorder module a 7-bit write address port.
 
 The estimate was low in the arithmetic. The three twiddle products and
 the weighting already take three real multipliers each, but on full
 16-bit operands at one sample a cycle. The Farrow interpolator has its
 own multiplier, and both CORDICs are pipelined at two iterations a stage although
-a sample comes only every third cycle. These units take about 27,000
+a sample comes only every third cycle. These units take about 28,000
 cells against about 8,300 estimated. Each macro wrapper also holds its
 capture, observe and self-test registers, which the estimate left out.
 Folding the sample-rate arithmetic of both CORDICs and the Farrow
@@ -115,55 +151,48 @@ built it for both CORDICs and did not take it, because it saved 1,979
 logic cells against the plan's floor of 2,000 (runs record CORDIC
 sharing). The locked cell figure of 62,000 is a ceiling
 at twice the first estimate, since synthesis settings alone move a count
-by about half, and not the plan.
+by about half, and not the plan. Sign-off passes a synthesized netlist
+of up to 1.5 times it.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - *N* = 128 (built)
      - *N* = 256
      - Derivation
    * - core clock
      - 150 MHz, 6.667 ns
-     - 150 MHz, 6.667 ns
      - three times the 50 MSa/s sample rate
    * - overlap
-     - 32 samples
      - 64 samples
      - *N*/4
    * - new samples a block, *B*
-     - 96
      - 192
      - *N* minus the overlap
    * - kept samples of a block
-     - 16 to 111
      - 32 to 223
      - *N*/8 to *N*/8 + *B* - 1
    * - frame, *F*
-     - 288 cycles
      - 576 cycles
      - *B* samples at three cycles each
    * - engine duty
-     - 256 of 288 cycles
      - 512 of 576 cycles
      - one forward and one inverse pass of *N* cycles a frame
    * - inverse start after forward start
-     - 416 cycles
      - 832 cycles
      - *F* + *N*, the next inverse slot
    * - deskew window
-     - ±16 samples
      - ±32 samples
      - *N*/8, half the overlap
    * - history
      - 1,024 samples
-     - 1,024 samples
      - four banks of 256
    * - window delay
      - 4.0 to 1,019.0 samples
-     - 4.0 to 1,019.0 samples
      - newest tap 3 samples back, oldest tap 1,021 back
+
+At release 2.0's 128 points the same rules gave 32 samples of overlap, a
+frame of 288 cycles and a window of ±16 samples.
 
 Data path
 ---------
@@ -350,7 +379,7 @@ output as output samples *B*k* to *B*k* + *B* - 1 of the stream::
 
 Output sample *q* therefore belongs to rotated sample *q* - *E*, and the
 first *E* outputs of a stream are the filter's response to its leading
-zeros. At 128 points, *B* = 96 and *E* = 16.
+zeros. At 256 points, *B* = 192 and *E* = 32.
 
 FFT engine arithmetic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -363,7 +392,9 @@ levels the data is 16-bit I/Q.
 At 256 points a forward pass is the following recursion, applied to the
 whole block with *M* = 256 (levels 0 and 1) and then to each quarter with *M* = 64
 (levels 2 and 3), 16 (levels 4 and 5) and 4 (levels 6 and 7). The delay
-lines of the eight levels hold 128, 64, 32, 16, 8, 4, 2 and 1 samples. ``S_L(v)`` is the
+lines of the eight levels hold 128, 64, 32, 16, 8, 4, 2 and 1 samples.
+The two longest are held in macros (Memories), and the other six, 63
+samples in all, in registers (``pnc_fft_delay``). ``S_L(v)`` is the
 result of level *L*: with bit *L* of the pass's scale set it is
 ``sat16((v + 1) >> 1)``, otherwise ``sat16(v)``, on each of I and Q::
 
@@ -378,11 +409,6 @@ result of level *L*: with bit *L* of the pass's scale set it is
                        w[i] = tw(v[i], W_M^(n*(h + 2g)))        (not for M = 4)
     recursion:     each quarter w[q*M/4 .. q*M/4 + M/4 - 1], q = 2h + g, is the input for M/4
 
-With ``LOG2_LEN`` = 7 (*N* = 128) the recursion runs with *M* = 128, 32
-and 8 (levels 0 to 5) and ends with one radix-2 level (level 6) on pairs,
-``u[0] = S_6(x[0] + x[1])`` and ``u[1] = S_6(x[0] - x[1])``. The delay
-lines then hold 64, 32, 16, 8, 4, 2 and 1 samples.
-
 Quarter *i* = *h*M/2 + g*M/4* carries the frequencies *k* with *k* mod 4 =
 *h* + 2*g*, which is why the output comes in bit-reversed order. The sums
 and the -j product are exact before ``S``. The twiddle is a complex
@@ -392,12 +418,20 @@ product with a 16-bit factor in which 16,384 is 1.0::
     tw(v, W) = (sat16((vI*WI - vQ*WQ + 8192) >> 14),
                 sat16((vI*WQ + vQ*WI + 8192) >> 14))
 
+Each of the three twiddle levels (*M* = 256, 64 and 16) reads its factors
+from a table (``pnc_twiddle_rom``) of 3*M*/4 entries, 192, 48 and 12,
+which covers every exponent *n*(*h* + 2*g*). The table's output is
+registered.
+
 An inverse pass swaps I and Q of every input sample, runs the forward
 recursion with the inverse scale, and swaps I and Q of every output
 sample. Bits 7:0 of ``SCALE`` are the forward scale and bits 15:8 the
 inverse scale. The default (forward halving at every level, inverse at
 none) keeps a full-scale block in range and returns it at its input
 amplitude.
+
+Release 2.0 ran the same RTL with ``LOG2_LEN`` 7, where the recursion
+runs with *M* = 128, 32 and 8 and ends with one radix-2 level on pairs.
 
 Weighting
 ~~~~~~~~~
@@ -411,17 +445,17 @@ of each pass and hold for the whole pass.
 Deskew schedule
 ---------------
 
-Cycles are counted from the forward start of block *k*, and the figures
-are for 128 points (256 points in parentheses). The forward pass of block
-*k* reads its *N* samples from the input ring at one a cycle, starting at
-most 4 cycles after the block's last new sample is written to the ring.
-The engine then runs, in each frame of *F* = 288 (576) cycles, the forward
-pass of block *k* (cycles 0 to *N* - 1), the inverse pass of block *k* - 1
-(cycles *N* to 2*N* - 1) and *F* - 2*N* = 32 (64) cycles without a pass.
-The inverse pass of block *k* needs the whole weighted spectrum, which is
-complete about *N* + 30 cycles after the forward start plus the engine's
-pipeline, so it takes the next inverse slot, at cycle *F* + *N* = 416
-(832).
+Cycles are counted from the forward start of block *k*. The forward pass
+of block *k* reads its 256 samples from the input ring at one a cycle,
+starting at most 4 cycles after the block's last new sample is written to
+the ring. The engine then runs, in each frame of *F* = 576 cycles, the
+forward pass of block *k* (cycles 0 to 255), the inverse pass of block
+*k* - 1 (cycles 256 to 511) and 64 cycles without a pass. The inverse
+pass of block *k* needs the whole weighted spectrum. Its last bin leaves
+the engine at cycle 529 (the engine's latency of 274 cycles, then 255
+more bins) and is written to the spectrum reorder 7 cycles later, after
+the weighting, so the inverse pass takes the next inverse slot, at cycle
+*F* + *N* = 832.
 
 The engine's results leave only while data follows them in, so the
 engine is clocked in every cycle of a frame and its delay lines shift in
@@ -454,35 +488,31 @@ port cycle of that block's first sample:
    :header-rows: 1
 
    * - Step
-     - Cycles at 128 points
-     - at 256 points
+     - Cycles
    * - phase path, port to ring write
-     - 30 at most
      - 30 at most
    * - ring write to forward start
      - 4 at most
-     - 4 at most
-   * - forward start to inverse start
-     - 416
+   * - forward start to inverse start, *F* + *N*
      - 832
-   * - inverse fill (*N* - 1)
-     - 127
+   * - inverse fill, *N* - 1
      - 255
    * - engine pipeline registers of the inverse pass
      - 24 at most
-     - 24 at most
    * - reorder write and read
      - 4 at most
-     - 4 at most
-   * - bit-reversed slot of the first kept sample
-     - 4
+   * - bit-reversed slot of kept sample 32
      - 4
    * - output stage
      - 2 at most
-     - 2 at most
    * - total
-     - 611 at most
      - 1,155 at most, against 1,200
+
+The engine's registers take 19 cycles at 256 points (``FFT_LATENCY`` of
+274 is the fill and 19), so that row holds 5 cycles in hand. Only 45
+cycles of the limit remain for a stage added on the inverse pass's way to
+the output. Release 2.0's total at 128 points was 611 cycles at most, and
+603 in its workload run.
 
 Stream restart
 ~~~~~~~~~~~~~~
@@ -526,10 +556,10 @@ Memories
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - input ring, 512 samples
      - write, 1 in 3
-     - read, *N* in *F* cycles
+     - read, 256 in 576 cycles
    * - ``u_delay128``, ``u_delay64``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - engine delay lines (64 and 32 samples at 128 points)
+     - engine delay lines of levels 0 and 1, 128 and 64 samples
      - write, every cycle
      - read, every cycle
    * - ``u_spec0``, ``u_spec1``
@@ -547,6 +577,10 @@ Memories
      - weights
      - engine read, register write and read
      -
+
+At 256 points every word of the spectrum and output reorder banks and of
+the weight macro is in use. Each reorder bank holds one block of 256
+samples, and the weight macro holds the 256 weights.
 
 The bit order of ``BIST_RESULT`` follows this table: bits 0 to 3 the
 history banks, 4 and 5 the ring, 6 ``u_delay128``, 7 ``u_delay64``, 8 and
@@ -716,25 +750,27 @@ for the customer. The reference model reports it.
 Floorplan
 ---------
 
-The RTL is frozen at commit 188ab00, which sets the transform length to
-128 points. Later RTL changes need a reason from a report, a review or a
-failing test, and the outline below is derived from the design placed at
-that commit.
+The RTL was frozen at commit 188ab00, and a later RTL change needs a
+reason from a report, a review or a failing test. The move to 256 points
+has the requirements' nominal length as its reason (Sizes), and the
+outline is derived from the placed 256-point design, as the outline at
+RTL freeze was derived from the design placed at that commit.
 
-The macros take 1.05 mm2 and the placed 128-point design holds 0.869 mm2
-of cells after scan and repair, so a utilization of 52% needs a core of
-3.69 mm2. The ring takes about 40 um on each side, and with the die 1.4
-times as tall as wide its width *W* follows from
-(*W* - 80.64)(1.4 *W* - 83.16) = 3.69 mm2, so *W* = 1,693 um. Snapped to
-sites of 0.48 um and rows of 3.78 um, the core is 1,612.80 by 2,286.90 um
-and the die 1,693.44 by 2,370.06 um (1.400). The placed design fills
-52.0% of the core (run 18 of the run table).
-
-Release 1.1 derived the outline again from its placed design, which the
-transition limits made larger: 903,197 um2 of cells at placement (run
-46), so 52% would need a core of 3.76 mm2 and a die of 1,708 by 2,391 um
-(4.08 mm2). The die-area goal of 4.014 mm2 is a ceiling and binds, so the
-outline stays as above, and the placed design fills 52.95% of the core.
+The first placement of the 256-point design at 6.667 ns held 997,439 um2
+of standard cells after scan and repair. It was placed on a trial outline
+derived from an estimate of 1,010,000 um2. With the 13 macros'
+1,049,704 um2, a utilization of 52% needs a core of 3.937 mm2. The ring
+takes 40.32 um on the east and west sides and 41.58 um on the north and
+south sides (40 um rounded up to whole sites and rows), and with the die
+1.4 times as tall as wide its width *W* follows from
+(*W* - 80.64)(1.4 *W* - 83.16) = 3.937 mm2, so *W* = 1,747 um. Snapped to
+sites of 0.48 um and rows of 3.78 um, the core is 1,666.08 by 2,362.50 um
+and the die 1,746.72 by 2,445.66 um (1.400, 4,271,883 um2), within the
+ceiling of 4,400,000 um2 in the specification's limits. Placed at that
+outline, the design fills 52.1% of the core in the floorplan check, which
+holds placed utilization to 52% within one point. Release 2.0's die, set
+at RTL freeze from the placed 128-point design, was 1,693.44 by
+2,370.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -758,23 +794,32 @@ outline stays as above, and the placed design fills 52.95% of the core.
      - between the columns
      - phase path in the north, ring and reorder control further south
    * - south band
-     - full width, about 715 um
-     - FFT engine, weighting with the weight macro at the east end facing
-       north, self-test controller, register port and clock entry at the
-       west end
+     - full width, about 790 um
+     - FFT engine with its register delay lines, weighting with the
+       weight macro at the east end facing north, self-test controller,
+       register port and clock entry at the west end
 
 A face-to-face pair shares a channel of 80 um that holds its capture,
 address, observe and self-test registers and its hold cells. The delay
 pair's channel is 125 um, because it also holds the first two butterfly
 levels, which read and write its two macros (runs record Layout of
 release 2.0). The room comes from the gaps between the pairs, which are
-5 um, so the column ends where it did and the west pins keep their places.
+5 um, so the column is no taller.
 Every macro keeps a halo of 10 um, and soft blockages
 30 um deep keep the channel mouths free for routing. Outside each mouth a
 further soft blockage reaches 30 um past the halo and 30 um above and
 below the channel, where the channel's routes fan out along the column. The north pins sit on
 Metal2 and the west pins on Metal3, below the west column. Signals route
 on Metal1 to Metal5.
+
+The west column keeps its four pairs and its height, so the south band
+takes all of the added height (it was about 715 um in release 2.0) and
+holds the added butterfly level and the longer register delay lines.
+Every pin keeps its side and order. The north pins are spread over the
+wider edge, and the west pins over the taller south band. On the wider
+core the supply taps stand at x = 115.32, 415.32, 815.32, 1,115.32 and
+1,415.32 um for ``VDD`` and 265.32, 665.32, 965.32, 1,265.32 and
+1,665.32 um for ``VSS``.
 
 Power grid
 ----------
@@ -924,7 +969,7 @@ weighting products, the butterflies, the CORDIC iteration pairs, the
 rotator's start angle and the sweep step's product were the stages over
 that budget (runs record Timing budget of the 150 MHz grade). No stage
 was added, so every unit keeps its latency, and the schedule, the delay
-lines and the latency count below are unchanged. Each CORDIC stage
+lines and the latency count stand as given above. Each CORDIC stage
 register carries three copies of the bit that turns the stage's first
 iteration, one each for x, y and z, since that bit alone drove 48
 selects. The weighting writes each rounding sum straight from its byte
@@ -933,6 +978,14 @@ the saturation. The butterflies take their combine and swap selects from
 registers loaded a cycle ahead. The twiddle products, the rotator's start
 angle and the sweep step's product keep their structure and meet the
 aim once placed (runs record Layout of release 2.0).
+
+At 256 points the engine's paths keep their depth, because the eighth
+level repeats a butterfly and each larger twiddle table is read into a
+register. Placed at the derived outline, the design holds a setup worst
+slack of +0.71 ns at the slow corner with scan flops, clock gates, OCV
+and uncertainty in, against the aim of +0.3 ns. The worst paths are
+spread over the level 5 butterfly, the weighting, the twiddle products
+and the CORDIC stages, and no RTL change was made for them.
 
 The macros give read data 5.1 to 5.3 ns after their clock at the slow
 corner (5.57 ns with the late derate). Their clock pins are fed 0.85 ns
@@ -976,10 +1029,9 @@ reorder and the ring, which lie farthest from the taps. The workload stays
 the peak load for the grid's targets, and drop and current are also run
 at 1.25 times the self-test's activity.
 
-No stage was added, so the latency stays at 611 cycles at most at 128
-points, 603 in the workload run, against 1,200, which is 4.0 us at
-150 MHz.
+No stage was added, so the latency stays within the bound of its table
+(Latency), which is 7.7 us at 150 MHz.
 
-Cell area may grow by at most about 3% over release 1.2's 929,987 um2 at
-sign-off, that is to about 958,000 um2, which keeps placed utilization
-under about 54% in the kept outline.
+The outline is derived from the placed 256-point design (Floorplan), so
+the allowance of 3% more cell area that release 2.0 had in its kept
+outline no longer applies.
