@@ -127,7 +127,7 @@ foreach name {VDD VSS} {
 
 # Taps leave the south side of the ring on TopMetal2 for the die edge. The outer ring is cut where the
 # inner net's taps cross it, and every tap ends in a supply pin on the edge.
-set tap_current [expr {$power_estimate_mw * $power_margin / $supply_volts / $taps_per_rail}]
+set tap_current [expr {$power_estimate_mw * $power_margin / $supply_volts / $taps_per_rail * $tap_share}]
 set tap_width [expr {max($tap_min_width, $tap_current / ($current_use * $tm2_current_ma_per_um))}]
 set tap_width [expr {ceil($tap_width * 2.0) / 2.0}]
 puts [format "supply taps: %.1f mA each, %.1f um wide" $tap_current $tap_width]

@@ -72,12 +72,15 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # power grid
-# A tap carries a fifth of the rail's current: 80 mW times 1.25 at 1.2 V over five taps is about 17 mA,
-# and TopMetal2 allows 16 mA/um, so at 70% a tap needs 1.5 um; the layer's own minimum of 2 um binds.
+# Taps are sized on the peak load at 1.25 times: the first 256-point layout drew 120.6 mW over the workload's
+# full-duty window, against 75.5 mW for release 2.0's self-test, and its busiest tap carried 1.13 times a
+# fifth of its rail's current. So a tap carries 121 mW times 1.25 at 1.2 V over five taps, times 1.15, about
+# 29 mA, and at 70% of TopMetal2's 16 mA/um it needs 2.6 um, which rounds up to 3 um.
 set supply_volts 1.2
-set power_estimate_mw 80.0
+set power_estimate_mw 121.0
 set power_margin 1.25
 set taps_per_rail 5
+set tap_share 1.15
 set current_use 0.7
 set tm2_current_ma_per_um 16.0
 set tap_min_width 2.0
