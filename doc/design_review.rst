@@ -354,3 +354,68 @@ way, and five cases were found (R2.0-1 to R2.0-5).
        enters at the last gate before the ``wd_ready`` register.
      - the input path's slack at placement and at sign-off: +1.16 and
        +1.232 ns (runs 71 and 74)
+
+Release 3.0's plan, the 256-point derivative at 150 MHz, was reviewed in
+the same way, and five cases were found (R3.0-1 to R3.0-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3.0-1
+     - The sign-off power analysis averaged the whole workload run, whose
+       first 8,000 or so cycles write the weights with the engine idle, so
+       the grid was checked against about 60 mW where the sustained load
+       is about 100 to 120 mW. This applies to releases 1.2 and 2.0 as
+       signed off.
+     - serious
+     - The workload run prints its full-duty stream window as figures,
+       and the power analysis takes that window. Releases 1.2 and 2.0
+       are measured again on it, and release 3.0's taps are sized on the
+       measured peak, the larger of the window's and the self-test's.
+     - runs record Power grid at the peak load: 99.1 and 110.6 mW on
+       releases 1.2 and 2.0, whose worst taps then carry 70.2% and 78.4%
+       of the limit (runs 80 and 81); release 3.0's 3 um taps on its own
+       window in the release run (runs record Release 3.0)
+   * - R3.0-2
+     - The testbench and the case generator capped a case at 8,192
+       samples, so at 256 points the weights run's rewrite of 256 weights
+       ended after the last block and its check that a quarter of the
+       blocks follow the change could not pass.
+     - serious
+     - The sample limit follows the length (64 *N*, 16,384 samples at 256
+       points) in the testbench and the generator, and the check stays.
+     - ``+test=weights`` at 6.667 ns on the RTL (37 of 85 blocks after
+       the change, 21 needed) and on both netlists in the release run
+   * - R3.0-3
+     - ``ID`` read the same in the 128-point and 256-point parts, so a
+       driver could load a 128-point weight set and leave bins 128 to 255
+       at zero or stale values.
+     - moderate
+     - ``ID`` reads 0x504E_4302 in the 256-point part, and the read-only
+       ``LENGTH`` register (0x00B) gives ``LOG2_LEN`` in bits 3:0. The
+       interface document and the integration notes state both.
+     - ``+test=registers``, which reads ``ID`` and ``LENGTH`` at reset and
+       after a write of ones, on the RTL and both netlists
+   * - R3.0-4
+     - The plan raised the cell figure to 96,000, which would have moved
+       sign-off's size bar from 93,000 to 144,000 cells, while the
+       256-point netlist synthesizes to about 49,000.
+     - moderate
+     - The cell figure stays 62,000 in the specification's limits.
+     - sign-off's size check: 49,054 cells synthesized against the bar
+       of 93,000
+   * - R3.0-5
+     - The outline estimate added 7% to release 2.0's placed cells, where
+       the two lengths differ by 9.8% and all three twiddle tables double.
+     - minor
+     - The outline is derived from the first 256-point placement at
+       52% and 1.4 to 1, under the ceiling of 4,400,000 um2.
+     - the specification (Floorplan): 997,439 um2 of cells placed (run
+       77), die 1,746.72 by 2,445.66 um, and the floorplan check's 52.1%
+       at placement on it (run 78), within one point

@@ -835,9 +835,21 @@ and from the channel mouths turn, and a stack of four cuts under a strap
 takes Metal2 to Metal5 tracks in every row, so the rails there join the
 next strap of their net instead. Five taps
 a rail leave the ring's south side on TopMetal2, each under a TopMetal1
-strap of its own net. At the plan's 80 mW times 1.25, a tap carries about
-17 mA, which needs 1.5 um of TopMetal2 at 70% of its DC limit, so the
-layer's minimum width of 2 um binds.
+strap of its own net.
+
+The grid is sized on the peak load, the workload run's full-duty stream
+window, at 1.25 times. The first complete layout at 256 points drew
+120.6 mW over that window, against 75.5 mW for the memory self-test, so
+the workload sizes the grid. Its busiest tap carried 1.13 times a fifth
+of its rail's current. A tap therefore carries 121 mW times 1.25 at 1.2 V
+over five taps, times 1.15, or 29 mA. At 70% of TopMetal2's 16 mA/um that
+needs 2.6 um, so the taps are 3 um wide, and the via arrays under them
+grow with them. At that load every other layer and cut of the grid stays
+under 34% of its limit (the Metal1 rails) and the straps and their via
+arrays under 11%, so their widths and pitches stay. The drop was 14.7 and
+16.8 mV at 1.25 times, within 24 mV (2% of 1.2 V). The measurements are
+in the runs record Power grid at the peak load, with releases 1.2 and
+2.0 measured on the same window.
 
 Clock tree
 ----------
