@@ -1,19 +1,21 @@
 name,figure,value
 pnc,bench_cycles_per_sample,3
-pnc,bench_latency_cycles,603
-pnc,cell_area_um2,946520
-pnc,core_area_um2,3.68831e+06
-pnc,die_area_um2,4.01355e+06
+pnc,bench_latency_cycles,1148
+pnc,bench_stream_end_ns,105829
+pnc,bench_stream_start_ns,56559.5
+pnc,cell_area_um2,1.04023e+06
+pnc,core_area_um2,3.93611e+06
+pnc,die_area_um2,4.27188e+06
 pnc,excepted_endpoints,452
 pnc,exceptions,21
-pnc,hold_slack_ns,0.032971
+pnc,hold_slack_ns,0.109001
 pnc,max_delays_ns,6.667
 pnc,period_ns,6.667
-pnc,power_mw,63.0923
-pnc,setup_slack_ns,0.641645
-pnc,synth_cells,46734
-pnc,timed_endpoints,42825
-pnc,wire_length_um,2.72012e+06
+pnc,power_mw,120.751
+pnc,setup_slack_ns,0.572416
+pnc,synth_cells,49054
+pnc,timed_endpoints,48398
+pnc,wire_length_um,2.8697e+06
 pnc_eco,bench_cycles_per_sample,3
 pnc_eco,bench_latency_cycles,603
 pnc_eco,cell_area_um2,929987
