@@ -1,77 +1,90 @@
 Integration notes
 =================
 
-``pnc`` is hardened flat in IHP SG13G2 as one block of 1,693.44 by
-2,370.06 um with its own core ring and 13 SRAM macros. It is placed as a
+``pnc`` is hardened flat in IHP SG13G2 as one block of 1,746.72 by
+2,445.66 um with its own core ring and 13 SRAM macros. It is placed as a
 hard macro. The wide buses leave on the north edge, the register port,
 clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views are those of release 2.0, the 150 MHz speed grade. They are
-written from release 2.0's final database and come with that layout's
-whole sign-off, made with ``make signoff`` from a fresh clone of the
-release commit 7722752 (run 74, final DEF SHA-256 ``7567e2e3...``), and
-the release bars of the sign-off command passed on that build (run 75).
-Sign-off's worst setup slack is +0.642 ns in the ``func`` and ``bist``
-modes at the slow corner and +17.66 ns in ``shift``, and its worst hold
-slack at the fast corner is +0.124 ns in ``func`` and ``bist`` and
-+0.033 ns in ``shift`` (run 74).
+The views are those of release 3.0, the 256-point derivative at 150 MHz.
+They are written from release 3.0's final database and come with that
+layout's whole sign-off, made with ``make signoff`` from a fresh clone of
+the release commit bff7098 (run 86, final DEF SHA-256
+``649bb2dc...``), and the release bars of the sign-off command passed on
+that build (run 87). Sign-off's worst setup slack is +0.572 ns in the
+``func`` and ``bist`` modes at the slow corner and +17.57 ns in
+``shift``, and its worst hold slack at the fast corner is +0.124 ns in
+``func`` and ``bist`` and +0.109 ns in ``shift`` (run 86).
 
-Release 2.0 takes samples at 50 MSa/s on a core clock ``clk`` of 150 MHz.
-Its function is that of release 1.2, and it keeps release 1.2's ports,
-pin order, pin edges, outline, supply taps and registers. The block was
-laid out again from its RTL at 6.667 ns on the same outline, pins and
-grid, with a wider channel between the two delay-line macros at the
-south end of the west column, so the netlists, the parasitics and the
-timing arcs are new. No pin moved: every pin of the final DEF stands
-where release 1.2's stood. Release 1.2, the 135 MHz
-part, is commit f41e614, where ``make signoff`` rebuilds and signs off
-releases 1.1 and 1.2. Release 1.0 rebuilds from commit d36cc7d.
+Release 3.0 takes samples at 50 MSa/s on a core clock ``clk`` of 150 MHz,
+as release 2.0 does, and transforms 256-point blocks where release 2.0
+transformed 128-point ones. It keeps release 2.0's ports, pin order and
+pin edges. Release 2.0, the 128-point part, is commit 7722752, and
+release 1.2, the 135 MHz part, is commit f41e614; ``make signoff``
+rebuilds and signs off either from its commit.
 
 ``make handoff`` writes the views into ``build/handoff``. It refuses a
 sign-off run whose recorded final DEF differs from the one the views are
 written from, and it fails when any file of the table below is missing or
 empty.
 
-Changes from release 1.2
+Changes from release 2.0
 ------------------------
 
-Nothing changes at the ports functionally. A top built for release 1.2
-needs the faster clock, the new abstract and the new timing views.
+The ports and their protocols are unchanged. A top built for release 2.0
+needs the new outline, pin positions and views, and its software must
+load 256 weights.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2
      - Release 2.0
-   * - ``clk`` in the ``func`` and ``bist`` modes
-     - 7.407 ns (135 MHz)
-     - 6.667 ns (150 MHz)
-   * - sample rate
-     - 45 MSa/s
-     - 50 MSa/s
-   * - ``clk`` in the ``shift`` mode, ``reg_clk``
-     - 40 ns, 20 ns
+     - Release 3.0
+   * - transform length, ``LOG2_LEN``
+     - 128 points, 7
+     - 256 points, 8
+   * - overlap and new samples a block
+     - 32 and 96 samples
+     - 64 and 192 samples
+   * - deskew window (range bins aligned around the window delay)
+     - 16 samples
+     - 32 samples
+   * - weights in use (``WEIGHT[m]``)
+     - *m* = 0 to 127
+     - *m* = 0 to 255; the weights have no reset, so all 256 must be
+       written
+   * - ``ID``
+     - 0x504E_4301
+     - 0x504E_4302
+   * - ``LENGTH`` (0x00B)
+     - reserved, reads 0
+     - read-only, bits 3:0 ``LOG2_LEN`` (8)
+   * - latency, last input to first output of a block
+     - 611 cycles at most (603 measured)
+     - 1,155 cycles at most (1,148 measured), against 1,200
+   * - ``clk``, sample rate, port budgets
+     - 6.667 ns, 50 MSa/s, 2.96, 3.70, 3.33 and 9.0 ns
      - unchanged
-   * - budgets of the sample, window delay, output and register ports
-     - 2.96, 3.70, 3.33 and 9.0 ns
-     - unchanged
-   * - budgets of the core reset and test ports
-     - 2.96 ns (40% of the period)
-     - 2.667 ns (40% of the period)
-   * - bound of the register port crossings
-     - 7.407 ns
-     - 6.667 ns
-   * - outline, pins, pin order and edges, supply taps
-     - 1,693.44 by 2,370.06 um, 211 signal pins, 10 taps
-     - unchanged, every pin in its place
-   * - function, registers, window delay hold-off
-     - interface document
-     - unchanged
+   * - outline
+     - 1,693.44 by 2,370.06 um
+     - 1,746.72 by 2,445.66 um
+   * - pins
+     - north pins over the 1,693 um edge, west pins beside the south band
+     - same order and edges; north pins spread over the wider edge, west
+       pins beside the taller south band (``pnc_pins.csv``)
+   * - supply taps
+     - 2 um wide; ``VSS`` at 265.32, 565.32, 965.32, 1,265.32 and
+       1,565.32 um
+     - 3 um wide; ``VSS`` at 265.32, 665.32, 965.32, 1,265.32 and
+       1,665.32 um; ``VDD`` unchanged
+   * - power at the peak load (full-duty window)
+     - 110.6 mW, measured again (run 80)
+     - 120.8 mW
    * - netlists, parasitics, timing arcs
-     - release 1.2's layout, timed at 7.407 ns
+     - release 2.0's layout
      - new layout, timed at 6.667 ns
 
 Views
@@ -164,7 +177,7 @@ layer.
 Supplies
 --------
 
-Each rail leaves the ring on five TopMetal2 taps of 2 by 2 um at the south
+Each rail leaves the ring on five TopMetal2 taps of 3 by 2 um at the south
 edge (y 0 to 2 um).
 
 .. list-table::
@@ -175,30 +188,27 @@ edge (y 0 to 2 um).
    * - ``VDD``
      - 115.32, 415.32, 815.32, 1,115.32, 1,415.32
    * - ``VSS``
-     - 265.32, 565.32, 965.32, 1,265.32, 1,565.32
+     - 265.32, 665.32, 965.32, 1,265.32, 1,665.32
 
 The specification allows the taps up to 70% of the TopMetal2 DC limit at
-1.25 times the workload's power. ``power/grid_1p25x.txt`` gives the
-worst use of each layer and via of each rail at that power. Sign-off's
-drop analysis at the workload's power (63.1 mW, 52.6 mA a rail, run 74)
-times 1.25 puts the taps at up to 44.4% on ``VDD`` and 44.6% on ``VSS``
-(14.3 mA in a tap), and every other supply wire and via of the block
-below 31%.
+1.25 times the peak load, the workload's full-duty stream window.
+``power/grid_1p25x.txt`` gives the worst use of each layer and via of
+each rail at that power. Sign-off's drop analysis on the window
+(120.8 mW, 100.6 mA a rail, run 86) times 1.25 puts the taps at up to
+57.9% on ``VDD`` and 60.5% on ``VSS`` (29.0 mA in a tap), and every other
+supply wire and via of the block at or below 34.6%.
 
 The block is analysed with its taps as ideal sources, so the drop of the
 top's grid up to the taps adds to the block's own. The specification
-allows 24 mV (2% of 1.2 V) in all at 1.25 times the workload's power.
-The block's own worst drop at that power is 8.6 mV on ``VDD`` and
-10.0 mV on ``VSS`` (run 74), so the top's grid may drop at most 15.4 mV
-on ``VDD`` and 14.0 mV on ``VSS`` at the block's taps while it delivers
-65.7 mA a rail. The workload is the block's load in the ``func`` mode.
-Drop and current are also analysed at 1.25 times the activity of the
-memory self-test, which accesses all 13 macros in every cycle and takes
-75.5 mW: the block's own drop is then 11.5 mV on ``VDD`` and 13.2 mV on
-``VSS``, and a tap carries up to 55.0% of its limit (run 74, typical
-corner; runs record Supply drop under the self-test). During the self-test the
-top's grid may therefore drop at most 12.5 mV on ``VDD`` and 10.8 mV on
-``VSS`` at the taps, at 78.7 mA a rail.
+allows 24 mV (2% of 1.2 V) in all at 1.25 times the peak load. The
+block's own worst drop at that power is 13.6 mV on ``VDD`` and 15.0 mV
+on ``VSS`` (run 86), so the top's grid may drop at most 10.4 mV on
+``VDD`` and 9.0 mV on ``VSS`` at the block's taps while it delivers
+125.8 mA a rail. Drop and current are also analysed at 1.25 times the
+activity of the memory self-test, which accesses all 13 macros in every
+cycle and takes 75.4 mW: the block's own drop is then 11.4 mV on ``VDD``
+and 11.9 mV on ``VSS``, and a tap carries up to 38.4% of its limit (run
+86, typical corner). The workload's window is the larger load.
 
 Clocks and resets
 -----------------
@@ -245,23 +255,23 @@ port budgets start from.
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - slow
-     - 1.830
-     - 0.929
+     - 1.891
+     - 1.012
    * - typical
-     - 1.184
-     - 0.590
+     - 1.210
+     - 0.637
    * - fast
-     - 0.807
-     - 0.402
+     - 0.811
+     - 0.427
 
 These are the values in the hand-off's constraints of the ``func`` mode,
-measured on the release layout with run 74's parasitics; ``clk`` arrives
-within 1.6 ps of them in the ``bist`` and ``shift`` modes. The project's
-clock check read 1.833 and 1.187 ns for ``clk`` at the slow and typical
-corners, with the registers spread over 194 and 148 ps. The macros' clock
+measured on the release layout with run 86's parasitics; ``clk`` arrives
+within 0.4 ps of them in the ``bist`` and ``shift`` modes. The project's
+clock check read 1.891 and 1.210 ns for ``clk`` at the slow and typical
+corners, with the registers spread over 217 and 141 ps. The macros' clock
 pins are fed from the same tree, ahead of the registers by the advance
-that the specification derives (Timing budget), 0.75 to 0.89 ns at the
-slow corner (run 74), and need nothing from the top.
+that the specification derives (Timing budget), 0.76 to 0.90 ns at the
+slow corner (run 86), and need nothing from the top.
 
 Port timing
 -----------
@@ -324,14 +334,15 @@ this costs about 5% of the mean arrival. On an output the change depends
 on the port's register and can be negative, which fits a credit for the
 part of the tree that this register shares with the reference register.
 ``make handoff`` times every port path under both in each mode and
-corner. On the release layout with run 74's parasitics, the plain files
+corner. On the release layout with run 86's parasitics, the plain files
 change the port slack as below, with each range taken over the three
 modes and over setup and hold. Every port path keeps positive slack under
-both. The worst under the project's constraints is +0.899 ns for input
-setup (``func`` and ``bist``, slow corner), +1.166 ns for output setup
-(``bist``, slow corner) and +0.053 ns for hold (``shift`` mode, fast
-corner), and +0.99, +1.195 and +0.093 ns on the same paths with the
-plain files.
+both. The worst under the project's constraints is +1.100 ns for input
+setup (``func`` and ``bist``, slow corner), +1.572 ns for output setup
+(``bist``, slow corner) and +0.108 ns for hold (``shift`` mode, fast
+corner, input), and +1.194, +1.600 and +0.149 ns on the same paths with
+the plain files. Release 2.0's were +0.899, +1.166 and +0.053 ns under
+the project's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -341,13 +352,13 @@ plain files.
      - Typical (ns)
      - Fast (ns)
    * - inputs
-     - +0.046 to +0.092
-     - +0.029 to +0.059
-     - +0.020 to +0.040
+     - +0.048 to +0.094
+     - +0.031 to +0.060
+     - +0.021 to +0.041
    * - outputs
-     - -0.051 to +0.030
-     - -0.034 to +0.018
-     - -0.022 to +0.011
+     - -0.057 to +0.028
+     - -0.026 to +0.017
+     - -0.023 to +0.011
 
 The constraints also hold what the top stands in for during sign-off:
 
@@ -377,7 +388,7 @@ the output load, the derates and the uncertainty. A driving cell in these
 constraints would be counted into every arc of the view. The ``func``
 views are ``pnc_slow.lib``, ``pnc_typical.lib`` and ``pnc_fast.lib``, and
 each other mode has ``pnc_MODE_slow.lib``, ``pnc_MODE_typical.lib`` and
-``pnc_MODE_fast.lib``. Every arc is new in release 2.0, timed on its own
+``pnc_MODE_fast.lib``. Every arc is new in release 3.0, timed on its own
 layout with ``clk`` at 6.667 ns.
 
 .. list-table::

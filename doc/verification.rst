@@ -349,8 +349,10 @@ Results
 -------
 
 The figures below are those of the sign-off command on the release RTL
-(run 71, and again in the release runs 74 and 75). The bench check took
-238 s in run 71 with its build, and the twelve runs about 4 s of simulation.
+at 256 points (run 85, and again in the release run 86). The bench check
+took 302 s with its build, and the twelve runs about 5 s of simulation.
+Every run also passes on the synthesized and the final netlist, from
+three random starts and from all ones (sign-off's gate-level check).
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +362,13 @@ The figures below are those of the sign-off command on the release RTL
      - Result
    * - twelve runs
      - ``BENCH PASS`` in each
-     - all pass, 3 cycles a sample, latency 603 cycles
+     - all pass, 3 cycles a sample, latency 1,148 cycles
    * - lines
      - 90%
-     - 96.3% (1,198 of 1,244)
+     - 99.9% (1,280 of 1,281)
    * - branches
      - 90%
-     - 92.5% (564 of 610)
+     - 99.8% (646 of 647)
    * - mutants, all
      - 26 of 30
      - 28 of 30
@@ -374,15 +376,16 @@ The figures below are those of the sign-off command on the release RTL
      - 14 of 20
      - 20 of 20
 
-The twelve runs reach the same coverage and mutant figures without the
-drain run. Mutants are drawn over the whole design.
-
-These are the figures of the 128-point release. At 256 points every run
-passes on the RTL at 6.667 ns: the twelve runs in Verilator through the
-sign-off command, the drain run in the same Verilator build, and all
-thirteen in the four-state simulator, with the workload figures above.
-Coverage, mutants and the runs on the netlists have not yet been run at
-256 points.
+Coverage leaves out the twiddle words that the multiplier never
+addresses: it reads exponent *n* times *k* for *n* below a quarter of the
+block and *k* up to 3, so 87 of the 252 words of the three tables at 256
+points, and the tables' defaults, can never be read. The table generator
+writes the exclusion (``model/gen_twiddle_rom.py --coverage-exclusions
+8``), and ``make ci-model`` fails if the configuration's copy differs.
+Without it the runs reached 93.4% of lines and 87.7% of branches (run
+83). The one point left is the reference CORDIC's ``default`` arm of its
+angle table. The twelve runs reach the same coverage and mutant figures
+without the drain run. Mutants are drawn over the whole design.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -397,10 +400,10 @@ test can reach them either.
    * - Draw
      - Change
      - Why no run catches it
-   * - release 2.0
+   * - releases 2.0 and 3.0
      - ``u_sample_in.sample_count[30]`` stuck at 0 in its increment
      - A run would reach it only after 2^30 samples.
-   * - release 2.0
+   * - releases 2.0 and 3.0
      - ``real_part[30]`` stuck at 1 in the limit function's
        ``value[17:15] == 3'b111`` in the twiddle multiplier of
        ``gen_level[5]``

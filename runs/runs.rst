@@ -790,3 +790,93 @@ and fill.
      - 0
      - 929,815
      - release_2_0_layout.rst
+   * - 77
+     - release 3.0: RTL at 256 points, synthesis and placement on a trial outline (estimate 1,010,000 um2)
+     - placement, 997,439 um2 of cells placed
+     - +0.49
+     - 0.00
+     - not judged
+     - not routed
+     - not routed
+     - 997,439
+     - release_3_0_layout.rst
+   * - 78
+     - release 3.0 on the outline derived from run 77 (1,746.72 by 2,445.66 um)
+     - placement, 52.1% in the floorplan check
+     - +0.71
+     - 0.00
+     - not judged
+     - not routed
+     - not routed
+     - 1,002,289
+     - release_3_0_layout.rst
+   * - 79
+     - run 78 through the final stage, 2 um taps, shift hold repaired to 0.05 ns; sign-off without the bench's groups
+     - final, every timing, logic and layout check passed but power and drop (128-point bench)
+     - +0.555
+     - 0.00
+     - +0.067
+     - 0
+     - 0
+     - 1,035,469
+     - release_3_0_layout.rst
+   * - 80
+     - release 2.0 rebuilt from commit 7722752 (final DEF equal to run 74's), power and drop on the full-duty window
+     - power and drop only
+     - +0.642
+     - 0.00
+     - +0.033
+     - 0
+     - 0
+     - 946,520
+     - peak_load.rst
+   * - 81
+     - release 1.2 rebuilt from commit f41e614 with its ECO, power and drop on the full-duty window
+     - power and drop only
+     - +0.764
+     - 0.00
+     - +0.081
+     - 0
+     - 0
+     - 929,987
+     - peak_load.rst
+   * - 82
+     - run 79's layout, power and drop on the 256-point workload's window
+     - power and drop only
+     - +0.555
+     - 0.00
+     - +0.067
+     - 0
+     - 0
+     - 1,035,469
+     - peak_load.rst
+   * - 83
+     - 256-point bench, coverage and mutants on the RTL
+     - bench passed, branch coverage 87.7% failed (unaddressed twiddle words)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - release_3_0.rst
+   * - 84
+     - run 79's flow with scan shift repaired to 0.1 ns hold margin
+     - final
+     - +0.61
+     - 0.00
+     - +0.14 (flow)
+     - 0
+     - not run
+     - not read
+     - release_3_0_layout.rst
+   * - 85
+     - release 3.0 with 3 um taps and the coverage exclusion: ``make signoff`` in the working tree
+     - sign-off passed but for the figure record (release 2.0's); the own checks, run beside it, passed
+     - +0.572
+     - 0.00
+     - +0.109
+     - 0
+     - 0
+     - 1,040,226
+     - release_3_0.rst
