@@ -870,15 +870,16 @@ routed clock nets of the first layout at 6.667 ns (runs record Clock tree
 at 150 MHz), and the nets above the leaves are balanced on them. It still
 prices the leaf nets by the data wire figure, which no clock setting
 reaches. The routed aim is 150 ps at the slow corner (Timing budget). On
-the release layout the register sinks spread over 194 ps at the slow
-corner and 148 ps at the typical one on sign-off's parasitics, because the
-builder's own tree already held 136 ps against its limit, with eight to
-ten levels, and the sinks at the north and east ends, whose leaves it
-priced too slow, arrive 50 to 80 ps early (runs record Layout of release
-2.0). The aim is not met, the skew takes 2.9% of the period, and the
+the release layout the register sinks spread over 217 ps at the slow
+corner and 141 ps at the typical one on sign-off's parasitics, because
+the builder's own tree already held 166 ps against its limit, with nine
+levels, and the sinks at the north end, whose leaves it priced too slow,
+arrive about 100 ps early (runs record Layout of release 3.0). Release
+2.0's layout, with the same cause on a die 75.6 um shorter, read 194 and
+148 ps. The aim is not met, the skew takes 3.3% of the period, and the
 project's clock check allows 300 ps. Hold is repaired on the routed
-database in ``func`` and ``bist`` up to a margin of 0.1 ns on the flow's
-extraction, and in ``shift`` up to 0.05 ns, with 701 hold cells in all.
+database in every mode (``func``, ``bist`` and ``shift``) up to the same
+margin of 0.1 ns on the flow's extraction, with 1,442 hold cells in all.
 
 Until the tree is built, the macro clock pins carry its planned advance
 as an ideal latency of -0.85 ns, so that placement times and places the
