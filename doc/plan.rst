@@ -1029,18 +1029,19 @@ corner, 2.25% of the period, which leaves 50 ps of the stage budget's
 0.2 ns for the spread between the flow's extraction and sign-off's. The
 project's clock check keeps its limit of 300 ps.
 
-The workload's power scales with the clock: release 1.2's 58.46 mW at
-135 MHz (run 60) gives about 65.0 mW at 150 MHz, and 81.2 mW at 1.25
-times. Release 1.2's drop of 8.0 mV (``VDD``) and 9.6 mV (``VSS``) and
-its tap current of 41.2% of the limit scale to about 8.9 mV, 10.7 mV and
-46%, within the 24 mV and 70% allowed, so the grid is kept and checked
-again on the new layout. The memory self-test accesses all 13 macros in
-every cycle, about 420 pJ a cycle at the kit's typical access energies
-(37.7 pJ for a 256x32 access, 20.3 pJ for a 256x16 one), or about 63 mW
-of macro power at 150 MHz, much of it in the history banks, the output
-reorder and the ring, which lie farthest from the taps. The workload stays
-the peak load for the grid's targets, and drop and current are also run
-at 1.25 times the self-test's activity.
+The grid is judged at the peak load, the workload's full-duty stream
+window, and not over the whole workload run, whose weight writes leave the
+engine idle about half the time. Scaled from release 1.2's run average
+(58.46 mW at 135 MHz, about 65 mW at 150 MHz), the grid looked ample,
+but on the window release 2.0 draws 110.6 mW and the first 256-point
+layout 120.6 mW, so the taps are sized on the measured peak (Power grid).
+The memory self-test accesses all 13 macros in every cycle, about 420 pJ
+a cycle at the kit's typical access energies (37.7 pJ for a 256x32
+access, 20.3 pJ for a 256x16 one), or about 63 mW of macro power at
+150 MHz, much of it in the history banks, the output reorder and the
+ring, which lie farthest from the taps. It drew 75.4 mW in all, below the
+workload's window, and drop and current are also run at 1.25 times its
+activity.
 
 No stage was added, so the latency stays within the bound of its table
 (Latency), which is 7.7 us at 150 MHz.
