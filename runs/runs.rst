@@ -880,3 +880,23 @@ and fill.
      - 0
      - 1,040,226
      - release_3_0.rst
+   * - 86
+     - release 3.0: ``make signoff`` with ``--record`` from a fresh clone of commit bff7098
+     - sign-off passed, own checks passed, figures recorded
+     - +0.572
+     - 0.00
+     - +0.109
+     - 0
+     - 0
+     - 1,040,226
+     - release_3_0.rst
+   * - 87
+     - release bars on run 86's build
+     - sign-off passed at release
+     - +0.572
+     - 0.00
+     - +0.109
+     - 0
+     - 0
+     - 1,040,226
+     - release_3_0.rst
