@@ -56,8 +56,8 @@ as commit f41e614 recorded them.
 Run 87
 ------
 
-The release bars ran on that build in 28 minutes, 12 of them in the deck,
-which leaves out the kit's extra rules at this size (run 86 ran
+The release bars ran on that build in 28 minutes, the deck last. It
+leaves out the kit's extra rules at this size (run 86 ran
 and passed them on the same GDS)::
 
     PASS  coverage     91 of 91 items passed, 342 s
