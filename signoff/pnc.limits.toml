@@ -84,8 +84,8 @@ max = 3.0
 figure = "bench_latency_cycles"
 max = 1200
 
-# outline of the 256-point design: a ceiling over the estimate of 4.29 mm2 at 52% utilization and 1.4 to 1;
-# the die itself is derived from the placed design
+# outline of the 256-point design, derived from its first placement at 52% utilization and 1.4 to 1:
+# 1,746.72 by 2,445.66 um
 [[goal]]
 figure = "die_area_um2"
-max = 4400000
+max = 4272000
