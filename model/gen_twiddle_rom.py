@@ -4,10 +4,11 @@
 Each table holds W_M^e for e = 0 .. 3M/4 - 1, as the three factors of the
 three-product complex multiplier: c, d - c and c + d for W = (c, d).
 
-The multiplier reads exponent n * k for n < M/4 and k = 0 to 3, so some words
-are never addressed. --coverage-exclusions LOG2_LEN prints them, for the tables
-that a transform of that length uses, as a coverage exclusion of the sign-off
-configuration.
+The multiplier reads exponent n * k for n < M/4 and k = 0 to 3. The other
+exponents are never addressed, so they are left to the default, a don't-care
+that synthesis need not build. --coverage-exclusions LOG2_LEN prints what stays
+unreachable, the default of each table that a transform of that length uses, as
+a coverage exclusion of the sign-off configuration.
 """
 
 import argparse
@@ -59,11 +60,11 @@ def render():
         lines.append(f"        {keyword} (LOG2_BLOCK == {log2_block}) begin : table_{block}")
         lines.append("            always @* begin")
         lines.append("                case (exponent)")
-        for exponent in range(3 * block // 4):
+        for exponent in sorted(used_exponents(block)):
             lines.append(
                 f"                    {log2_block}'d{exponent}: entry = 48'h{word(factors(exponent, block))};"
             )
-        lines.append("                    default: entry = 48'h0;")
+        lines.append("                    default: entry = 48'bx;")
         lines.append("                endcase")
         lines.append("            end")
     lines.append("        end")
@@ -88,24 +89,17 @@ def used_exponents(block):
 
 
 def coverage_exclusions(log2_len):
-    # tables of the levels that rotate: blocks of N, N/4, N/16 ... down to 8 points
-    blocks = [1 << size for size in range(log2_len, 2, -2)]
-    texts = []
-    for block in blocks:
-        log2_block = block.bit_length() - 1
-        used = used_exponents(block)
-        texts += [f"{log2_block}'d{exponent}: entry" for exponent in range(3 * block // 4) if exponent not in used]
     lines = [
         f"# written by model/gen_twiddle_rom.py --coverage-exclusions {log2_len}",
         "[[coverage.exclude]]",
         'module = "pnc_twiddle_rom"',
         "text = [",
     ]
-    lines += [f'    "{text}",' for text in texts + ["default: entry"]]
+    lines.append('    "default: entry",')
     lines += [
         "]",
         'reason = "the twiddle multiplier addresses only exponents n * k with n below a quarter of the block and k up to 3, '
-        'so these words and the default are never read"',
+        'so the default, which holds every other word, is never read"',
     ]
     return "\n".join(lines) + "\n"
 

@@ -83,93 +83,6 @@ plusargs = ["+test=drain"]
 [[coverage.exclude]]
 module = "pnc_twiddle_rom"
 text = [
-    "8'd65: entry",
-    "8'd67: entry",
-    "8'd71: entry",
-    "8'd73: entry",
-    "8'd77: entry",
-    "8'd79: entry",
-    "8'd83: entry",
-    "8'd85: entry",
-    "8'd89: entry",
-    "8'd91: entry",
-    "8'd95: entry",
-    "8'd97: entry",
-    "8'd101: entry",
-    "8'd103: entry",
-    "8'd107: entry",
-    "8'd109: entry",
-    "8'd113: entry",
-    "8'd115: entry",
-    "8'd119: entry",
-    "8'd121: entry",
-    "8'd125: entry",
-    "8'd127: entry",
-    "8'd128: entry",
-    "8'd130: entry",
-    "8'd131: entry",
-    "8'd133: entry",
-    "8'd134: entry",
-    "8'd136: entry",
-    "8'd137: entry",
-    "8'd139: entry",
-    "8'd140: entry",
-    "8'd142: entry",
-    "8'd143: entry",
-    "8'd145: entry",
-    "8'd146: entry",
-    "8'd148: entry",
-    "8'd149: entry",
-    "8'd151: entry",
-    "8'd152: entry",
-    "8'd154: entry",
-    "8'd155: entry",
-    "8'd157: entry",
-    "8'd158: entry",
-    "8'd160: entry",
-    "8'd161: entry",
-    "8'd163: entry",
-    "8'd164: entry",
-    "8'd166: entry",
-    "8'd167: entry",
-    "8'd169: entry",
-    "8'd170: entry",
-    "8'd172: entry",
-    "8'd173: entry",
-    "8'd175: entry",
-    "8'd176: entry",
-    "8'd178: entry",
-    "8'd179: entry",
-    "8'd181: entry",
-    "8'd182: entry",
-    "8'd184: entry",
-    "8'd185: entry",
-    "8'd187: entry",
-    "8'd188: entry",
-    "8'd190: entry",
-    "8'd191: entry",
-    "6'd17: entry",
-    "6'd19: entry",
-    "6'd23: entry",
-    "6'd25: entry",
-    "6'd29: entry",
-    "6'd31: entry",
-    "6'd32: entry",
-    "6'd34: entry",
-    "6'd35: entry",
-    "6'd37: entry",
-    "6'd38: entry",
-    "6'd40: entry",
-    "6'd41: entry",
-    "6'd43: entry",
-    "6'd44: entry",
-    "6'd46: entry",
-    "6'd47: entry",
-    "4'd5: entry",
-    "4'd7: entry",
-    "4'd8: entry",
-    "4'd10: entry",
-    "4'd11: entry",
     "default: entry",
 ]
-reason = "the twiddle multiplier addresses only exponents n * k with n below a quarter of the block and k up to 3, so these words and the default are never read"
+reason = "the twiddle multiplier addresses only exponents n * k with n below a quarter of the block and k up to 3, so the default, which holds every other word, is never read"
