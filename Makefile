@@ -74,10 +74,17 @@ $(STAMPS)/place.hash: $(FLOW_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) FORCE
 $(FLOW_DIR)/4_1_place.odb: $(STAMPS)/place.hash
 	FLOW_IN=$(FLOW_DIR)/3_pdn.odb $(PNR) flow/place.tcl > $(LOGS)/4_1_place.log 2>&1
 
-$(STAMPS)/stitch.hash: $(FLOW_DIR)/4_1_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+# spare groups in the free rows and channels, before the chains and the tree
+$(STAMPS)/spares.hash: $(FLOW_DIR)/4_1_place.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/4_1_spares.odb: $(STAMPS)/spares.hash
+	FLOW_IN=$(FLOW_DIR)/4_1_place.odb $(PNR) flow/spares.tcl > $(LOGS)/4_1_spares.log 2>&1
+	grep '^spares: ' $(LOGS)/4_1_spares.log
+
+$(STAMPS)/stitch.hash: $(FLOW_DIR)/4_1_spares.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/4_2_stitch.odb: $(STAMPS)/stitch.hash
-	FLOW_IN=$(FLOW_DIR)/4_1_place.odb $(PNR) flow/scan_stitch.tcl > $(LOGS)/4_2_stitch.log 2>&1
+	FLOW_IN=$(FLOW_DIR)/4_1_spares.odb $(PNR) flow/scan_stitch.tcl > $(LOGS)/4_2_stitch.log 2>&1
 
 $(STAMPS)/place_timing.hash: $(FLOW_DIR)/4_2_stitch.odb flow/place_timing.tcl $(FLOW_COMMON) FORCE
 	$(stamp)

@@ -10,10 +10,20 @@ import subprocess
 import sys
 import tomllib
 
-CHECKS = ["utilization", "outline", "halo", "pins", "macros", "scan", "layers"]
+import numpy
+
+CHECKS = ["utilization", "outline", "halo", "pins", "macros", "scan", "spares", "layers"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
+PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)")
+SPARE_KINDS = {
+    "inverter": re.compile(r"sg13g2_inv_"),
+    "nand": re.compile(r"sg13g2_nand2_"),
+    "nor": re.compile(r"sg13g2_nor2_"),
+    "multiplexer": re.compile(r"sg13g2_mux2_"),
+    "flop": re.compile(r"sg13g2_sdfrbpq_"),
+}
 
 # settings and the depth of list nesting each one has
 SETTINGS = {
@@ -23,7 +33,7 @@ SETTINGS = {
     "north_layer": 0, "west_layer": 0, "min_signal_layer": 0, "max_signal_layer": 0,
     "scan_chains": 0, "scan_balance": 0, "sync_first_stage": 0, "taps_per_rail": 0,
     "tap_min_width": 0, "power_estimate_mw": 0, "power_margin": 0, "supply_volts": 0,
-    "current_use": 0, "tm2_current_ma_per_um": 0,
+    "current_use": 0, "tm2_current_ma_per_um": 0, "spare_distance": 0,
 }
 
 
@@ -372,6 +382,47 @@ def check_scan(design, settings, report):
         report.fault("scan", "chains of %d to %d flops differ by more than %.0f%%" % (min(lengths), max(lengths), 100 * settings["scan_balance"]))
 
 
+def check_spares(design, settings, sizes, report):
+    spares, cells = {}, []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master not in sizes or component["x"] is None or PHYSICAL_ONLY.match(master) or master.startswith("RM_"):
+            continue
+        width, height = sizes[master]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        centre = (component["x"] + width / 2, component["y"] + height / 2)
+        if name.startswith("spare_"):
+            spares.setdefault(master, []).append(centre)
+        else:
+            cells.append((name, centre))
+    groups = {re.match(r"spare_[^_]+", name).group(0) for name in design["components"] if name.startswith("spare_")}
+    counts = ", ".join("%s %d" % (master, len(places)) for master, places in sorted(spares.items()))
+    print("spares: %d groups, %d cells (%s)" % (len(groups), sum(len(p) for p in spares.values()), counts or "none"))
+    if not cells:
+        report.fault("spares", "no placed standard cells")
+        return
+    places = numpy.array([centre for _, centre in cells])
+    limit = settings["spare_distance"]
+    for kind, pattern in SPARE_KINDS.items():
+        kind_places = [centre for master, centres in spares.items() if pattern.match(master) for centre in centres]
+        if not kind_places:
+            report.fault("spares", "no spare %s" % kind)
+            continue
+        targets = numpy.array(kind_places)
+        nearest = numpy.full(len(places), numpy.inf)
+        for start in range(0, len(targets), 64):
+            block = targets[start:start + 64]
+            distance = numpy.abs(places[:, None, :] - block[None, :, :]).sum(axis=2).min(axis=1)
+            nearest = numpy.minimum(nearest, distance)
+        worst = int(nearest.argmax())
+        far = int((nearest > limit).sum())
+        print("spares: %-11s %3d, farthest cell %.0f um away (%s)" % (kind, len(kind_places), nearest[worst], cells[worst][0]))
+        if far:
+            report.fault("spares", "%d cells are more than %.0f um from a spare %s, the farthest %s at %.0f um"
+                         % (far, limit, kind, cells[worst][0], nearest[worst]))
+
+
 def check_layers(design, settings, report):
     wanted = SIGNAL_LAYERS
     given = SIGNAL_LAYERS[SIGNAL_LAYERS.index(settings["min_signal_layer"]):SIGNAL_LAYERS.index(settings["max_signal_layer"]) + 1] \
@@ -422,6 +473,8 @@ def main():
         check_macros(design, settings, report, macros, core)
     if "scan" in args.only:
         check_scan(design, settings, report)
+    if "spares" in args.only:
+        check_spares(design, settings, sizes, report)
     if "layers" in args.only:
         check_layers(design, settings, report)
 

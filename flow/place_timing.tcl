@@ -2,8 +2,14 @@ source flow/setup.tcl
 load_stage $::env(FLOW_IN)
 advance_macro_clocks
 
-# timing-driven placement of the stitched netlist
+# timing-driven placement of the stitched netlist, with the spares held where they were put
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { lappend spares $inst }
+}
+foreach inst $spares { $inst setPlacementStatus FIRM }
 global_placement -density $place_density -skip_io -timing_driven -incremental
+foreach inst $spares { $inst setPlacementStatus PLACED }
 
 # ports and electrical repair
 estimate_parasitics -placement
@@ -14,7 +20,7 @@ detailed_placement
 
 # setup repair with ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -111,6 +111,28 @@ set scan_swap {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 set setup_margin 0.0
+# placement repairs to the aim before the tree, which the tree's skew and the routes then take from
+set place_setup_margin 0.3
+
+# spare cells
+# Groups stand about a pitch apart, so that every cell is within the spare distance of wire, measured
+# rectilinear, from a spare of each basic kind (specification, Spare cells).
+set spare_pitch 220.0
+set spare_distance 220.0
+set spare_dense_share 0.6
+set spare_small_offset 20.0
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_full_group {
+    sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_xor2_1 1
+    sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand3_1 1 sg13g2_buf_4 1
+    sg13g2_sdfrbpq_1 2 sg13g2_antennanp 2
+}
+set spare_small_group {
+    sg13g2_inv_1 2 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1
+    sg13g2_antennanp 1
+}
 # Placement and the tree repair to 80% of each transition and capacitance limit, because routes come
 # out longer than their estimates.
 set slew_margin 20
