@@ -121,6 +121,7 @@ set spare_pitch 220.0
 set spare_distance 220.0
 set spare_dense_share 0.6
 set spare_small_offset 20.0
+set spare_north_interfaces {out_* wd_* smp_ref_* smp_beat_*}
 set spare_flop sg13g2_sdfrbpq_1
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi

@@ -136,7 +136,7 @@ for {set row 0} {$row < $tiles_y} {incr row} {
     }
 }
 
-# Small groups along each channel, about a pitch apart on its centre line, one beside each lone macro
+# small groups along each channel, about a pitch apart on its centre line
 foreach channel $channels {
     lassign $channel x0 y0 x1 y1
     set count [expr {max(1, round(($x1 - $x0) / $spare_pitch))}]
@@ -145,6 +145,26 @@ foreach channel $channels {
         lappend group_places [list small [expr {$x0 + ($i + 0.5) * $step}] [expr {($y0 + $y1) / 2}]]
     }
 }
+# one between each two neighbouring north interfaces, in the north strip
+set spans {}
+foreach pattern $spare_north_interfaces {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {[$box yMin] / double($dbu) > $core_y1} { lappend xs [expr {[$box xCenter] / double($dbu)}] }
+        }
+    }
+    if {[llength $xs] == 0} { error "no north pins match $pattern" }
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set spans [lsort -real -index 0 $spans]
+foreach left [lrange $spans 0 end-1] right [lrange $spans 1 end] {
+    lappend group_places [list small [expr {([lindex $left 1] + [lindex $right 0]) / 2}] [expr {$core_y1 - $north_strip / 2}]]
+}
+
+# one beside each lone macro
 foreach macro $lone_macros {
     lassign $macro x0 y0 x1 y1
     lappend group_places [list small [expr {$x0 - $macro_halo - $spare_small_offset}] [expr {($y0 + $y1) / 2}]]
