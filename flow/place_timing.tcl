@@ -8,7 +8,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} { lappend spares $inst }
 }
 foreach inst $spares { $inst setPlacementStatus FIRM }
-global_placement -density $place_density -skip_io -timing_driven -incremental
+
+# The level 1 twiddle table's logic left a Metal2 hot spot of 105% after the tree, so the placement
+# also spreads cells where the global route estimate is congested. The pins are fixed by the floorplan,
+# and the placement runs without -skip_io, which would turn its timing and routability aims off.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 foreach inst $spares { $inst setPlacementStatus PLACED }
 
 # ports and electrical repair

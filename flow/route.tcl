@@ -20,12 +20,12 @@ if {[file exists $congestion_report]} {
 puts "global route: no overflow"
 
 # Routes that the estimate missed can break the transition limits: those nets are repaired on the
-# global routes, and only their routes are redone.
+# global routes. Every net is then routed again, because rerouting only the repaired ones left an edge
+# one track over at the east column's corner, and the whole route takes seconds.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_electrical $eco_slew_margin $eco_slew_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -congestion_report_file $congestion_report
 if {[file exists $congestion_report]} {
     error "global route: overflow is left after the repair, see $congestion_report"
 }
