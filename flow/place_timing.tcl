@@ -16,7 +16,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
+
+# The placement's own repair buffered the tie cells' nets in chains that the flow cannot time, and one
+# left a 1x inverter at 0.56 ns at sign-off, so those nets are left to the electrical repair below.
+set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
+set_dont_touch $tie_nets
 global_placement -density $place_density -timing_driven -routability_driven -incremental
+unset_dont_touch $tie_nets
 foreach inst $spares { $inst setPlacementStatus PLACED }
 
 # ports and electrical repair

@@ -118,7 +118,7 @@ set place_setup_margin 0.3
 # Groups stand about a pitch apart, so that every cell is within the spare distance of wire, measured
 # rectilinear, from a spare of each basic kind (specification, Spare cells).
 set spare_pitch 220.0
-set spare_distance 220.0
+set spare_distance 240.0
 set spare_dense_share 0.6
 set spare_small_offset 20.0
 set spare_north_interfaces {out_* wd_* smp_ref_* smp_beat_*}
