@@ -8,7 +8,8 @@ include checks/checks.mk
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+# the 135 MHz grade's constraints are read only at sign-off
+SDC_FILES := $(filter-out %_135.sdc,$(wildcard constraints/*.sdc))
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 STAMPS := $(FLOW_DIR)/stamps
