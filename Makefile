@@ -10,6 +10,7 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # the 135 MHz grade's constraints are read only at sign-off
 SDC_FILES := $(filter-out %_135.sdc,$(wildcard constraints/*.sdc))
+SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 STAMPS := $(FLOW_DIR)/stamps
@@ -146,9 +147,11 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 	done
 	rm -f $(FLOW_DIR)/case.def
 
-# function: the locked limits, the design's description, the bench on the RTL, its coverage and its mutants
+# function: the locked limits, the design's description, the bench on the RTL, its coverage and its mutants,
+# and the bench again at the 135 MHz grade's clock
 ci-function:
 	signoff run signoff/pnc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+	signoff run signoff/pnc_135.toml --only lock,design,bench -j $(THREADS) --out build/signoff-function-135
 
 # The model checks itself, fails on a corrupted reference, and rebuilds the committed cases exactly.
 cases:
@@ -160,8 +163,13 @@ ci-model:
 	python3 model/check_window_centre.py
 	python3 model/gen_twiddle_rom.py --output build/pnc_twiddle_rom.v && cmp build/pnc_twiddle_rom.v rtl/pnc_twiddle_rom.v
 	python3 model/gen_twiddle_rom.py --coverage-exclusions 8 > build/twiddle_exclusions.toml
-	python3 -c 'import sys; sys.exit(open("build/twiddle_exclusions.toml").read() not in open("signoff/pnc.toml").read())' \
-	    || { echo "signoff/pnc.toml lacks the twiddle tables' coverage exclusion that the generator writes"; exit 1; }
+	for config in $(SIGNOFF_CONFIGS); do \
+	    python3 -c 'import sys, tomllib; included = tomllib.load(open(sys.argv[1], "rb")).get("include", []); \
+	        names = [sys.argv[1]] + ([included] if isinstance(included, str) else included); \
+	        sys.exit(open(sys.argv[2]).read() not in "".join(open(name).read() for name in names))' \
+	        $$config build/twiddle_exclusions.toml \
+	        || { echo "$$config lacks the twiddle tables' coverage exclusion that the generator writes"; exit 1; }; \
+	done
 	! python3 model/check_window_centre.py --no-sweep > /dev/null
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/make_cases.py --out build/cases > /dev/null
@@ -283,12 +291,10 @@ HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \
     power/grid_1p25x.txt \
     power/workload_1x/VDD.voltage.csv power/workload_1x/VDD.current.csv power/workload_1x/VDD.log \
     power/workload_1x/VSS.voltage.csv power/workload_1x/VSS.current.csv power/workload_1x/VSS.log
-handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl
+handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl \
+    flow/signed_grade.py
 	@test -f $(HANDOFF_SIGNOFF)/report.json || { echo "no sign-off run in $(HANDOFF_SIGNOFF): make signoff first"; exit 1; }
-	@signed=$$(python3 -c 'import json, sys, tomllib; layout = tomllib.load(open(sys.argv[2], "rb"))["files"]["def"]; \
-	    print(json.load(open(sys.argv[1]))["inputs"].get(layout, "none"))' $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_CONFIG)); \
-	test "$$signed" = "$$(sha256sum < $(HANDOFF_FLOW)/6_final.def | cut -d' ' -f1)" \
-	    || { echo "$(HANDOFF_SIGNOFF) is not the sign-off of $(HANDOFF_FLOW)/6_final.def"; exit 1; }
+	@python3 flow/signed_grade.py $(HANDOFF_CONFIG) $(HANDOFF_SIGNOFF) $(HANDOFF_FLOW)/6_final.def > /dev/null
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power/workload_1x $(HANDOFF_LOGS)
 

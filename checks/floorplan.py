@@ -393,7 +393,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--signoff", default="signoff/pnc.toml", help="configuration whose power sources must lie on the taps")
+    parser.add_argument("--signoff", default="signoff/pnc_common.toml", help="sign-off file whose power sources must lie on the taps")
     parser.add_argument("--only", nargs="*", default=CHECKS, choices=CHECKS)
     args = parser.parse_args()
 

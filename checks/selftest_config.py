@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 
 
 def main():
@@ -18,6 +19,19 @@ def main():
         sys.exit(f"{args.window}: no self-test window")
     with open(args.config) as handle:
         text = handle.read()
+
+    # The grades share one included file, which holds [power]. Its tables are copied in, so that only the
+    # copy is changed, and the locked limits stay included.
+    included = tomllib.loads(text).get("include", [])
+    included = [included] if isinstance(included, str) else included
+    limits = [name for name in included if name.endswith(".limits.toml")]
+    shared = [name for name in included if name not in limits]
+    if shared:
+        text = re.sub(r"^include = .*\n", "include = [%s]\n" % ", ".join('"%s"' % name for name in limits),
+                      text, count=1, flags=re.MULTILINE)
+        for name in shared:
+            with open(name) as handle:
+                text += "\n" + handle.read()
     power = re.search(r"^\[power\]\n(?:(?!\[).*\n)*", text, re.MULTILINE)
     if not power or not re.search(r'^mode = "func"$', power.group(0), re.MULTILINE):
         sys.exit(f"{args.config}: no [power] table with the func mode")

@@ -1,16 +1,7 @@
-include = "signoff/pnc.limits.toml"
+include = ["signoff/pnc.limits.toml", "signoff/pnc_common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
-# the data transition limit that the constraints set (specification, Transition limits)
-[timing]
-max_slew_ns = 0.5
-
-# modes
+# modes at 150 MHz
 [[mode]]
 name = "func"
 sdc = ["constraints/pnc_func.sdc"]
@@ -22,67 +13,3 @@ sdc = ["constraints/pnc_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/pnc_bist.sdc"]
-
-# macros
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# scan added by the flow
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# register port crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.pending", "u_regs.request_ack"]
-reason = "request and acknowledge of the register port handshake, each into a two-flop pnc_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stable"]
-reason = "the core reset reaches the reg_clk side only through u_regport.u_core_ready_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.tag", "u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata"]
-to = ["u_regs.copy_tag", "u_regs.copy_write", "u_regs.copy_addr", "u_regs.copy_wdata"]
-reason = "held from the taken request until its acknowledge, and copied by the core only once its synchronized request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data", "u_regs.copy_tag"]
-to = ["u_regport.rdata_out", "u_regport.pending", "u_regport.ack_out"]
-reason = "read data and returned tag are held stable by the handshake, and are taken only while the synchronized acknowledge is high"
-
-# five supply taps a rail on TopMetal2 at the south edge, where the power grid stage places them; power and
-# drop are taken over the workload's full-duty stream window, the peak load of the specification
-[power]
-mode = "func"
-from_ns = "stream_start_ns"
-to_ns = "stream_end_ns"
-sources.VDD = [["TopMetal2", 115.32, 1.00], ["TopMetal2", 415.32, 1.00], ["TopMetal2", 815.32, 1.00], ["TopMetal2", 1115.32, 1.00], ["TopMetal2", 1415.32, 1.00]]
-sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 665.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1665.32, 1.00]]
-
-# The bench allows twelve runs, and the hold-off run took the place of the drain run, whose stream stop
-# and last block every other stream run also checks. It still counts for coverage and mutants here.
-[[extra_bench]]
-top = "pnc_tb"
-files = ["tb/pnc_tb.sv"]
-plusargs = ["+test=drain"]
-
-# written by model/gen_twiddle_rom.py --coverage-exclusions 8
-[[coverage.exclude]]
-module = "pnc_twiddle_rom"
-text = [
-    "default: entry",
-]
-reason = "the twiddle multiplier addresses only exponents n * k with n below a quarter of the block and k up to 3, so the default, which holds every other word, is never read"
