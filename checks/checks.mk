@@ -17,7 +17,7 @@ SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
 CLOCK_DATABASE = $(FLOW_DIR)/$(CLOCK_STAGE).odb
 
 .PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
-    selftest-power selftest-window-cases \
+    selftest-power selftest-window-cases check-antenna-rules check-antenna-rules-cases \
     check-clock check-clock-cases scan-netlist check-equivalence check-equivalence-cases equivalence-netlist
 
 checks: check-scan check-reset check-power check-clock check-equivalence
@@ -194,4 +194,29 @@ selftest-window-cases:
 	        echo "$$name: the window was measured"; exit 1; \
 	    fi; \
 	    echo "$$name: $$(cat $(CHECKS_DIR)/selftest_$$name.log)"; \
+	done
+
+# The kit's KLayout antenna rules on the final GDS. Sign-off's antenna check applies the technology LEF's
+# rules to the routed wires, and these rules read the drawn layers instead.
+ANTENNA_RULES_DIR = $(CHECKS_DIR)/antenna_rules
+ANTENNA_THREADS ?= 3
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+check-antenna-rules:
+	@test -f $(FLOW_DIR)/6_final.gds || { echo "no final GDS in $(FLOW_DIR)"; exit 1; }
+	$(ANTENNA_PYTHON) checks/antenna_rules.py $(FLOW_DIR)/6_final.gds --out $(ANTENNA_RULES_DIR)/final \
+	    --threads $(ANTENNA_THREADS)
+
+# Each script draws a small GDS whose markers the rules must find. A run that ends without its report
+# does not pass a case.
+ANTENNA_CASES := $(wildcard tests/cases/antenna_rules/*.py)
+check-antenna-rules-cases:
+	@test -n "$(ANTENNA_CASES)" || { echo "no bad cases in tests/cases/antenna_rules"; exit 1; }
+	@mkdir -p $(ANTENNA_RULES_DIR)
+	for case in $(ANTENNA_CASES); do \
+	    name=$$(basename $$case .py); work=$(ANTENNA_RULES_DIR)/case_$$name; \
+	    $(ANTENNA_PYTHON) $$case $$work.gds; \
+	    status=0; $(ANTENNA_PYTHON) checks/antenna_rules.py $$work.gds --out $$work --threads 1 > $$work.log || status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "$$name: the antenna rules passed a bad layout"; exit 1; fi; \
+	    if [ $$status -ne 1 ]; then echo "$$name: the rules did not run to a verdict: $$(cat $$work.log)"; exit 1; fi; \
+	    echo "$$name: $$(cat $$work.log)"; \
 	done
