@@ -262,14 +262,33 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
 
-# the whole sign-off: the layout from committed files, the sign-off command and the project's own checks
-# SIGNOFF_ARGS takes the sign-off command's own options, such as --release or --record.
-SIGNOFF_THREADS ?= 8
+# The whole sign-off: the layout from committed files, the sign-off command at both grades on that one
+# layout with the kit's antenna rules beside them, then the project's own checks, once for the layout and
+# once more for the grid at the 135 MHz grade's power. SIGNOFF_ARGS takes the sign-off command's own
+# options, such as --release or --record, and goes to both runs. A recording run writes its figures under
+# its configuration's name in runs/signoff.csv and keeps the other's rows.
 SIGNOFF_ARGS ?=
+
+# The two runs and the deck share the machine's 15 cores: 6 threads a run and 3 for the deck.
+SIGNOFF_THREADS ?= 6
+
+ifndef MAKE_START
+MAKE_START := $(shell date +%s)
+export MAKE_START
+endif
+elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
+
 signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	signoff run signoff/pnc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff.log
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
+	    $(addprefix signoff-run-,$(basename $(notdir $(SIGNOFF_CONFIGS)))) check-antenna-rules || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
-	    check-equivalence-cases selftest-power selftest-window-cases
+	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_135 || { $(elapsed); exit 1; }
+	@$(elapsed)
+
+signoff-run-%:
+	@mkdir -p $(LOGS)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff_$*.log
 
 # Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
 # is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's
