@@ -290,32 +290,35 @@ signoff-run-%:
 	@mkdir -p $(LOGS)
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff_$*.log
 
-# Views for the chip integrator, from the final database and the sign-off run of that layout. Each corner
-# is written in a session of its own, on the parasitics that sign-off timed at it. Each mode's
-# constraints are timed again as plain SDC, and their port slacks are compared with the project's.
+# Views for the chip integrator, from the final database and both grades' sign-off runs of that layout.
+# The GDS, abstract, netlists, parasitics and timing views are the layout's and serve both grades. Each
+# grade gets its constraints for every mode and corner, and its grid figures. The constraints of a mode and
+# corner are written in a session of their own, on the parasitics that sign-off timed at that corner, then
+# timed again as plain SDC and compared port by port with the project's.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
-HANDOFF_CONFIG ?= signoff/pnc.toml
+HANDOFF_SIGNOFF_135 ?= build/signoff/pnc_135
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
+HANDOFF_GRADES = signoff/pnc.toml:$(HANDOFF_SIGNOFF): signoff/pnc_135.toml:$(HANDOFF_SIGNOFF_135):_135
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,slow typical fast,pnc_$(mode)_$(corner).sdc))
+HANDOFF_POWER := grid_1p25x.txt $(foreach net,VDD VSS,$(addprefix workload_1x/$(net).,voltage.csv current.csv log))
 HANDOFF_FILES := pnc.gds pnc.lef pnc_logical.v pnc_physical.v pnc_pins.csv \
     pnc_slow.lib pnc_typical.lib pnc_fast.lib \
     pnc_bist_slow.lib pnc_bist_typical.lib pnc_bist_fast.lib \
     pnc_shift_slow.lib pnc_shift_typical.lib pnc_shift_fast.lib \
     pnc_rc_max.spef pnc_rc_nominal.spef pnc_rc_min.spef \
-    constraints/pnc_func_slow.sdc constraints/pnc_func_typical.sdc constraints/pnc_func_fast.sdc \
-    constraints/pnc_bist_slow.sdc constraints/pnc_bist_typical.sdc constraints/pnc_bist_fast.sdc \
-    constraints/pnc_shift_slow.sdc constraints/pnc_shift_typical.sdc constraints/pnc_shift_fast.sdc \
-    power/grid_1p25x.txt \
-    power/workload_1x/VDD.voltage.csv power/workload_1x/VDD.current.csv power/workload_1x/VDD.log \
-    power/workload_1x/VSS.voltage.csv power/workload_1x/VSS.current.csv power/workload_1x/VSS.log
-handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.tcl flow/timing_view.tcl flow/port_constraints.tcl \
-    flow/signed_grade.py
-	@test -f $(HANDOFF_SIGNOFF)/report.json || { echo "no sign-off run in $(HANDOFF_SIGNOFF): make signoff first"; exit 1; }
-	@python3 flow/signed_grade.py $(HANDOFF_CONFIG) $(HANDOFF_SIGNOFF) $(HANDOFF_FLOW)/6_final.def > /dev/null
+    $(addprefix constraints/,$(HANDOFF_SDC)) $(addprefix constraints_135/,$(HANDOFF_SDC)) \
+    $(addprefix power/,$(HANDOFF_POWER)) $(addprefix power_135/,$(HANDOFF_POWER))
+handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.tcl flow/timing_view.tcl \
+    flow/port_constraints.tcl flow/signed_grade.py
+	@for grade in $(HANDOFF_GRADES); do \
+	    IFS=: read config run suffix <<< "$$grade"; \
+	    python3 flow/signed_grade.py $$config $$run $(HANDOFF_FLOW)/6_final.def > /dev/null || exit 1; \
+	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/power/workload_1x $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
 	cp $(HANDOFF_FLOW)/6_final.gds $(HANDOFF_DIR)/pnc.gds
 	FLOW_IN=$(HANDOFF_FLOW)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$$(git describe --always --dirty) \
@@ -325,36 +328,52 @@ handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.t
 
 	for entry in $(HANDOFF_CORNERS); do \
 	    IFS=: read corner parasitics rc <<< "$$entry"; \
-	    spef=$(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
-	    cp $(HANDOFF_SIGNOFF)/parasitics/$$parasitics.spef $$spef; \
-	    for mode in $(MODES); do \
-	        name=$${mode}_$$corner; plain=$(HANDOFF_DIR)/constraints/pnc_$$name.sdc; \
-	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=constraints/pnc_$$mode.sdc \
-	            VIEW_SDC_OUT=$$plain VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$$name.txt \
-	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$$name.log 2>&1 \
-	            || { tail -5 $(HANDOFF_LOGS)/constraints_$$name.log; exit 1; }; \
-	        grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$$name.log | sed "s/^/$$mode: /"; \
-	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
-	            VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$${name}_plain.txt VIEW_SLACKS_PROJECT=$(HANDOFF_LOGS)/port_slack_$$name.txt \
-	            $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/plain_$$name.log 2>&1 \
-	            || { tail -5 $(HANDOFF_LOGS)/plain_$$name.log; exit 1; }; \
-	        grep '^port slack' $(HANDOFF_LOGS)/plain_$$name.log | sed "s/^/$$mode: /" | tee -a $(HANDOFF_LOGS)/port_slack.txt; \
-	        view=pnc_$$name; [ $$mode != func ] || view=pnc_$$corner; \
-	        FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
-	            VIEW_SDC_OUT=$(HANDOFF_LOGS)/view_$$name.sdc VIEW_LIB=$(HANDOFF_DIR)/$$view.lib \
-	            $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$name.log 2>&1 \
-	            || { tail -5 $(HANDOFF_LOGS)/view_$$name.log; exit 1; }; \
+	    cp $(HANDOFF_SIGNOFF)/parasitics/$$parasitics.spef $(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
+	done
+
+	for grade in $(HANDOFF_GRADES); do \
+	    IFS=: read config run suffix <<< "$$grade"; \
+	    mkdir -p $(HANDOFF_DIR)/constraints$$suffix; \
+	    python3 flow/signed_grade.py $$config $$run $(HANDOFF_FLOW)/6_final.def > $(HANDOFF_LOGS)/modes$$suffix.txt; \
+	    for entry in $(HANDOFF_CORNERS); do \
+	        IFS=: read corner parasitics rc <<< "$$entry"; \
+	        spef=$(HANDOFF_DIR)/pnc_rc_$$rc.spef; \
+	        for pair in $$(tr ' ' : < $(HANDOFF_LOGS)/modes$$suffix.txt); do \
+	            IFS=: read mode sdc <<< "$$pair"; \
+	            name=$${mode}_$$corner$$suffix; plain=$(HANDOFF_DIR)/constraints$$suffix/pnc_$${mode}_$$corner.sdc; \
+	            FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$sdc \
+	                VIEW_SDC_OUT=$$plain VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$$name.txt \
+	                $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/constraints_$$name.log 2>&1 \
+	                || { tail -5 $(HANDOFF_LOGS)/constraints_$$name.log; exit 1; }; \
+	            grep '^mean register clock arrival' $(HANDOFF_LOGS)/constraints_$$name.log | sed "s/^/$$mode$$suffix: /"; \
+	            FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	                VIEW_SLACKS=$(HANDOFF_LOGS)/port_slack_$${name}_plain.txt VIEW_SLACKS_PROJECT=$(HANDOFF_LOGS)/port_slack_$$name.txt \
+	                $(PNR) flow/port_constraints.tcl > $(HANDOFF_LOGS)/plain_$$name.log 2>&1 \
+	                || { tail -5 $(HANDOFF_LOGS)/plain_$$name.log; exit 1; }; \
+	            grep '^port slack' $(HANDOFF_LOGS)/plain_$$name.log | sed "s/^/$$mode$$suffix: /" \
+	                | tee -a $(HANDOFF_LOGS)/port_slack$$suffix.txt; \
+	            [ -z "$$suffix" ] || continue; \
+	            view=pnc_$${mode}_$$corner; [ $$mode != func ] || view=pnc_$$corner; \
+	            FLOW_IN=$(HANDOFF_FLOW)/6_final.odb FLOW_SPEF=$$spef VIEW_CORNER=$$corner VIEW_SDC=$$plain \
+	                VIEW_SDC_OUT=$(HANDOFF_LOGS)/view_$$name.sdc VIEW_LIB=$(HANDOFF_DIR)/$$view.lib \
+	                $(PNR) flow/timing_view.tcl > $(HANDOFF_LOGS)/view_$$name.log 2>&1 \
+	                || { tail -5 $(HANDOFF_LOGS)/view_$$name.log; exit 1; }; \
+	        done; \
 	    done; \
 	done
 
-	python3 checks/power_grid.py $(HANDOFF_SIGNOFF) > $(HANDOFF_DIR)/power/grid_1p25x.txt \
-	    || { cat $(HANDOFF_DIR)/power/grid_1p25x.txt; exit 1; }
-	cp $(HANDOFF_SIGNOFF)/ir/*.csv $(HANDOFF_SIGNOFF)/ir/*.log $(HANDOFF_DIR)/power/workload_1x/
+	for grade in $(HANDOFF_GRADES); do \
+	    IFS=: read config run suffix <<< "$$grade"; \
+	    power=$(HANDOFF_DIR)/power$$suffix; \
+	    mkdir -p $$power/workload_1x; \
+	    python3 checks/power_grid.py $$run > $$power/grid_1p25x.txt || { cat $$power/grid_1p25x.txt; exit 1; }; \
+	    cp $$run/ir/*.csv $$run/ir/*.log $$power/workload_1x/; \
+	done
 
 	for file in $(HANDOFF_FILES); do \
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	! grep -H -m1 -E '^\s*source\s|-reference_pin' $(HANDOFF_DIR)/constraints/*.sdc
+	! grep -H -m1 -E '^\s*source\s|-reference_pin' $(HANDOFF_DIR)/constraints*/*.sdc
 	! grep -H -m1 -E '^set_(driving_cell|load|timing_derate|clock_uncertainty)\s' $(HANDOFF_LOGS)/view_*.sdc
 	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
 
