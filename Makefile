@@ -269,8 +269,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 # its configuration's name in runs/signoff.csv and keeps the other's rows.
 SIGNOFF_ARGS ?=
 
-# The two runs and the deck share the machine's 15 cores: 6 threads a run and 3 for the deck.
-SIGNOFF_THREADS ?= 6
+# The two runs and the deck share the machine's 15 cores. The deck works on one core whatever it is given
+# (26 minutes on release 3.0's GDS), so each run takes 7 threads and the deck 1.
+SIGNOFF_THREADS ?= 7
 
 ifndef MAKE_START
 MAKE_START := $(shell date +%s)

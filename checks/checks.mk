@@ -199,12 +199,14 @@ selftest-window-cases:
 # The kit's KLayout antenna rules on the final GDS. Sign-off's antenna check applies the technology LEF's
 # rules to the routed wires, and these rules read the drawn layers instead.
 ANTENNA_RULES_DIR = $(CHECKS_DIR)/antenna_rules
-ANTENNA_THREADS ?= 3
+ANTENNA_THREADS ?= 1
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The deck took 26 minutes on release 3.0's GDS, and beside two sign-off runs it is given three times that.
+ANTENNA_TIMEOUT ?= 4800
 check-antenna-rules:
 	@test -f $(FLOW_DIR)/6_final.gds || { echo "no final GDS in $(FLOW_DIR)"; exit 1; }
 	$(ANTENNA_PYTHON) checks/antenna_rules.py $(FLOW_DIR)/6_final.gds --out $(ANTENNA_RULES_DIR)/final \
-	    --threads $(ANTENNA_THREADS)
+	    --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
 
 # Each script draws a small GDS whose markers the rules must find. A run that ends without its report
 # does not pass a case.
