@@ -270,7 +270,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 SIGNOFF_ARGS ?=
 
 # The two runs and the deck share the machine's 15 cores. The deck works on one core whatever it is given
-# (26 minutes on release 3.0's GDS), so each run takes 7 threads and the deck 1.
+# (26 to 29 minutes on release 3.0's GDS), so each run takes 7 threads and the deck 1.
 SIGNOFF_THREADS ?= 7
 
 ifndef MAKE_START

@@ -201,7 +201,7 @@ selftest-window-cases:
 ANTENNA_RULES_DIR = $(CHECKS_DIR)/antenna_rules
 ANTENNA_THREADS ?= 1
 ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# The deck took 26 minutes on release 3.0's GDS, and beside two sign-off runs it is given three times that.
+# The deck took 26 to 29 minutes on release 3.0's GDS, and beside two sign-off runs it is given 80.
 ANTENNA_TIMEOUT ?= 4800
 check-antenna-rules:
 	@test -f $(FLOW_DIR)/6_final.gds || { echo "no final GDS in $(FLOW_DIR)"; exit 1; }
