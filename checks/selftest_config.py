@@ -25,11 +25,11 @@ def main():
     included = tomllib.loads(text).get("include", [])
     included = [included] if isinstance(included, str) else included
     limits = [name for name in included if name.endswith(".limits.toml")]
-    shared = [name for name in included if name not in limits]
-    if shared:
+    common = [name for name in included if name not in limits]
+    if common:
         text = re.sub(r"^include = .*\n", "include = [%s]\n" % ", ".join('"%s"' % name for name in limits),
                       text, count=1, flags=re.MULTILINE)
-        for name in shared:
+        for name in common:
             with open(name) as handle:
                 text += "\n" + handle.read()
     power = re.search(r"^\[power\]\n(?:(?!\[).*\n)*", text, re.MULTILINE)
