@@ -419,3 +419,82 @@ the same way, and five cases were found (R3.0-1 to R3.0-5).
      - the specification (Floorplan): 997,439 um2 of cells placed (run
        77), die 1,746.72 by 2,445.66 um, and the floorplan check's 52.1%
        at placement on it (run 78), within one point
+
+Release 3.1's plan, release 3.0 laid out again with spare cells and its
+one GDS signed off at 150 and 135 MHz, was reviewed in the same way, for
+faults in the flow, in the sign-off, at mode changes and in a later
+metal-only fix, and six cases were found (R3.1-1 to R3.1-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3.1-1
+     - With the groups kept out of the macro channels and the north
+       strip, a capture register at the west end of a west-column channel
+       would be 500 to 800 um from the nearest spare, and a 1x spare
+       driving that much wire breaks the 0.5 ns transition limit. The
+       grid's spacing had been taken as a diagonal, where wire runs
+       rectilinear.
+     - serious
+     - Small groups stand about every 220 um along each macro channel and
+       north strip, beside the weight macro and between neighbouring north
+       interfaces. The specification derives a rectilinear bound of
+       240 um from any cell to a spare inverter, NAND, NOR, multiplexer
+       and flop, and the floorplan check fails beyond it.
+     - the floorplan check on every placement (farthest cell 223 um, run
+       92) and its bad input with the multiplexers of one channel's groups
+       removed (``spares_channel_without_mux``), in CI
+   * - R3.1-2
+     - Spare flops with a tied clock would stand as unclocked registers,
+       with unconstrained data and scan pins, and fail CI's endpoint check
+       at placement.
+     - serious
+     - Spare flops are clocked from the ungated ``clk`` net, reset by the
+       core reset, take their own output as data and hold their state in
+       every mode.
+     - CI's endpoint check, the early sign-off run and the placed
+       netlist's equivalence, read on the first placement with spares
+       (run 89, runs record Layout of release 3.1), and sign-off's
+       constrained and gate-level checks at both grades
+   * - R3.1-3
+     - A used spare flop could not be clocked, reset or scanned by a
+       metal-only fix, because those nets are buffered to a fanout of
+       eight and a fix can add no buffer, and a spare kept off the chains
+       would need an exemption from the scan check.
+     - serious
+     - Spare flops are stitched into the eight chains when they are made
+       and hold their clock, reset and scan-enable loads from the start,
+       so a fix rewires only data and output.
+     - the scan check (eight chains of 1,035 to 1,036 flops with 161
+       spares among them), the scan shift simulation on the final
+       netlist, sign-off's fanout check, and the spare report's clock
+       leaf, reset net and chain slot of every spare flop
+   * - R3.1-4
+     - No antenna diode among the spares, so an antenna on a long new wire
+       of a metal-only fix could only be mended by a layer change.
+     - minor
+     - Every group holds antenna diodes (two in a full group, one in a
+       small one).
+     - the spare report's cells by group; sign-off's antenna check and
+       the kit's antenna rules on a later fix
+   * - R3.1-5
+     - Signing off twice would more than double ``make signoff``.
+     - minor
+     - Both configurations and the kit's antenna rules run side by side,
+       7 + 7 + 1 threads, and the wall time is printed and recorded.
+     - the release run's record (runs record Release 3.1)
+   * - R3.1-6
+     - The twiddle change edits the model's folder, which the plan had
+       called unchanged.
+     - minor
+     - The plan names the table generator as changed, and the model's
+       folder is not locked.
+     - the model's CI step, which fails when the committed tables or
+       either configuration's exclusion differ from the generator's
+       output (runs record Twiddle tables without the unread words)

@@ -45,6 +45,14 @@ unit from a synthesis that keeps every module (``make unit-cells``,
 same command's figures for release 2.0's RTL (commit 7722752) and the
 first estimate, which was made for 256 points.
 
+Release 3.1's twiddle tables build only the words that the multipliers
+address (FFT engine arithmetic). Kept as modules, the three tables fall
+from 1,615 to 1,042 logic cells, and all units from 48,647 to 47,832. The
+flat netlist, which is laid out, gives 47,700 logic cells, 49,058 with
+buffers and ties, and 8,125 flops, so the saving does not show there
+(runs record Twiddle tables without the unread words). The table below
+keeps release 3.0's figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -419,9 +427,12 @@ product with a 16-bit factor in which 16,384 is 1.0::
                 sat16((vI*WQ + vQ*WI + 8192) >> 14))
 
 Each of the three twiddle levels (*M* = 256, 64 and 16) reads its factors
-from a table (``pnc_twiddle_rom``) of 3*M*/4 entries, 192, 48 and 12,
-which covers every exponent *n*(*h* + 2*g*). The table's output is
-registered.
+from a table (``pnc_twiddle_rom``) indexed by the exponent *n*(*h* + 2*g*),
+which ranges up to 3*M*/4 - 1. Only the exponents *n* times *k*, with
+*n* below *M*/4 and *k* up to 3, are ever read: 127, 31 and 7 of the
+192, 48 and 12 words. The table holds those words alone, and every other
+exponent falls to a don't-care default that synthesis need not build. The
+table's output is registered.
 
 An inverse pass swaps I and Q of every input sample, runs the forward
 recursion with the inverse scale, and swaps I and Q of every output
@@ -821,6 +832,96 @@ core the supply taps stand at x = 115.32, 415.32, 815.32, 1,115.32 and
 1,415.32 um for ``VDD`` and 265.32, 665.32, 965.32, 1,265.32 and
 1,665.32 um for ``VSS``.
 
+Spare cells
+-----------
+
+Spare gates and flops stand in the base layers over the whole
+standard-cell area, so that a logic fix after the base layers are made
+can be wired to spares a short way off in the metal layers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Count
+     - Area
+   * - full
+     - two inverters, two 2-input NANDs, two 2-input NORs, a 2-input AND
+       and OR, an XOR and an XNOR, a 2-to-1 multiplexer, an AND-OR-invert
+       (``a21oi``) and an OR-AND-invert (``o21ai``), a 3-input NAND, a 4x
+       buffer, two scan flops (``sdfrbpq_1``), two antenna diodes, a
+       tie-high and a tie-low cell
+     - 21 cells
+     - 299.4 um2
+   * - small
+     - two inverters, a NAND, a NOR, a multiplexer, a 4x buffer, a scan
+       flop, an antenna diode, a tie-high and a tie-low cell
+     - 10 cells
+     - 141.5 um2
+
+Every standard cell must lie within 240 um of wire, measured rectilinear,
+of a spare inverter, NAND, NOR, multiplexer and flop, and the floorplan
+check fails on any cell farther away. The groups stand about 220 um apart
+(below), so a cell is at most 104 + 107 = 211 um from the middle of the
+nearest group. A full group's cells fill about 42 um of each of two rows,
+so a spare of a given kind may stand up to 21 um from the group's middle,
+and legalization moves a group by a few microns, which gives 240 um. The
+weakest spare sets the bound on that distance. A 1x inverter reaches the
+0.5 ns transition limit at 79 fF at the slow corner, and a fix wire out
+to a cell 240 um away and back, at about 0.14 fF a micron, takes about
+67 fF, which leaves room for two or three pins.
+
+Full groups stand in the open rows of the centre column and the south
+band, one in each tile of a grid of 8 by 11 tiles over the core (208.26
+by 214.77 um). A group stands at the middle of its tile's open rows, so
+it reaches the tile's corners within 104 + 107 = 211 um. Where the first
+placement filled a tile's open rows beyond 60%, which is the placement
+density that the placer aims at, the tile is split across its longer
+side and holds two groups, so that the groups are denser where the logic
+is dense. The west and east columns leave only their channels, so each
+channel between two macros, and the north strip above each column, holds
+a small group about every 220 um along its centre line: three in each of
+the west column's four channels and its north strip, two in each of the
+history banks' two channels and their north strip, and one beside the
+weight macro's west edge. One more small group stands in the north strip
+midway between each two neighbouring north interfaces' pins (``out_*``,
+``wd_*``, ``smp_ref_*`` and ``smp_beat_*``), between their port-register
+blocks. On the centre
+line a small group is 41 um from either pin edge of an 80 um pair
+channel and 64 um in the delay pair's, clear of the rows next to the
+pins where the capture registers stand. That is within 50 um of the pins
+in the 80 um channels, which have no row farther away.
+
+Release 3.1's layout holds 68 full and 25 small groups, 1,678 cells of
+23,917 um2, which is 0.61% of the core, and places at 52.8%. The
+farthest cell from a spare is 223 um (inverter), 220 um (NAND), 212 um
+(NOR), 213 um (multiplexer) and 205 um (flop).
+
+Every input of a spare gate is tied to its group's tie-low cell, and
+every output is left open. The gates and ties are marked dont_touch, so
+no repair resizes or removes them. The tie-high cell is left for a fix
+that needs a constant one. A spare flop is a scan flop of the kind that
+synthesis maps to. Its clock is the ungated ``clk`` net, so the tree
+builder gives it a leaf of the ungated tree, its reset is the core reset
+that the ungated registers take, its data input is its own output, and
+it is stitched into one of the eight chains. It therefore holds its reset
+value in every mode, is tested by scan and adds no unconstrained
+endpoint, and a fix rewires only its data input and output, because a
+metal-only fix can add no buffer to a full clock, reset or scan enable
+net. The spare flops are not marked dont_touch, since the tree builder
+will not clock a fixed sink, and the repair may size them. The diodes
+give a metal-only fix a way to mend an antenna on a long new wire.
+
+Each spare's name starts with ``spare_x``\ *X*\ ``y``\ *Y*, where *X*
+and *Y* are its group's planned place in whole microns, followed by the
+cell and its index (``spare_x0402y2155_mux2_1_0``). The groups are made by
+a flow stage after the first global placement, before the chains are
+stitched and the tree is built. The stage finds the macro columns, their
+channels and the open rows from the database. The groups hold their
+places through the timing-driven placement and are legalized with the
+other cells.
+
 Power grid
 ----------
 
@@ -1049,3 +1150,22 @@ No stage was added, so the latency stays within the bound of its table
 The outline is derived from the placed 256-point design (Floorplan), so
 the allowance of 3% more cell area that release 2.0 had in its kept
 outline no longer applies.
+
+Speed grades
+~~~~~~~~~~~~
+
+The layout is built and repaired at 150 MHz, and the same database,
+netlist, parasitics and GDS are signed off again at 135 MHz (7.407 ns),
+the requirements' own grade at 45 MSa/s. At 135 MHz ``clk`` in ``func``
+and ``bist`` carries 3% setup uncertainty (0.222 ns) and 50 ps for hold,
+``reg_clk`` stays at 50 MHz and ``shift`` at 25 MHz, the port budgets
+keep their figures in ns, the resets and test ports take 40% of the
+period (2.963 ns), and each crossing is bounded by one core period
+(7.407 ns). No 135 MHz constraint is harder than its 150 MHz one but the
+setup uncertainty, which grows by 0.022 ns against 0.740 ns of period, so
+setup slack at 135 MHz is expected near the 150 MHz figure plus 0.72 ns,
+and hold, which depends on neither, equal to it. Power over the
+workload's full-duty window scales with the clock, about 109 mW at
+135 MHz against 121 mW at 150 MHz, so the grid sized for 150 MHz keeps
+more margin at 135 MHz. The self-test drop is analysed at 150 MHz, the
+larger load.

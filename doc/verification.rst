@@ -9,7 +9,9 @@ drives the ports from those files and compares every output sample. The
 testbench is written from the specification and the interface document,
 and runs the same in Verilator and in the four-state simulator. It takes
 its clock period from ``+period_ns``, and the sign-off command gives every
-run 6.667 ns, on the RTL and on the netlists alike.
+run the period of its configuration's design description, on the RTL and
+on the netlists alike: 6.667 ns at the 150 MHz grade and 7.407 ns at the
+135 MHz grade. The testbench and the cases are the same at both grades.
 
 The testbench and the cases are made for the transform length of the
 design, 256 points (``LOG2_LEN`` = 8). A block then brings 192 new samples
@@ -348,8 +350,9 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
 Results
 -------
 
-The figures below are those of the sign-off command on the release RTL
-at 256 points (run 85, and again in the release run 86). The bench check
+The figures below are those of the sign-off command on release 3.0's RTL
+at 256 points (run 85, and again in the release run 86), and release
+3.1's RTL gave the same (run 88). The bench check
 took 302 s with its build, and the twelve runs about 5 s of simulation.
 Every run also passes on the synthesized and the final netlist, from
 three random starts and from all ones (sign-off's gate-level check).
@@ -376,15 +379,16 @@ three random starts and from all ones (sign-off's gate-level check).
      - 14 of 20
      - 20 of 20
 
-Coverage leaves out the twiddle words that the multiplier never
-addresses: it reads exponent *n* times *k* for *n* below a quarter of the
-block and *k* up to 3, so 87 of the 252 words of the three tables at 256
-points, and the tables' defaults, can never be read. The table generator
-writes the exclusion (``model/gen_twiddle_rom.py --coverage-exclusions
-8``), and ``make ci-model`` fails if the configuration's copy differs.
-Without it the runs reached 93.4% of lines and 87.7% of branches (run
-83). The one point left is the reference CORDIC's ``default`` arm of its
-angle table. The twelve runs reach the same coverage and mutant figures
+The twiddle tables hold only the words that the multiplier addresses
+(exponent *n* times *k* for *n* below a quarter of the block and *k* up to
+3), and every other exponent falls to a don't-care default, which can
+never be read. Coverage leaves out those three defaults. The table
+generator writes the exclusion (``model/gen_twiddle_rom.py
+--coverage-exclusions 8``), and ``make ci-model`` fails if either
+configuration's copy differs. Release 3.0's tables still held 87 unread
+words, which its exclusion listed; release 3.1 reaches the same figures
+with the defaults alone left out (run 88). The one point left is the
+reference CORDIC's ``default`` arm of its angle table. The twelve runs reach the same coverage and mutant figures
 without the drain run. Mutants are drawn over the whole design.
 
 Surviving mutants
