@@ -48,7 +48,7 @@ first estimate, which was made for 256 points.
 Release 3.1's twiddle tables build only the words that the multipliers
 address (FFT engine arithmetic). Kept as modules, the three tables fall
 from 1,615 to 1,042 logic cells, and all units from 48,647 to 47,832. The
-flat netlist, which is laid out, gives 47,700 logic cells, 49,058 with
+flat netlist, which is laid out, gives 47,700 logic cells, 49,045 with
 buffers and ties, and 8,125 flops, so the saving does not show there
 (runs record Twiddle tables without the unread words). The table below
 keeps release 3.0's figures.

@@ -900,3 +900,73 @@ and fill.
      - 0
      - 1,040,226
      - release_3_0.rst
+   * - 88
+     - release 3.1 RTL (twiddle tables without their unread words): synthesis flat and by unit, and ``make ci-function``
+     - synthesis; bench, coverage and mutants passed on the RTL
+     - -1.33 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     - twiddle_tables.rst
+   * - 89
+     - first placement with spare cells (90 groups), CI's placed steps
+     - global route: one edge over at 104%; endpoint, floorplan, equivalence and early checks passed
+     - +0.81
+     - 0.00
+     -
+     - 1
+     -
+     -
+     - release_3_1_layout.rst
+   * - 90
+     - one small group more between each two north interfaces (93 groups)
+     - global route: four edges over at 105% at the level 1 twiddle table
+     - +0.80
+     - 0.00
+     -
+     - 4
+     -
+     -
+     - release_3_1_layout.rst
+   * - 91
+     - timing-driven placement without ``-skip_io``, with the routability mode; full reroute after the repair
+     - sign-off at 150 MHz failed the transition check: nine pins at 0.564 ns behind a tie cell
+     - +0.98
+     - 0.00
+     -
+     - 0
+     - 0
+     -
+     - release_3_1_layout.rst
+   * - 92
+     - tie cells' nets kept out of the placement's repair: the release layout, signed off at 150 MHz in the working tree
+     - every check passed up to the deck, then the run was ended by the machine's memory limit while a second clone ran
+     - +0.568
+     - 0.00
+     - +0.118
+     - 0
+     -
+     - 1,066,760
+     - release_3_1_layout.rst
+   * - 93
+     - run 92's layout at 135 MHz, with the kit's antenna rules
+     - as run 92; antenna rules 0 markers in 28.3 minutes
+     - +1.286
+     - 0.00
+     - +0.118
+     - 0
+     -
+     - 1,066,760
+     - release_3_1.rst
+   * - 94
+     - the 135 MHz configuration and the antenna rules on release 3.0's layout (commit bff7098's build)
+     - design, bench and timing passed at 7.407 ns; antenna rules 0 markers
+     - +1.290
+     - 0.00
+     - +0.109
+     -
+     -
+     - 1,040,226
+     - grades_on_release_3_0.rst
