@@ -180,7 +180,22 @@ placement is in effect, so every unit gains about 0.25 ns.
 Clock tree and hold
 -------------------
 
-SKEW
+The tree is built on release 3.0's settings for 8,286 register sinks,
+161 of them spare flops on the ungated ``clk`` net. The builder's own
+tree held 176.3 ps against its 100 ps limit (release 3.0: 165.7 ps).
+Routed and extracted, the registers spread over 226 ps at the slow corner
+and 171 ps at the typical one (release 3.0: 217 and 141 ps, project's
+clock check on run 95's parasitics), so the aim of 150 ps is again not
+met and the check's limit of 300 ps is. The macros' clock pins lead the
+register mean by 0.754 to 0.996 ns at the slow corner, inside the 0.6 to
+1.0 ns that the check holds. Release 3.0's cause, the builder's own skew
+carried into the routed tree, was not traced again on this layout.
+
+The hold repair gives every mode the same 0.1 ns margin, as in release
+3.0. The ``func`` round touched 3,841 nets, ``bist`` needed none, and the
+``shift`` round took the flow's shift hold from +0.033 to +0.135 ns.
+Sign-off read +0.136 ns in ``func`` and ``bist`` and +0.118 ns in
+``shift`` at the fast corner (run 95).
 
 Stages
 ------
