@@ -54,9 +54,10 @@ rather than between them. The farthest cells are a reference CORDIC
 register at 223 um from an inverter and a level 5 delay line register at
 213 um from a multiplexer, within the specification's 240 um.
 
-The spare report (``flow/spare_report.py``) lists each group with its
-place and cells, and each spare flop with its clock leaf, reset net and
-chain slot, which is where a metal-only fix starts. Its map of the final
+The spare report (``runs/spare_report.txt``, written by
+``flow/spare_report.py`` from run 95's final DEF) lists each group with
+its place and cells, and each spare flop with its clock leaf, reset net
+and chain slot, which is where a metal-only fix starts. Its map of the final
 layout, 100 um a character, north up (``F`` a full group, ``s`` a small
 group, ``#`` a macro)::
 

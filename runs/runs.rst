@@ -970,3 +970,23 @@ and fill.
      -
      - 1,040,226
      - grades_on_release_3_0.rst
+   * - 95
+     - release 3.1: ``make signoff`` with ``--record`` from a fresh clone of commit a703457, both grades and the antenna rules
+     - sign-off passed at 150 and 135 MHz, own checks passed, antenna rules 0 markers, figures recorded (81 min)
+     - +0.568 (135 MHz: +1.286)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_1.rst
+   * - 96
+     - release bars of both grades on run 95's build, and ``make handoff``
+     - sign-off passed at release at both grades; views built
+     - +0.568 (135 MHz: +1.286)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_1.rst
