@@ -8,84 +8,88 @@ clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views are those of release 3.0, the 256-point derivative at 150 MHz.
-They are written from release 3.0's final database and come with that
-layout's whole sign-off, made with ``make signoff`` from a fresh clone of
-the release commit bff7098 (run 86, final DEF SHA-256
-``649bb2dc...``), and the release bars of the sign-off command passed on
-that build (run 87). Sign-off's worst setup slack is +0.572 ns in the
-``func`` and ``bist`` modes at the slow corner and +17.57 ns in
-``shift``, and its worst hold slack at the fast corner is +0.124 ns in
-``func`` and ``bist`` and +0.109 ns in ``shift`` (run 86).
+The views are those of release 3.1, signed off at two speed grades on
+one layout: 150 MHz (``clk`` at 6.667 ns, 50 MSa/s) and 135 MHz (``clk``
+at 7.407 ns, 45 MSa/s, the requirements' own grade). They are written from
+release 3.1's final database and come with that layout's whole sign-off
+at both grades, made with ``make signoff`` from a fresh clone of the
+release commit a703457 (run 95, final DEF SHA-256 ``96420d57...``), and
+the release bars of the sign-off command passed for both grades on that
+build (run 96). Sign-off's worst setup slack in the ``func`` and ``bist``
+modes at the slow corner is +0.568 ns at 150 MHz and +1.286 ns at
+135 MHz, and +15.05 ns in ``shift`` at both. The worst hold slack at the
+fast corner is +0.136 ns in ``func`` and ``bist`` and +0.118 ns in
+``shift``, the same at both grades.
 
-Release 3.0 takes samples at 50 MSa/s on a core clock ``clk`` of 150 MHz,
-as release 2.0 does, and transforms 256-point blocks where release 2.0
-transformed 128-point ones. It keeps release 2.0's ports, pin order and
-pin edges. Release 2.0, the 128-point part, is commit 7722752, and
-release 1.2, the 135 MHz part, is commit f41e614; ``make signoff``
-rebuilds and signs off either from its commit.
+A top that runs the block at one grade takes that grade's constraints
+and grid figures. Everything else, the GDS, abstract, netlists,
+parasitics and timing views, is the layout's and serves both. Release 3.0,
+the 150 MHz part without spares, is commit bff7098, release 2.0, the
+128-point part, is commit 7722752, and release 1.2, the 128-point part at
+135 MHz, is commit f41e614; ``make signoff`` rebuilds and signs off each
+from its commit.
 
-``make handoff`` writes the views into ``build/handoff``. It refuses a
-sign-off run whose recorded final DEF differs from the one the views are
-written from, and it fails when any file of the table below is missing or
-empty.
+``make handoff`` writes the views into ``build/handoff``. It refuses
+either grade's sign-off run if its recorded final DEF differs from the one
+the views are written from, or if its constraint files differ from the
+committed ones, and it fails when any file of the table below is missing
+or empty.
 
-Changes from release 2.0
+Changes from release 3.0
 ------------------------
 
-The ports and their protocols are unchanged. A top built for release 2.0
-needs the new outline, pin positions and views, and its software must
-load 256 weights.
+The ports, their protocols, the outline, the pins and the supply taps
+are release 3.0's. A top built for release 3.0 needs only the new
+netlists, parasitics and timing views, and may take the 135 MHz grade's
+constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0
      - Release 3.0
-   * - transform length, ``LOG2_LEN``
-     - 128 points, 7
-     - 256 points, 8
-   * - overlap and new samples a block
-     - 32 and 96 samples
-     - 64 and 192 samples
-   * - deskew window (range bins aligned around the window delay)
-     - 16 samples
-     - 32 samples
-   * - weights in use (``WEIGHT[m]``)
-     - *m* = 0 to 127
-     - *m* = 0 to 255; the weights have no reset, so all 256 must be
-       written
-   * - ``ID``
-     - 0x504E_4301
-     - 0x504E_4302
-   * - ``LENGTH`` (0x00B)
-     - reserved, reads 0
-     - read-only, bits 3:0 ``LOG2_LEN`` (8)
-   * - latency, last input to first output of a block
-     - 611 cycles at most (603 measured)
-     - 1,155 cycles at most (1,148 measured), against 1,200
-   * - ``clk``, sample rate, port budgets
-     - 6.667 ns, 50 MSa/s, 2.96, 3.70, 3.33 and 9.0 ns
-     - unchanged
-   * - outline
-     - 1,693.44 by 2,370.06 um
-     - 1,746.72 by 2,445.66 um
-   * - pins
-     - north pins over the 1,693 um edge, west pins beside the south band
-     - same order and edges; north pins spread over the wider edge, west
-       pins beside the taller south band (``pnc_pins.csv``)
-   * - supply taps
-     - 2 um wide; ``VSS`` at 265.32, 565.32, 965.32, 1,265.32 and
-       1,565.32 um
-     - 3 um wide; ``VSS`` at 265.32, 665.32, 965.32, 1,265.32 and
-       1,665.32 um; ``VDD`` unchanged
+     - Release 3.1
+   * - speed grades signed off
+     - 150 MHz
+     - 150 MHz and 135 MHz on the one layout
+   * - spare cells
+     - none
+     - 68 full and 25 small groups, 1,678 cells (below)
+   * - scan chains
+     - 1,015 to 1,016 flops
+     - 1,035 to 1,036 flops, the 161 spare flops among them
    * - power at the peak load (full-duty window)
-     - 110.6 mW, measured again (run 80)
      - 120.8 mW
+     - 123.5 mW at 150 MHz, 111.2 mW at 135 MHz
    * - netlists, parasitics, timing arcs
-     - release 2.0's layout
-     - new layout, timed at 6.667 ns
+     - release 3.0's layout
+     - new layout
+   * - constraints
+     - 150 MHz
+     - ``constraints/`` at 150 MHz, ``constraints_135/`` at 135 MHz
+
+Spare cells
+-----------
+
+Spare groups stand in free rows over the whole standard-cell area, so
+that a logic fix after the base layers are made can be wired in metal
+alone. A full group holds two inverters, two NAND2, two NOR2, an AND2, an
+OR2, an XOR2, an XNOR2, a MUX2, an ``a21oi``, an ``o21ai``, a NAND3, a
+``buf_4``, two scan flops, two antenna diodes and a tie-high and a tie-low
+cell. A small group, in the macro channels, the north strip and beside
+the weight macro, holds two inverters, a NAND2, a NOR2, a MUX2, a
+``buf_4``, a scan flop, a diode and the two ties. Every cell lies within
+240 um of wire of a spare inverter, NAND, NOR, multiplexer and flop.
+
+Every spare's name starts with ``spare_x``\ *X*\ ``y``\ *Y*, its group's
+place in microns. Spare gates have their inputs on the group's tie-low
+cell and their outputs open, and are marked dont_touch. Spare flops are
+clocked from leaves of the ungated ``clk`` tree, reset by the core reset,
+hold their own output and sit in the scan chains, so a fix rewires only
+their data input and output. The netlists carry the spares like any
+other cell, and the equivalence and scan checks pass with them in place.
+``flow/spare_report.py`` lists each group and each spare flop's clock
+leaf, reset net and chain slot from the final DEF.
 
 Views
 -----
@@ -115,12 +119,16 @@ Views
      - parasitics that sign-off timed at the slow, typical and fast corner
    * - ``constraints/pnc_MODE_CORNER.sdc``
      - constraints of the modes ``func``, ``bist`` and ``shift`` at each
-       corner, in plain SDC
-   * - ``power/grid_1p25x.txt``
+       corner, in plain SDC, at 150 MHz
+   * - ``constraints_135/pnc_MODE_CORNER.sdc``
+     - the same at 135 MHz
+   * - ``power/grid_1p25x.txt``, ``power_135/grid_1p25x.txt``
      - static drop and current density at 1.25 times the workload's power
-   * - ``power/workload_1x/``
+       at 150 and 135 MHz
+   * - ``power/workload_1x/``, ``power_135/workload_1x/``
      - sign-off's drop at every supply pin and current in every supply
-       wire and via at the workload's power, with its summary of each rail
+       wire and via at each grade's workload power, with its summary of
+       each rail
 
 Netlists
 --------
@@ -191,24 +199,39 @@ edge (y 0 to 2 um).
      - 265.32, 665.32, 965.32, 1,265.32, 1,665.32
 
 The specification allows the taps up to 70% of the TopMetal2 DC limit at
-1.25 times the peak load, the workload's full-duty stream window.
-``power/grid_1p25x.txt`` gives the worst use of each layer and via of
-each rail at that power. Sign-off's drop analysis on the window
-(120.8 mW, 100.6 mA a rail, run 86) times 1.25 puts the taps at up to
-57.9% on ``VDD`` and 60.5% on ``VSS`` (29.0 mA in a tap), and every other
-supply wire and via of the block at or below 34.6%.
+1.25 times the peak load, the workload's full-duty stream window at the
+grade's clock. ``power/grid_1p25x.txt`` and ``power_135/grid_1p25x.txt``
+give the worst use of each layer and via of each rail at that power.
+The grid was sized for the 150 MHz peak, the larger one.
 
-The block is analysed with its taps as ideal sources, so the drop of the
-top's grid up to the taps adds to the block's own. The specification
-allows 24 mV (2% of 1.2 V) in all at 1.25 times the peak load. The
-block's own worst drop at that power is 13.6 mV on ``VDD`` and 15.0 mV
-on ``VSS`` (run 86), so the top's grid may drop at most 10.4 mV on
-``VDD`` and 9.0 mV on ``VSS`` at the block's taps while it delivers
-125.8 mA a rail. Drop and current are also analysed at 1.25 times the
-activity of the memory self-test, which accesses all 13 macros in every
-cycle and takes 75.4 mW: the block's own drop is then 11.4 mV on ``VDD``
-and 11.9 mV on ``VSS``, and a tap carries up to 38.4% of its limit (run
-86, typical corner). The workload's window is the larger load.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 95)
+     - 150 MHz
+     - 135 MHz
+   * - power over the full-duty window
+     - 123.5 mW
+     - 111.2 mW
+   * - worst tap at 1.25 times, ``VDD`` and ``VSS``
+     - 59.4% and 61.8% (29.7 mA)
+     - 53.5% and 55.6% (26.7 mA)
+   * - block's own drop at 1.25 times, ``VDD`` and ``VSS``
+     - 13.5 and 16.5 mV
+     - 12.2 and 14.8 mV
+   * - drop left to the top's grid, ``VDD`` and ``VSS``
+     - 10.5 and 7.5 mV
+     - 11.8 and 9.2 mV
+
+Every other supply wire and via of the block stays at or below 34.5% at
+150 MHz (the ``VSS`` Metal1 rails). The block is analysed with its taps
+as ideal sources, so the drop of the top's grid up to the taps adds to the
+block's own, within 24 mV (2% of 1.2 V) in all at 1.25 times the peak
+load. Drop and current are also analysed at 1.25 times the activity of
+the memory self-test at 150 MHz, which accesses all 13 macros in every
+cycle and takes 77.7 mW: the block's own drop is then 11.3 mV on ``VDD``
+and 12.2 mV on ``VSS``, and a tap carries up to 39.5% of its limit (run
+95, typical corner).
 
 Clocks and resets
 -----------------
@@ -220,7 +243,8 @@ Clocks and resets
      - Period
      - Domain
    * - ``clk``
-     - 6.667 ns (150 MHz), 40 ns (25 MHz) in scan shift
+     - 6.667 ns (150 MHz) or 7.407 ns (135 MHz), 40 ns (25 MHz) in scan
+       shift at both grades
      - everything but the register port's handshake
    * - ``reg_clk``
      - 20 ns (50 MHz), asynchronous to ``clk``
@@ -233,10 +257,10 @@ Clocks and resets
      - asynchronous
      - register port reset, active low
 
-The block is signed off with ``clk`` at 6.667 ns in the ``func`` and
-``bist`` modes, so the top's clock must give it a period of at least
-6.667 ns. One sample is taken every three cycles, 50 MSa/s at that
-period.
+The block is signed off with ``clk`` at 6.667 ns and at 7.407 ns in the
+``func`` and ``bist`` modes, so the top's clock must give it a period of
+at least 6.667 ns. One sample is taken every three cycles, 50 MSa/s at
+150 MHz and 45 MSa/s at 135 MHz.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on its own clock. A core reset also clears the register
@@ -255,23 +279,24 @@ port budgets start from.
      - ``clk`` (ns)
      - ``reg_clk`` (ns)
    * - slow
-     - 1.891
-     - 1.012
+     - 1.896
+     - 0.875
    * - typical
-     - 1.210
-     - 0.637
+     - 1.216
+     - 0.557
    * - fast
-     - 0.811
-     - 0.427
+     - 0.822
+     - 0.380
 
 These are the values in the hand-off's constraints of the ``func`` mode,
-measured on the release layout with run 86's parasitics; ``clk`` arrives
-within 0.4 ps of them in the ``bist`` and ``shift`` modes. The project's
-clock check read 1.891 and 1.210 ns for ``clk`` at the slow and typical
-corners, with the registers spread over 217 and 141 ps. The macros' clock
-pins are fed from the same tree, ahead of the registers by the advance
-that the specification derives (Timing budget), 0.76 to 0.90 ns at the
-slow corner (run 86), and need nothing from the top.
+measured on the release layout with run 95's parasitics, and the same at
+both grades; ``clk`` arrives within 1.2 ps of them in the ``bist`` and
+``shift`` modes. The project's clock check read 1.899 and 1.218 ns for
+``clk`` at the slow and typical corners, with the registers spread over
+226 and 171 ps. The macros' clock pins are fed from the same tree, ahead
+of the registers by the advance that the specification derives (Timing
+budget), 0.75 to 1.00 ns at the slow corner (run 95), and need nothing
+from the top.
 
 Port timing
 -----------
@@ -279,9 +304,9 @@ Port timing
 Every port is sampled or driven by a register next to its pin. The budgets
 below are the time that the top may spend outside the block, counted from
 the mean register clock arrival of the port's clock. Every minimum is 0.
-The budgets of the data ports are release 1.2's in ns, because the
-neighbours' delays do not shrink with the block's clock, and those of the
-resets and test ports are 40% of the period.
+The budgets of the data ports are the same in ns at both grades, because
+the neighbours' delays do not shrink with the block's clock, and those of
+the resets and test ports are 40% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +330,8 @@ resets and test ports are 40% of the period.
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``bist_mode``,
        ``scan_out``, ``bist_done``, ``bist_fail``
      - ``clk``
-     - 2.667
-     - 2.667
+     - 2.667 (2.963 at 135 MHz)
+     - 2.667 (2.963 at 135 MHz)
    * - ``rp_req``, ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_ack``,
        ``rp_rdata``
      - ``reg_clk``
@@ -334,15 +359,19 @@ this costs about 5% of the mean arrival. On an output the change depends
 on the port's register and can be negative, which fits a credit for the
 part of the tree that this register shares with the reference register.
 ``make handoff`` times every port path under both in each mode and
-corner. On the release layout with run 86's parasitics, the plain files
+corner. On the release layout with run 95's parasitics, the plain files
 change the port slack as below, with each range taken over the three
-modes and over setup and hold. Every port path keeps positive slack under
-both. The worst under the project's constraints is +1.100 ns for input
-setup (``func`` and ``bist``, slow corner), +1.572 ns for output setup
-(``bist``, slow corner) and +0.108 ns for hold (``shift`` mode, fast
-corner, input), and +1.194, +1.600 and +0.149 ns on the same paths with
-the plain files. Release 2.0's were +0.899, +1.166 and +0.053 ns under
-the project's constraints.
+modes and over setup and hold, the same at both grades. Every port path
+keeps positive slack under both. At 150 MHz the worst under the project's
+constraints is +0.729 ns for input setup (``out_ready``, ``func`` and
+``bist``, slow corner), +1.359 ns for output setup (slow corner) and
++0.115 ns for hold (``shift`` mode, fast corner, input), and +0.824,
++1.388 and +0.156 ns on the same paths with the plain files. At 135 MHz
+the setup figures are +1.447 and +2.077 ns, and hold is the same.
+Release 3.0's were +1.100, +1.572 and +0.108 ns at 150 MHz. ``out_ready``
+now reaches the output registers' enables through a chain of six 8x
+buffers that the placement's repair built, which costs it about 0.37 ns
+against release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -352,18 +381,18 @@ the project's constraints.
      - Typical (ns)
      - Fast (ns)
    * - inputs
-     - +0.048 to +0.094
-     - +0.031 to +0.060
-     - +0.021 to +0.041
+     - +0.044 to +0.095
+     - +0.028 to +0.061
+     - +0.019 to +0.041
    * - outputs
-     - -0.057 to +0.028
-     - -0.026 to +0.017
-     - -0.023 to +0.011
+     - -0.051 to +0.029
+     - -0.028 to +0.018
+     - -0.019 to +0.011
 
 The constraints also hold what the top stands in for during sign-off:
 
-* clock uncertainty of 3% of the period for setup (0.200 ns on ``clk``)
-  and 0.05 ns for hold,
+* clock uncertainty of 3% of the period for setup (0.200 ns on ``clk``
+  at 150 MHz, 0.222 ns at 135 MHz) and 0.05 ns for hold,
 * derates of 5%, early and late, on cells and wires,
 * ``sg13g2_buf_4`` driving every input, clocks included,
 * 20 fF on every output.
@@ -388,8 +417,14 @@ the output load, the derates and the uncertainty. A driving cell in these
 constraints would be counted into every arc of the view. The ``func``
 views are ``pnc_slow.lib``, ``pnc_typical.lib`` and ``pnc_fast.lib``, and
 each other mode has ``pnc_MODE_slow.lib``, ``pnc_MODE_typical.lib`` and
-``pnc_MODE_fast.lib``. Every arc is new in release 3.0, timed on its own
-layout with ``clk`` at 6.667 ns.
+``pnc_MODE_fast.lib``. Every arc is new in release 3.1, timed on its own
+layout. One set of views serves both grades: a view holds the layout's
+arcs at its corner and mode, and none of them depends on the period at
+which the top runs ``clk``. The period, the budgets and the uncertainty
+stand only in each grade's constraints. The ``func`` slow-corner view
+written from the 135 MHz constraints on release 3.0's layout was the same
+file as the 150 MHz one but for its name (runs record Both grades on
+release 3.0's layout).
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +473,8 @@ the ``func`` views.
 
 Path exceptions with ``-through`` or ``-to`` are left out of the views.
 The block's only ones are the twelve commands for the six crossings of
-the register port, each bounded to one core period (6.667 ns) with
+the register port, each bounded to one core period (6.667 ns, or
+7.407 ns at 135 MHz) with
 ``-ignore_clock_latency`` and with its hold check cut. Every one of them
 runs between two registers inside the block, so no arc of a view depends
 on it.
@@ -496,13 +532,15 @@ Test
 ``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
 and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains are
-balanced within 5% (specification, Test). The ``shift`` mode times shift
+balanced within 5% (specification, Test), 1,035 to 1,036 flops each with
+the spare flops among them, which hold their reset value in every mode. The ``shift`` mode times shift
 and capture at that rate, and the project's scan shift simulation runs
 through every chain of the final netlist.
 
 The memory self-test starts when the core leaves reset with
 ``bist_mode`` high. ``bist_done`` rises 5,138 ``clk`` cycles after the
-release of ``rst_n`` (34.3 us at 150 MHz) and stays high until the next
+release of ``rst_n`` (34.3 us at 150 MHz, 38.1 us at 135 MHz) and stays
+high until the next
 core reset. ``bist_fail`` is then high if any macro failed, and the
 register ``BIST_RESULT`` gives one bit a macro. Sign-off simulates the
 self-test on the final netlist. With ``test_mode`` high the macros are
@@ -514,5 +552,6 @@ Metal fill and density
 The layout carries filler cells in every free site but no metal fill on
 any layer, and sign-off's deck did not check density. Metal fill over the
 block and the density check of every layer are left to the top, with the
-block's GDS in place. The kit's stricter antenna deck was not run on the
-GDS either.
+block's GDS in place. The kit's KLayout antenna rules found no marker
+on the GDS (run 95); the stricter antenna deck for hardened sub-blocks was
+not run.
