@@ -5,6 +5,7 @@ SHELL := bash
 THREADS ?= 8
 include tools/tools.mk
 include checks/checks.mk
+include eco/eco.mk
 
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

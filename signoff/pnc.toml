@@ -1,4 +1,4 @@
-include = ["signoff/pnc.limits.toml", "signoff/pnc_common.toml"]
+include = ["signoff/pnc.limits.toml", "signoff/pnc_common.toml", "signoff/pnc_layout.toml"]
 design = "design.json"
 
 # modes at 150 MHz

@@ -1,4 +1,4 @@
-include = ["signoff/pnc_135.limits.toml", "signoff/pnc_common.toml"]
+include = ["signoff/pnc_135.limits.toml", "signoff/pnc_common.toml", "signoff/pnc_layout.toml"]
 design = "design_135.json"
 
 # modes at 135 MHz

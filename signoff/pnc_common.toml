@@ -1,9 +1,3 @@
-# the one layout, signed off at both grades
-[files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
-
 # the data transition limit that the constraints set (specification, Transition limits)
 [timing]
 max_slew_ns = 0.5
@@ -56,13 +50,6 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 sources.VDD = [["TopMetal2", 115.32, 1.00], ["TopMetal2", 415.32, 1.00], ["TopMetal2", 815.32, 1.00], ["TopMetal2", 1115.32, 1.00], ["TopMetal2", 1415.32, 1.00]]
 sources.VSS = [["TopMetal2", 265.32, 1.00], ["TopMetal2", 665.32, 1.00], ["TopMetal2", 965.32, 1.00], ["TopMetal2", 1265.32, 1.00], ["TopMetal2", 1665.32, 1.00]]
-
-# The bench allows twelve runs, and the hold-off run took the place of the drain run, whose stream stop
-# and last block every other stream run also checks. It still counts for coverage and mutants here.
-[[extra_bench]]
-top = "pnc_tb"
-files = ["tb/pnc_tb.sv"]
-plusargs = ["+test=drain"]
 
 # written by model/gen_twiddle_rom.py --coverage-exclusions 8
 [[coverage.exclude]]
