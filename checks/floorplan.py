@@ -382,7 +382,7 @@ def check_scan(design, settings, report):
         report.fault("scan", "chains of %d to %d flops differ by more than %.0f%%" % (min(lengths), max(lengths), 100 * settings["scan_balance"]))
 
 
-def check_spares(design, settings, sizes, report):
+def check_spares(design, settings, sizes, report, used=()):
     spares, cells = {}, []
     for name, component in design["components"].items():
         master = component["master"]
@@ -392,13 +392,15 @@ def check_spares(design, settings, sizes, report):
         if component["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
         centre = (component["x"] + width / 2, component["y"] + height / 2)
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             spares.setdefault(master, []).append(centre)
         else:
             cells.append((name, centre))
     groups = {re.match(r"spare_[^_]+", name).group(0) for name in design["components"] if name.startswith("spare_")}
     counts = ", ".join("%s %d" % (master, len(places)) for master, places in sorted(spares.items()))
     print("spares: %d groups, %d cells (%s)" % (len(groups), sum(len(p) for p in spares.values()), counts or "none"))
+    if used:
+        print("spares: %d used by a change, counted as logic" % len(used))
     if not cells:
         report.fault("spares", "no placed standard cells")
         return
@@ -446,6 +448,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--signoff", default="signoff/pnc_common.toml", help="sign-off file whose power sources must lie on the taps")
     parser.add_argument("--only", nargs="*", default=CHECKS, choices=CHECKS)
+    parser.add_argument("--used", help="file naming the spare cells that a change has used, one a line")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -474,7 +477,14 @@ def main():
     if "scan" in args.only:
         check_scan(design, settings, report)
     if "spares" in args.only:
-        check_spares(design, settings, sizes, report)
+        used = set()
+        if args.used:
+            with open(args.used) as names:
+                used = {line.strip() for line in names if line.strip()}
+            missing = used - set(design["components"])
+            if missing:
+                sys.exit("used spare cells not in the layout: %s" % " ".join(sorted(missing)))
+        check_spares(design, settings, sizes, report, used)
     if "layers" in args.only:
         check_layers(design, settings, report)
 

@@ -5,8 +5,100 @@ ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-synth eco-changes eco-final check-release-3-1 check-release-3-1-case
 
 # The copy is made again on every call, and the stages after it are redone only when its content changes.
 eco-src:
 	python3 eco/copy.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+# synthesis of the copy, as release 3.1's
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+$(ECO_DIR)/stamps/synth.hash: eco-src tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(ECO_SRC)/rtl/*.v tools/synth.tcl tools/tools.mk $(SDC_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/1_synth.v: $(ECO_DIR)/stamps/synth.hash
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	SYNTH_TOP=pnc SYNTH_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/pnc_func.sdc SYNTH_OUT=$@ \
+	SYNTH_REPORTS=$(ECO_FLOW)/reports/synth SYNTH_THREADS=$(THREADS) $(SYNTH) > $(ECO_FLOW)/logs/1_synth.log 2>&1
+	grep -E '^(cells|registers|area|worst slack)' $(ECO_FLOW)/logs/1_synth.log
+
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+# the registers whose next state the change alters, from the two synthesized netlists
+$(ECO_FLOW)/reports/eco_changes.txt: $(FLOW_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v
+	$(COMPARE_NETLISTS) $(FLOW_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v $(ECO_DIR)/compare $(THREADS) > $@.new
+	mv $@.new $@
+	cat $@
+
+eco-changes: $(ECO_FLOW)/reports/eco_changes.txt
+
+# Release 3.1's layout must come out of this checkout exactly as run 95 signed it off, since the change
+# starts from it.
+RELEASE_3_1_DEF ?= $(FLOW_DIR)/6_final.def
+check-release-3-1: $(FLOW_DIR)/6_final.odb
+	@test "$$(sha256sum < $(RELEASE_3_1_DEF) | cut -d' ' -f1)" = "$$(cat eco/release_3_1_def.sha256)" \
+	    || { echo "release 3.1: $(RELEASE_3_1_DEF) is not release 3.1's final layout"; exit 1; }
+	@echo "release 3.1: $(RELEASE_3_1_DEF) has the SHA-256 of release 3.1's final layout"
+
+# the check must refuse a layout that differs in one cell's place
+check-release-3-1-case: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(ECO_DIR)
+	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $(RELEASE_3_1_DEF) > $(ECO_DIR)/case_moved_cell.def
+	! cmp -s $(RELEASE_3_1_DEF) $(ECO_DIR)/case_moved_cell.def
+	if $(MAKE) --no-print-directory check-release-3-1 RELEASE_3_1_DEF=$(ECO_DIR)/case_moved_cell.def; then \
+	    echo "moved_cell: the release 3.1 check passed a changed layout"; exit 1; fi
+	echo "moved_cell: the release 3.1 check fails as it should"
+
+# The change on release 3.1's routed database: the list joins the spare cells' pins to the logic, a scratch
+# session routes the nets that it touched with every other net held, and their routes are spliced into the
+# patched DEF, which becomes the database of the final stage.
+ECO_LIST := eco/clamp_high.eco
+ECO_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES)
+ECO_STAMPS := $(ECO_DIR)/stamps
+
+$(ECO_STAMPS)/patch.hash: $(FLOW_DIR)/6_final.odb $(ECO_LIST) flow/eco_spares.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_FLOW)/7_1_eco_patch.odb: $(ECO_STAMPS)/patch.hash
+	$(MAKE) --no-print-directory check-release-3-1
+	@mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	FLOW_IN=$(FLOW_DIR)/6_final.odb ECO_LIST=$(ECO_LIST) FLOW_RESULTS=$(ECO_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports \
+	    $(PNR) flow/eco_spares.tcl > $(ECO_FLOW)/logs/7_1_eco_patch.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/7_1_eco_patch.log; exit 1; }
+	grep '^eco: [0-9]' $(ECO_FLOW)/logs/7_1_eco_patch.log
+
+$(ECO_STAMPS)/route.hash: $(ECO_FLOW)/7_1_eco_patch.odb flow/eco_route.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_FLOW)/7_2_eco_scratch.def: $(ECO_STAMPS)/route.hash
+	ECO_PATCH_DEF=$(ECO_FLOW)/7_1_eco_patch.def ECO_NETS=$(ECO_FLOW)/reports/7_eco_nets.txt FLOW_RESULTS=$(ECO_FLOW) \
+	    FLOW_REPORTS=$(ECO_FLOW)/reports $(PNR) flow/eco_route.tcl > $(ECO_FLOW)/logs/7_2_eco_route.log 2>&1 \
+	    || { tail -5 $(ECO_FLOW)/logs/7_2_eco_route.log; exit 1; }
+	grep -E '^eco route|DRT-0199|ANT-000' $(ECO_FLOW)/logs/7_2_eco_route.log | tail -4
+
+$(ECO_STAMPS)/splice.hash: $(ECO_FLOW)/7_2_eco_scratch.def flow/eco_splice.py flow/eco_load.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_FLOW)/7_3_eco.odb: $(ECO_STAMPS)/splice.hash
+	python3 flow/eco_splice.py $(RELEASE_3_1_DEF) $(ECO_FLOW)/7_1_eco_patch.def $(ECO_FLOW)/7_2_eco_scratch.def \
+	    $(ECO_FLOW)/reports/7_eco_nets.txt --out $(ECO_FLOW)/7_3_eco.def
+	ECO_DEF=$(ECO_FLOW)/7_3_eco.def FLOW_RESULTS=$(ECO_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports \
+	    $(PNR) flow/eco_load.tcl > $(ECO_FLOW)/logs/7_3_eco_load.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/7_3_eco_load.log; exit 1; }
+	grep '^eco load' $(ECO_FLOW)/logs/7_3_eco_load.log
+
+$(ECO_STAMPS)/final.hash: $(ECO_FLOW)/7_3_eco.odb flow/final.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+$(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/final.hash
+	FLOW_IN=$(ECO_FLOW)/7_3_eco.odb FLOW_RESULTS=$(ECO_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports \
+	    $(PNR) flow/final.tcl > $(ECO_FLOW)/logs/6_final.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/6_final.log; exit 1; }
+	grep -E '^(tns|wns|worst slack)' $(ECO_FLOW)/logs/6_final.log
+	ANTENNA_DEF=$(ECO_FLOW)/6_final.def ANTENNA_REPORT=$(ECO_FLOW)/reports/6_final_antenna_open.rpt \
+	    ANTENNA_PINS=$(ECO_FLOW)/reports/6_final_antenna_pins.txt $(ANTENNA_CHECK) > $(ECO_FLOW)/logs/6_final_antenna_check.log 2>&1
+	grep '^antenna check: ' $(ECO_FLOW)/logs/6_final_antenna_check.log
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb flow/stream.py
+	klayout -zz -rd def_file=$(ECO_FLOW)/6_final.def -rd gds_file=$@ -r flow/stream.py > $(ECO_FLOW)/logs/6_final_gds.log 2>&1 \
+	    || { tail -5 $(ECO_FLOW)/logs/6_final_gds.log; exit 1; }
+	tail -1 $(ECO_FLOW)/logs/6_final_gds.log
+
+eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
