@@ -11,7 +11,7 @@ FLOW_DIR ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # the 135 MHz grade's constraints are read only at sign-off
 SDC_FILES := $(filter-out %_135.sdc,$(wildcard constraints/*.sdc))
-SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml
+SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml signoff/pnc_eco.toml signoff/pnc_eco_135.toml
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 STAMPS := $(FLOW_DIR)/stamps
@@ -186,7 +186,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases ci-eco
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -270,12 +270,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
 
-# The whole sign-off: the layout from committed files, the sign-off command at both grades on that one
-# layout with the kit's antenna rules beside them, then the project's own checks, once for the layout and
-# once more for the grid at the 135 MHz grade's power. SIGNOFF_ARGS takes the sign-off command's own
-# options, such as --release or --record, and goes to both runs. A recording run writes its figures under
-# its configuration's name in runs/signoff.csv and keeps the other's rows.
+# The whole sign-off of release 3.2: release 3.1's layout from committed files with its SHA-256 checked, the
+# change on it, the sign-off command at both grades on the change's layout with the kit's antenna rules on
+# its GDS beside them, then the project's own checks on that layout, once for the layout and once more for
+# the grid at the 135 MHz grade's power. Release 3.1's own configurations stay, and run 95 signed its
+# layout off at the same hash. SIGNOFF_ARGS takes the sign-off command's own options, such as --release or
+# --record, and goes to both runs. A recording run writes its figures under its configuration's name in
+# runs/signoff.csv and keeps the others' rows.
 SIGNOFF_ARGS ?=
+RELEASE_CONFIGS := signoff/pnc_eco.toml signoff/pnc_eco_135.toml
+ECO_CHECKS_DIR := build/checks-eco
 
 # The two runs and the deck share the machine's 15 cores. The deck works on one core whatever it is given
 # (26 to 29 minutes on release 3.0's GDS), so each run takes 7 threads and the deck 1.
@@ -287,17 +291,33 @@ export MAKE_START
 endif
 elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
 
-signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
+    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml
+signoff: $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory eco-final || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
-	    $(addprefix signoff-run-,$(basename $(notdir $(SIGNOFF_CONFIGS)))) check-antenna-rules || { $(elapsed); exit 1; }
+	    $(addprefix signoff-run-,$(basename $(notdir $(RELEASE_CONFIGS)))) check-antenna-rules \
+	    FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
-	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases || { $(elapsed); exit 1; }
-	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_135 || { $(elapsed); exit 1; }
+	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases check-eco-spares \
+	    check-eco-spares-cases $(ECO_CHECK_ARGS) || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_eco_135 || { $(elapsed); exit 1; }
 	@$(elapsed)
 
+# Release 3.1's layout at both grades, as run 95 signed it off.
+signoff-release-3-1: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-run-pnc signoff-run-pnc_135 check-antenna-rules
+
+# The sourced mode bodies are hashed before each run and again after it, so that the hand-off can tell
+# whether sign-off timed the constraints as they stand.
 signoff-run-%:
 	@mkdir -p $(LOGS)
+	python3 flow/signed_grade.py signoff/$*.toml --sources-now > $(LOGS)/signoff_$*.sources.start
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) | tee $(LOGS)/signoff_$*.log
+	python3 flow/signed_grade.py signoff/$*.toml --sources-now | cmp - $(LOGS)/signoff_$*.sources.start \
+	    || { echo "a sourced constraint file changed during the sign-off of $*"; exit 1; }
+	python3 flow/signed_grade.py signoff/$*.toml --sources-now --run build/signoff/$* > $(LOGS)/signoff_$*.sources
 
 # Views for the chip integrator, from the final database and both grades' sign-off runs of that layout.
 # The GDS, abstract, netlists, parasitics and timing views are the layout's and serve both grades. Each
@@ -305,11 +325,11 @@ signoff-run-%:
 # corner are written in a session of their own, on the parasitics that sign-off timed at that corner, then
 # timed again as plain SDC and compared port by port with the project's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FLOW ?= $(FLOW_DIR)
-HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
-HANDOFF_SIGNOFF_135 ?= build/signoff/pnc_135
+HANDOFF_FLOW ?= $(ECO_FLOW)
+HANDOFF_SIGNOFF ?= build/signoff/pnc_eco
+HANDOFF_SIGNOFF_135 ?= build/signoff/pnc_eco_135
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
-HANDOFF_GRADES = signoff/pnc.toml:$(HANDOFF_SIGNOFF): signoff/pnc_135.toml:$(HANDOFF_SIGNOFF_135):_135
+HANDOFF_GRADES = signoff/pnc_eco.toml:$(HANDOFF_SIGNOFF): signoff/pnc_eco_135.toml:$(HANDOFF_SIGNOFF_135):_135
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,slow typical fast,pnc_$(mode)_$(corner).sdc))
 HANDOFF_POWER := grid_1p25x.txt $(foreach net,VDD VSS,$(addprefix workload_1x/$(net).,voltage.csv current.csv log))
@@ -324,7 +344,8 @@ handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.t
     flow/port_constraints.tcl flow/signed_grade.py
 	@for grade in $(HANDOFF_GRADES); do \
 	    IFS=: read config run suffix <<< "$$grade"; \
-	    python3 flow/signed_grade.py $$config $$run $(HANDOFF_FLOW)/6_final.def > /dev/null || exit 1; \
+	    python3 flow/signed_grade.py $$config $$run $(HANDOFF_FLOW)/6_final.def \
+	        --sources $(HANDOFF_FLOW)/logs/signoff_$$(basename $$config .toml).sources > /dev/null || exit 1; \
 	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)

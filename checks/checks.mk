@@ -172,14 +172,15 @@ check-equivalence-cases: equivalence-netlist
 # Drop and current at 1.25 times the self-test's activity: the bist run's self-test on working macros, from the
 # release of rst_n to bist_done, as measured on the RTL, is the power window of a copy of the sign-off
 # configuration. This is an analysis of the test mode beside the workload's figures.
-SELFTEST_RUN ?= build/signoff/pnc-selftest
+SELFTEST_CONFIG ?= signoff/pnc.toml
+SELFTEST_RUN ?= build/signoff/$(basename $(notdir $(SELFTEST_CONFIG)))-selftest
 SELFTEST_THREADS ?= 4
 selftest-power:
 	@mkdir -p $(CHECKS_DIR)/selftest build/selftest
-	python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest --simulator $(CHECK_SIMULATE) \
+	python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest --simulator $(CHECK_SIMULATE) --design $(RESET_DESIGN) \
 	    | tee $(CHECKS_DIR)/selftest/window.txt
-	python3 checks/selftest_config.py signoff/pnc.toml $(CHECKS_DIR)/selftest/window.txt > build/selftest/pnc.toml
-	signoff run build/selftest/pnc.toml --only power,ir -j $(SELFTEST_THREADS) --out $(SELFTEST_RUN) \
+	python3 checks/selftest_config.py $(SELFTEST_CONFIG) $(CHECKS_DIR)/selftest/window.txt > build/selftest/$(notdir $(SELFTEST_CONFIG))
+	signoff run build/selftest/$(notdir $(SELFTEST_CONFIG)) --only power,ir -j $(SELFTEST_THREADS) --out $(SELFTEST_RUN) \
 	    | tee $(CHECKS_DIR)/selftest/signoff.log
 	grep -q '^PASS  ir' $(CHECKS_DIR)/selftest/signoff.log
 	python3 checks/power_grid.py $(SELFTEST_RUN)
@@ -190,7 +191,7 @@ selftest-window-cases:
 	for case in $(SELFTEST_CASES); do \
 	    name=$$(basename $$case .args); \
 	    if python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest_$$name --simulator $(CHECK_SIMULATE) \
-	        --run "$$(cat $$case)" > $(CHECKS_DIR)/selftest_$$name.log; then \
+	        --design $(RESET_DESIGN) --run "$$(cat $$case)" > $(CHECKS_DIR)/selftest_$$name.log; then \
 	        echo "$$name: the window was measured"; exit 1; \
 	    fi; \
 	    echo "$$name: $$(cat $(CHECKS_DIR)/selftest_$$name.log)"; \

@@ -11,11 +11,11 @@ spare_x0975y0787_inv_1_0                | next state                            
 spare_x0975y0787_sdfrbpq_1_0            | CLAMP_HIGH, STATUS bit 5                 | D=eco_clamp_high_next
 spare_x0975y0787_and2_1_0               | bit 5 read at STATUS's address           | A=_001360_ B=spare_x0975y0787_sdfrbpq_1_0_q X=eco_status_5_read
 spare_x0975y0787_buf_4_0                | read term to the read data               | A=eco_status_5_read X=eco_status_5_term
-spare_x0975y0567_nand2_1_0              | read term in a register read, inverted   | A=net5407 B=eco_status_5_term Y=eco_read_5_term_n
+spare_x0975y0567_nand2_1_0              | read term in a register read, inverted   | A=_001052_ B=eco_status_5_term Y=eco_read_5_term_n
 spare_x0975y0567_inv_1_0                | release 3.1's read data bit 5, inverted  | A=net6617 Y=eco_read_5_base_n
 spare_x0975y0567_nand2_1_1              | read data bit 5                          | A=eco_read_5_base_n B=eco_read_5_term_n Y=eco_read_data_5
 u_regs.read_data[5]$_DFF_P_             | read data bit 5 register                 | D=eco_read_data_5
-spare_x0975y0567_a21oi_1_0              | read data bit 0 with ID bit 0, inverted  | A1=net5407 A2=_001364_ B1=_020046_ Y=eco_read_0_n
+spare_x0975y0567_a21oi_1_0              | read data bit 0 with ID bit 0, inverted  | A1=_001052_ A2=_001364_ B1=_020046_ Y=eco_read_0_n
 spare_x0975y0567_inv_1_1                | read data bit 0                          | A=eco_read_0_n Y=eco_read_0
 spare_x0975y0567_buf_4_0                | read data bit 0 to its register          | A=eco_read_0 X=eco_read_data_0
 u_regs.read_data[0]$_DFF_P_             | read data bit 0 register                 | D=eco_read_data_0

@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 
-.PHONY: eco-src eco-synth eco-changes eco-final check-release-3-1 check-release-3-1-case
+.PHONY: eco-src eco-synth eco-changes eco-final check-release-3-1 check-release-3-1-case check-eco-spares check-eco-spares-cases ci-eco ci-eco-function ci-eco-reset
 
 # The copy is made again on every call, and the stages after it are redone only when its content changes.
 eco-src:
@@ -102,3 +102,30 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb flow/stream.py
 	tail -1 $(ECO_FLOW)/logs/6_final_gds.log
 
 eco-final: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds
+
+# Every cell must still be within the spare distance of an unused spare of each basic kind.
+check-eco-spares:
+	python3 checks/floorplan.py $(ECO_FLOW)/6_final.def --only spares --used $(ECO_FLOW)/reports/7_eco_cells.txt
+
+# Each case names more spares as used, as a later change might, and the check must fail.
+ECO_SPARE_CASES := $(wildcard tests/cases/eco_spares/*.txt)
+check-eco-spares-cases:
+	@test -n "$(ECO_SPARE_CASES)" || { echo "no bad cases in tests/cases/eco_spares"; exit 1; }
+	for case in $(ECO_SPARE_CASES); do \
+	    name=$$(basename $$case .txt); used=$(ECO_DIR)/case_$$name.txt; \
+	    cat $(ECO_FLOW)/reports/7_eco_cells.txt $$case > $$used; \
+	    if python3 checks/floorplan.py $(ECO_FLOW)/6_final.def --only spares --used $$used > $(ECO_DIR)/case_$$name.log; then \
+	        echo "$$name: the spare check passed"; exit 1; \
+	    fi; \
+	    echo "$$name: $$(grep -A1 '^spares *FAIL' $(ECO_DIR)/case_$$name.log | tail -1)"; \
+	done
+
+# continuous integration of the change: the lock, the patched RTL's description, the patched bench with its
+# coverage and the mutants of the changed units, the bench at the 135 MHz grade's clock, and the reset
+# simulation of the patched RTL
+ci-eco-function: eco-src
+	signoff run signoff/pnc_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-eco-function
+	signoff run signoff/pnc_eco_135.toml --only lock,design,bench -j $(THREADS) --out build/signoff-eco-function-135
+ci-eco-reset: eco-src
+	$(MAKE) --no-print-directory check-reset RESET_DESIGN=$(ECO_SRC)/design.json CHECKS_DIR=$(ECO_DIR)/checks-ci
+ci-eco: ci-eco-function ci-eco-reset
