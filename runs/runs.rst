@@ -990,3 +990,33 @@ and fill.
      - 0
      - 1,066,760
      - release_3_1.rst
+   * - 97
+     - release 3.0's final DEF with run 86's parasitics: clock arrivals along the tree at the typical and slow corners, split into cell and wire delay
+     - arrivals within 1.2 ps of the clock check, skew 141 and 217 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_skew_release_3_1.rst
+   * - 98
+     - release 3.1's final DEF with run 95's parasitics, as run 97
+     - arrivals within 1.1 ps of the clock check, skew 171 and 226 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_skew_release_3_1.rst
+   * - 99
+     - both releases' databases after the tree stage, register arrivals on the stage's own estimate at the slow and typical corners
+     - skew 166 and 112 ps (release 3.0), 173 and 127 ps (release 3.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_skew_release_3_1.rst
