@@ -208,7 +208,8 @@ A delay transferred in cycle *t* applies to every beat sample taken in a
 cycle after *t*, until the next delay applies. A sample taken in the same
 cycle as the transfer still uses the old delay. Delays below 4.0 are
 applied as 4.0, and above 1,019.0 as 1,019.0, and either sets the sticky
-``CLAMP`` status bit. After a core reset the delay is 4.0 until the first
+``CLAMP`` status bit. A delay above 1,019.0 also sets ``CLAMP_HIGH`` in
+the same cycle. After a core reset the delay is 4.0 until the first
 transfer.
 
 Output stream
@@ -261,9 +262,11 @@ ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x504E_4302
-     - block identifier of the 256-point part (the 128-point part of
-       releases 1.0 to 2.0 reads 0x504E_4301)
+     - 0x504E_4303
+     - block identifier of release 3.2, the 256-point part with
+       ``CLAMP_HIGH`` (releases 3.0 and 3.1 read 0x504E_4302 and have
+       ``STATUS`` bit 5 reserved, and the 128-point part of releases 1.0
+       to 2.0 reads 0x504E_4301)
    * - 0x001
      - ``CONTROL``
      - RW
@@ -285,8 +288,9 @@ ignore writes.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 ``CADENCE``, bit 1 ``CLAMP``, bit 2 ``OVERFLOW`` (sticky; a
-       write of 1 clears), bit 3 ``BIST_DONE``, bit 4 ``BIST_FAIL``
+     - bit 0 ``CADENCE``, bit 1 ``CLAMP``, bit 2 ``OVERFLOW``, bit 5
+       ``CLAMP_HIGH`` (sticky, a write of 1 clears), bit 3
+       ``BIST_DONE``, bit 4 ``BIST_FAIL``
    * - 0x005
      - ``BIST_RESULT``
      - RO
@@ -335,9 +339,45 @@ ignore writes.
        for 1.0; all 256 bins are in use, and the weights have no reset
 
 Every access is idempotent: a read has no side effect, and a write of
-the same value twice leaves the same state as one write. ``STATUS`` bits
-are set by events in the core. A write of 1 to a set bit clears it, and
-an event in the same cycle as the clearing write wins.
+the same value twice leaves the same state as one write. The sticky
+``STATUS`` bits (0, 1, 2 and 5) are set by events in the core. A write of
+1 to a set bit clears it and leaves the others, and an event in the same
+cycle as the clearing write wins. Only a core reset clears them, and a
+register port reset leaves them as they are.
+
+Clamp status
+~~~~~~~~~~~~
+
+``CLAMP`` is set by a delay clamped at either bound, and ``CLAMP_HIGH``
+only by one clamped at 1,019.0, in the same cycle as ``CLAMP``. The two
+bits point to different faults in the range processor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLAMP``
+     - ``CLAMP_HIGH``
+     - Delays clamped since both bits were last cleared
+     - Points to
+   * - 0
+     - 0
+     - none
+     -
+   * - 1
+     - 0
+     - only delays below 4.0
+     - a window that starts too early
+   * - 1
+     - 1
+     - at least one delay above 1,019.0, and possibly delays below 4.0
+     - a target beyond the history
+
+Software should clear the two bits together, with a write of 0x22,
+because a bit cleared alone leaves the other one holding events from
+before. With both bits set, delays below 4.0 may have come as well.
+They show only after the next clear, as ``CLAMP`` set without
+``CLAMP_HIGH``. On a part whose ``ID`` reads 0x504E_4302, bit 5 reads 0 and ``CLAMP`` alone
+cannot tell the bounds apart.
 
 Weight accesses
 ~~~~~~~~~~~~~~~
