@@ -308,6 +308,22 @@ self-test leave the flag as it is, since the phase path keeps its state
 through them, and no sample is counted while ``bist_mode`` is high. The
 flag stays set when ``SAMPLE_COUNT`` wraps.
 
+A clamped transfer raises ``clamp_event`` for one cycle, from the same
+edge that loads the clamped delay into the pending register
+(``pending_delay``), and the register unit sets ``CLAMP`` from it. The
+bound applied gives the direction, since 1,019.0 (0xFE_C000) has bit 23
+set and 4.0 (0x01_0000) has it clear. ``clamp_high_event`` is therefore
+``clamp_event`` and ``pending_delay[23]``, with no register of its own
+in the window unit. ``pnc_regs`` holds ``CLAMP_HIGH`` in one flop beside
+the other sticky status bits, on ``clk`` and the core reset. The flop is
+set by ``clamp_high_event`` and cleared by a register write of 1 to bit
+5 of ``STATUS``, and the event wins over a write in the same cycle. An
+assertion in the unit checks that an event leaves the bit set in the
+next cycle. The same change sets the constant that ``ID`` reads to
+release 3.2's (Interface of the phase-noise compensator, Register map).
+The bit came with release 3.2, because ``CLAMP`` alone does not tell
+software which bound the range processor crossed.
+
 Phase history
 ~~~~~~~~~~~~~
 
@@ -640,7 +656,8 @@ for one cycle. All are on ``clk`` and the core reset.
        ``rotated_break`` (with the strobe)
    * - ``pnc_sample_in``, ``pnc_window``, ``pnc_phase_acc``
      - ``pnc_regs``
-     - ``cadence_event`` and ``clamp_event`` (strobes),
+     - ``cadence_event``, ``clamp_event`` and ``clamp_high_event``
+       (strobes, the last only with ``clamp_event``),
        ``sample_count[31:0]``, ``delay_now[23:0]``, ``carrier[23:0]``
    * - ``pnc_deskew_ctrl``
      - ``pnc_fft``
