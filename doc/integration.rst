@@ -35,6 +35,49 @@ the views are written from, or if its constraint files differ from the
 committed ones, and it fails when any file of the table below is missing
 or empty.
 
+Release 3.2
+-----------
+
+Release 3.2 reports the direction of a clamped window delay. ``STATUS``
+bit 5 (``CLAMP_HIGH``) is set with ``CLAMP`` by a delay above 1,019.0,
+and ``ID`` reads 0x504E_4303 (Interface of the phase-noise compensator,
+Register map). Nothing else changes at the ports or registers. A driver
+written for release 3.1 needs two changes at most. If it checks ``ID``
+for 0x504E_4302 exactly, it must accept 0x504E_4303 as the same
+256-point part with bit 5 added. If it clears the status with a fixed
+mask, it must add bit 5 to it (0x27 for all four sticky bits), or the
+bit stays set.
+
+The change is made in the metal layers alone, on spare cells that
+release 3.1's base layers already hold. No cell is added, removed, moved or resized, fill
+included, and the supply grid's TopMetal1 and TopMetal2 are not touched.
+The outline, pins and pin order, supply taps, abstract, clocks, port
+budgets and constraints of both grades are release 3.1's, so a top built
+for release 3.1 keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1
+     - Release 3.2
+   * - ``ID``
+     - 0x504E_4302
+     - 0x504E_4303
+   * - ``STATUS`` bit 5
+     - reserved, reads 0
+     - ``CLAMP_HIGH``
+   * - GDS
+     - release 3.1's layout
+     - the same base layers, with new wiring in the signal layers
+   * - netlists, parasitics, timing views
+     - from release 3.1's layout
+     - from release 3.2's layout
+
+Release 3.2's netlists, parasitics and timing views, and its timing,
+power and drop figures, come from its own sign-off at both grades. The
+layout figures elsewhere in these notes are release 3.1's (run 95).
+
 Changes from release 3.0
 ------------------------
 
