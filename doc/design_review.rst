@@ -498,3 +498,83 @@ metal-only fix, and six cases were found (R3.1-1 to R3.1-6).
      - the model's CI step, which fails when the committed tables or
        either configuration's exclusion differ from the generator's
        output (runs record Twiddle tables without the unread words)
+
+Release 3.2's plan, which adds the clamp's direction to ``STATUS`` as a
+metal-only change on release 3.1's spare cells, was reviewed in the same
+way against release 3.1's RTL, specification, interface, spare report and
+run records. The logic change was found correct, because
+``pending_delay[23]`` is loaded on the edge that raises ``clamp_event``,
+and 1,019.0 has bit 23 set where 4.0 has it clear. Five cases were found
+in how the change is verified and signed off (R3.2-1 to R3.2-5), none of
+them serious. The review did not check how far the register unit stands
+from the window unit, and so whether one spare 4x buffer drives the new
+wire between them within the transition limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3.2-1
+     - Routing the new nets on release 3.1's database cannot hold every
+       other wire, because the router moves neighbours and clock trunks
+       even when their wires are marked fixed. Release 1.2's ECO changed
+       28 nets, and sign-off counted 36 rerouted (runs record Release
+       1.2). One moved neighbour then breaks a goal set at the patch's
+       net count, and that count also left out the group tie nets that
+       lose their stubs to freed spare inputs and the used flop's old
+       loop from output to input.
+     - moderate
+     - The new nets are routed in a scratch session from release 3.1's
+       final DEF with every other net made special wiring, and their
+       wiring is spliced into the patched DEF. The goal counts signal,
+       tie and loop nets together.
+     - the frozen check's ``nets_rerouted`` against the ECO's goal, at
+       both grades
+   * - R3.2-2
+     - The testbench computes the expected ``STATUS`` reads from five
+       bits, so on the patched RTL the ``delays`` run, which transfers
+       0xFF_F000 (1,023.75), reads 0x22 where it expects 0x02, and the
+       ``registers`` run reads 0x23 and 0x20 where it expects 0x03 and
+       0x00.
+     - moderate
+     - The testbench's copy in the patch widens the status check to six
+       bits, with a high-clamp flag set beside the clamp flag by a delay
+       above 1,019.0, and changes the literal reads of the
+       ``registers`` run. No case file changes.
+     - the testbench's twelve runs on the patched RTL in CI, and on the
+       ECO's final netlist at both grades
+   * - R3.2-3
+     - A run of its own for the new checks would be the thirteenth,
+       where sign-off takes twelve, so the design check fails. As an
+       extra bench it would not run on the netlists and its mutants
+       would not count at a release.
+     - moderate
+     - The new checks join the ``registers`` run, and the reads after
+       each reset join the reset runs.
+     - the design check and the mutants on the patched RTL
+   * - R3.2-4
+     - An access takes about 10 ``reg_clk`` cycles at the ports, so the
+       testbench cannot place a clearing write of bit 5 in the same
+       ``clk`` cycle as a high clamp event, and either priority gives a
+       plausible read.
+     - moderate
+     - The ``registers`` run sweeps the high-clamp transfer cycle by
+       cycle around a clearing write of bit 5, and an assertion in the
+       patched register unit checks that an event leaves the bit set in
+       the next cycle.
+     - the swept sequence with the assertion, on the patched RTL
+   * - R3.2-5
+     - ``runs/signoff.csv`` held release 1.2's rows under
+       ``pnc_eco`` (7.407 ns, latency 603, 58.46 mW, 929,987 um2), and
+       release 3.2's configuration takes that name, so its record check
+       would compare it with release 1.2.
+     - minor
+     - Release 1.2's rows leave the file (commit f41e614 keeps them),
+       and the first full sign-off of the ECO's layout at each grade
+       records its own.
+     - the record check of the release run, at both grades
