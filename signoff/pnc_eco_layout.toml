@@ -11,7 +11,8 @@ files = ["build/eco/src/tb/pnc_tb.sv"]
 plusargs = ["+test=drain +case_root=build/eco/src/tests/cases"]
 
 # Mutants are drawn in the units that the change touches. Every other module is release 3.1's, whose own
-# configurations draw them, and a module inside a kept one is kept with it.
+# configurations draw them. A module inside a kept one is kept with it and is not listed, because an entry
+# for a module with no instance of its own fails the check (the memory wrappers and pnc_ring).
 [[mutants.keep]]
 module = "pnc_clock_gate"
 reason = "unchanged since release 3.1"
@@ -26,18 +27,6 @@ reason = "unchanged since release 3.1"
 
 [[mutants.keep]]
 module = "pnc_reset_sync"
-reason = "unchanged since release 3.1"
-
-[[mutants.keep]]
-module = "pnc_sram_2p_256x16"
-reason = "unchanged since release 3.1"
-
-[[mutants.keep]]
-module = "pnc_sram_2p_256x32"
-reason = "unchanged since release 3.1"
-
-[[mutants.keep]]
-module = "pnc_sram_1p_256x32"
 reason = "unchanged since release 3.1"
 
 [[mutants.keep]]
@@ -62,10 +51,6 @@ reason = "unchanged since release 3.1"
 
 [[mutants.keep]]
 module = "pnc_rotator"
-reason = "unchanged since release 3.1"
-
-[[mutants.keep]]
-module = "pnc_ring"
 reason = "unchanged since release 3.1"
 
 [[mutants.keep]]
