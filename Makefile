@@ -21,7 +21,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases check-signed-grade-cases signoff-release-3-1 cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -295,7 +295,7 @@ ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=b
     RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml
 signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
-	$(MAKE) --no-print-directory eco-final || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory eco-synth eco-final || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
 	    $(addprefix signoff-run-,$(basename $(notdir $(RELEASE_CONFIGS)))) check-antenna-rules \
 	    FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }
@@ -349,6 +349,8 @@ handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.t
 	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(MAKE) --no-print-directory check-signed-grade-cases
+
 
 	cp $(HANDOFF_FLOW)/6_final.gds $(HANDOFF_DIR)/pnc.gds
 	FLOW_IN=$(HANDOFF_FLOW)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_COMMIT=$$(git describe --always --dirty) \
@@ -406,6 +408,21 @@ handoff: $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final.gds flow/abstract.t
 	! grep -H -m1 -E '^\s*source\s|-reference_pin' $(HANDOFF_DIR)/constraints*/*.sdc
 	! grep -H -m1 -E '^set_(driving_cell|load|timing_derate|clock_uncertainty)\s' $(HANDOFF_LOGS)/view_*.sdc
 	cd $(HANDOFF_DIR) && ls -l $(HANDOFF_FILES)
+
+# Each case edits a copy of the list of sourced files that the 150 MHz run wrote, and the hand-off's check
+# must refuse it.
+SIGNED_GRADE_CASES := $(wildcard tests/cases/signed_grade/*.sed)
+check-signed-grade-cases:
+	@test -n "$(SIGNED_GRADE_CASES)" || { echo "no bad cases in tests/cases/signed_grade"; exit 1; }
+	@mkdir -p $(HANDOFF_LOGS)
+	for case in $(SIGNED_GRADE_CASES); do \
+	    name=$$(basename $$case .sed); listed=$(HANDOFF_LOGS)/case_$$name.sources; \
+	    sed -f $$case $(HANDOFF_FLOW)/logs/signoff_pnc_eco.sources > $$listed; \
+	    if cmp -s $$listed $(HANDOFF_FLOW)/logs/signoff_pnc_eco.sources; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	    if python3 flow/signed_grade.py signoff/pnc_eco.toml $(HANDOFF_SIGNOFF) $(HANDOFF_FLOW)/6_final.def \
+	        --sources $$listed > $(HANDOFF_LOGS)/case_$$name.log 2>&1; then echo "$$name: the check passed"; exit 1; fi; \
+	    echo "$$name: $$(tail -1 $(HANDOFF_LOGS)/case_$$name.log)"; \
+	done
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/4_place.odb

@@ -62,9 +62,9 @@ diff -ru a/rtl/pnc_regs.v b/rtl/pnc_regs.v
 -    // ID names the part: 0x504E_4302 for the 256-point transform, 0x504E_4301
 -    // for the 128-point one, so that software can tell which weight set to load
 -    localparam [31:0] BLOCK_ID = (LOG2_LEN == 8) ? 32'h504E_4302 : 32'h504E_4301;
-+    // ID names the part: 0x504E_4303 for the 256-point transform with STATUS bit 5 (release 3.2;
-+    // release 3.1 read 0x504E_4302), 0x504E_4301 for the 128-point one, so that software can tell which
-+    // weight set to load and whether CLAMP_HIGH is there
++    // ID names the part: 0x504E_4303 for the 256-point transform with CLAMP_HIGH (release 3.1 read
++    // 0x504E_4302 and had no bit 5), 0x504E_4301 for the 128-point one, so that software can tell which
++    // weight set to load
 +    localparam [31:0] BLOCK_ID = (LOG2_LEN == 8) ? 32'h504E_4303 : 32'h504E_4301;
  
      // the length field: the transform's LOG2_LEN in bits 3:0
