@@ -295,7 +295,7 @@ ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=b
     RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml
 signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
-	$(MAKE) --no-print-directory eco-synth eco-final || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory eco-synth eco-final eco-paths || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
 	    $(addprefix signoff-run-,$(basename $(notdir $(RELEASE_CONFIGS)))) check-antenna-rules \
 	    FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }

@@ -939,6 +939,92 @@ channels and the open rows from the database. The groups hold their
 places through the timing-driven placement and are legalized with the
 other cells.
 
+Release 3.2 ECO
+---------------
+
+Release 3.2 (``CLAMP_HIGH`` and ``ID`` 0x504E_4303) is made in metal on
+release 3.1's layout, whose final DEF the flow rebuilds from release 3.1's
+RTL and scripts and must match by SHA-256 before the change starts. No
+cell is added, removed, moved or resized, fill included. The change list
+``eco/clamp_high.eco`` names each spare that is used, its function and
+the net that each of its pins joins. It was written from a comparison of
+release 3.1's synthesized netlist with the patched RTL's, which names the
+read data register of bit 0 as changed and the status register of bit 5
+as new, and from the cones of release 3.1's final netlist, which hold the
+nets that the new logic needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Logic
+     - Spares (group)
+   * - high clamp event
+     - ``clamp_event`` and ``pending_delay[23]``, driven south by a 4x
+       buffer
+     - and2, buf_4 (``spare_x0975y1057``)
+   * - ``CLAMP_HIGH``
+     - next state = event or (bit and not (clear strobe of 0x004 and
+       write data bit 5)), write data bit 5 driven by a 4x buffer beside
+       its register
+     - nand2, a21oi, inv, sdfrbpq_1 (``spare_x0975y0787``), buf_4
+       (``spare_x0765y0567``)
+   * - read of bit 5
+     - release 3.1's read data bit 5 or (register read and address 0x004
+       and ``CLAMP_HIGH``)
+     - and2, buf_4 (``spare_x0975y0787``), two nand2, inv
+       (``spare_x0975y0567``)
+   * - ``ID`` bit 0
+     - release 3.1's read data bit 0 or (register read and address
+       0x000), driven to its register by a 4x buffer
+     - a21oi, inv, buf_4 (``spare_x0975y0567``)
+
+The used flop keeps its clock leaf, core reset, scan input and scan
+enable, so the clock tree and the eight chains do not change. Only its
+data input moves from its own output to the new logic. The clear strobe,
+both address decodes and the register read select are existing nets of
+the register unit's read multiplexer. The select is taken from the
+or-gate with four loads, not from the inverter after it, whose seven
+loads would exceed the fanout limit of 8 with two more. A new wire longer
+than about 150 um is driven by a spare 4x buffer beside its source,
+because a 1x spare or a register output on such a wire comes near the
+transition limit at the slow corner.
+
+Only nets whose pins change are routed again, and every other wire stays
+as in release 3.1. That gives the bound that sign-off holds the change
+to, 28 rerouted nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - outputs of the used spares (new nets)
+     - 14
+   * - existing nets that gain a pin (``clamp_event``,
+       ``pending_delay[23]``, ``copy_wdata[5]``, the clear strobe, the
+       decodes of 0x000 and 0x004, the read select)
+     - 7
+   * - existing nets that lose one (release 3.1's data nets of read data
+       bits 0 and 5)
+     - 2
+   * - the used flop's output, which no longer loops to its input
+     - 1
+   * - tie-low nets of the four groups, which lose the used inputs
+     - 4
+   * - all
+     - 28
+
+The router moves routed neighbours to make way whatever their wire type,
+so the nets are routed in a scratch session in which every other net is
+special wiring with exactly its shapes, and only their routes are spliced
+into the patched DEF. A net that only gains pins keeps its wires and gets
+branches. Antenna faults on the new wires are cured by the router's layer
+changes alone, since a metal-only change can add no diode. The supply
+grid's own layers (TopMetal1, TopMetal2 and their vias) must not change.
+After the change every cell still lies within the spare distance of an
+unused spare of each basic kind.
+
 Power grid
 ----------
 

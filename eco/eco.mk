@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 
-.PHONY: eco-src eco-synth eco-changes eco-final check-release-3-1 check-release-3-1-case check-eco-spares check-eco-spares-cases ci-eco ci-eco-function ci-eco-reset
+.PHONY: eco-src eco-synth eco-changes eco-final check-release-3-1 check-release-3-1-case check-eco-spares check-eco-spares-cases ci-eco ci-eco-function ci-eco-reset eco-paths
 
 # The copy is made again on every call, and the stages after it are redone only when its content changes.
 eco-src:
@@ -157,4 +157,35 @@ eco-bench-cases: eco-src
 	    if [ $$status -eq 0 ]; then echo "$$name: the registers run passed a bad edit"; exit 1; fi; \
 	    if [ $$status -ne 1 ]; then echo "$$name: $$(tail -1 $(ECO_CASES_DIR)/$$name.log)"; exit 1; fi; \
 	    sed "s/^/$$name: /" $(ECO_CASES_DIR)/$$name.log; \
+	done
+
+# picture of the change: the used spare cells and the nets they touch, over the cells around them
+doc/eco_change.png: $(ECO_FLOW)/6_final.odb flow/picture_eco.tcl flow/picture_eco_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW)/6_final.def PICTURE_CELLS=$(ECO_FLOW)/reports/7_eco_cells.txt \
+	    PICTURE_NETS=$(ECO_FLOW)/reports/7_eco_nets.txt PICTURE_HEIGHT=900 PICTURE_PNG=$(ECO_FLOW)/eco_change.png \
+	    openroad -exit flow/picture_eco.tcl > $(ECO_FLOW)/logs/picture.log 2>&1
+	convert $(ECO_FLOW)/eco_change.png -resize 75% -colors 32 $@
+
+# spares used and left, and the changed nets' wire by layer in both layouts
+runs/eco_report.txt: $(ECO_FLOW)/6_final.odb flow/eco_report.py
+	python3 flow/eco_report.py $(RELEASE_3_1_DEF) $(ECO_FLOW)/6_final.def $(ECO_FLOW)/reports/7_eco_nets.txt \
+	    $(ECO_FLOW)/reports/7_eco_cells.txt > $@
+
+# Setup, hold and transition at each input of the change's cells, at both grades and every corner, on the
+# flow's own extraction, read before sign-off.
+ECO_PATH_GRADES := 150:constraints/pnc_func.sdc 135:constraints/pnc_func_135.sdc
+eco-paths: THREADS = $(CHECK_THREADS)
+eco-paths: $(ECO_FLOW)/6_final.odb flow/eco_paths.tcl
+	@mkdir -p $(ECO_FLOW)/paths
+	for grade in $(ECO_PATH_GRADES); do \
+	    IFS=: read clock sdc <<< "$$grade"; \
+	    for corner in slow typical fast; do \
+	        name=$(ECO_FLOW)/paths/$${clock}_$$corner; \
+	        FLOW_IN=$(ECO_FLOW)/6_final.odb FLOW_SPEF=$(ECO_FLOW)/6_final.spef VIEW_CORNER=$$corner VIEW_SDC=$$sdc \
+	            ECO_CELLS=$(ECO_FLOW)/reports/7_eco_cells.txt ECO_REGISTERS='u_regs.read_data[0]$$_DFF_P_ u_regs.read_data[5]$$_DFF_P_' \
+	            VIEW_SLACKS=$$name.txt $(PNR) flow/eco_paths.tcl > $$name.log 2>&1 || { tail -5 $$name.log; exit 1; }; \
+	        echo "$$clock MHz $$corner: worst setup $$(awk '$$4 != "INF" {print $$4}' $$name.txt | sort -g | head -1) ns," \
+	            "hold $$(awk '$$6 != "INF" {print $$6}' $$name.txt | sort -g | head -1) ns," \
+	            "transition $$(awk '{print $$8}' $$name.txt | sort -g | tail -1) ns"; \
+	    done; \
 	done

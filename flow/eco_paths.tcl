@@ -17,6 +17,7 @@ read_sdc $::env(VIEW_SDC)
 set cells [lsearch -all -inline -not [split [read [open $::env(ECO_CELLS)]] \n] {}]
 set table [open $::env(VIEW_SLACKS) w]
 foreach name [concat $cells $::env(ECO_REGISTERS)] {
+    set name [string map {[ \\[ ] \\]} $name]
     foreach pin [get_pins -of_objects [get_cells $name]] {
         if {[get_property $pin direction] ne "input"} continue
         set setup [get_property $pin slack_max]
