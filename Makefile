@@ -291,14 +291,14 @@ export MAKE_START
 endif
 elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
 
-ECO_CHECK_ARGS = FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
+ECO_CHECK_ARGS = CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
     RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml
 signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory eco-synth eco-final eco-paths || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
 	    $(addprefix signoff-run-,$(basename $(notdir $(RELEASE_CONFIGS)))) check-antenna-rules \
-	    FLOW_DIR=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }
+	    LOGS=$(ECO_FLOW)/logs CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases check-eco-spares \
 	    check-eco-spares-cases $(ECO_CHECK_ARGS) || { $(elapsed); exit 1; }

@@ -4,17 +4,19 @@
 CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 FLOW_DIR ?= build/flow
+# the layout that the checks judge, release 3.1's or the change's
+CHECK_FLOW ?= $(FLOW_DIR)
 SIGNOFF_RUN ?= build/signoff/pnc
 RESET_DESIGN ?= design.json
 CHECK_SIMULATE := tools/simulate.sh
 
 # The checks judge the latest database that the flow has left, and never start the flow themselves, so
 # the databases are not prerequisites.
-newest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
+newest_stage = $(firstword $(foreach stage,$(1),$(if $(wildcard $(CHECK_FLOW)/$(stage).odb),$(stage))))
 SCAN_STAGE ?= $(call newest_stage,6_final 6_1_grt 5_cts 4_place)
 CLOCK_STAGE ?= $(call newest_stage,6_final 6_1_grt 5_cts)
 SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
-CLOCK_DATABASE = $(FLOW_DIR)/$(CLOCK_STAGE).odb
+CLOCK_DATABASE = $(CHECK_FLOW)/$(CLOCK_STAGE).odb
 
 .PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
     selftest-power selftest-window-cases check-antenna-rules check-antenna-rules-cases \
@@ -25,10 +27,10 @@ checks: check-scan check-reset check-power check-clock check-equivalence
 # scan shift on the netlist written from the database
 scan-netlist: THREADS = $(CHECK_THREADS)
 scan-netlist:
-	@test -n "$(SCAN_STAGE)" || { echo "no layout database in $(FLOW_DIR)"; exit 1; }
+	@test -n "$(SCAN_STAGE)" || { echo "no layout database in $(CHECK_FLOW)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/scan
-	if [ ! $(SCAN_NETLIST) -nt $(FLOW_DIR)/$(SCAN_STAGE).odb ]; then \
-	    CHECK_DATABASE=$(FLOW_DIR)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_NETLIST) \
+	if [ ! $(SCAN_NETLIST) -nt $(CHECK_FLOW)/$(SCAN_STAGE).odb ]; then \
+	    CHECK_DATABASE=$(CHECK_FLOW)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_NETLIST) \
 	        $(PNR) checks/write_netlist.tcl > $(CHECKS_DIR)/scan/$(SCAN_STAGE).log 2>&1; \
 	fi
 
@@ -101,7 +103,7 @@ CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(if $(SLOW_SPEF),CHECK_SPEF_
 
 check-clock: THREADS = $(CHECK_THREADS)
 check-clock:
-	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(FLOW_DIR)"; exit 1; }
+	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(CHECK_FLOW)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/clock
 	CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_ARRIVALS=$(CHECKS_DIR)/clock/$(CLOCK_STAGE).tsv $(CLOCK_SPEF) \
 	    $(PNR) checks/clock_tree.tcl > $(CHECKS_DIR)/clock/$(CLOCK_STAGE).log 2>&1
@@ -111,7 +113,7 @@ check-clock:
 CLOCK_CASES := $(wildcard tests/cases/clock_tree/*.tcl)
 check-clock-cases: THREADS = $(CHECK_THREADS)
 check-clock-cases:
-	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(FLOW_DIR)"; exit 1; }
+	@test -n "$(CLOCK_STAGE)" || { echo "no database with a clock tree in $(CHECK_FLOW)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/clock
 	CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_ARRIVALS=$(CHECKS_DIR)/clock/run.tsv $(CLOCK_SPEF) \
 	    $(PNR) checks/clock_tree.tcl > $(CHECKS_DIR)/clock/run.log 2>&1
@@ -139,10 +141,10 @@ CHECK_EQUIV = timeout 1800 $(EQUIV)
 # counts them in its verdict line.
 equivalence-netlist: THREADS = $(CHECK_THREADS)
 equivalence-netlist:
-	@test -f $(FLOW_DIR)/6_final.odb || { echo "no final database in $(FLOW_DIR)"; exit 1; }
+	@test -f $(CHECK_FLOW)/6_final.odb || { echo "no final database in $(CHECK_FLOW)"; exit 1; }
 	@mkdir -p $(EQUIVALENCE_DIR)
-	if [ ! $(EQUIVALENCE_NETLIST) -nt $(FLOW_DIR)/6_final.odb ]; then \
-	    CHECK_DATABASE=$(FLOW_DIR)/6_final.odb CHECK_NETLIST=$(EQUIVALENCE_NETLIST) \
+	if [ ! $(EQUIVALENCE_NETLIST) -nt $(CHECK_FLOW)/6_final.odb ]; then \
+	    CHECK_DATABASE=$(CHECK_FLOW)/6_final.odb CHECK_NETLIST=$(EQUIVALENCE_NETLIST) \
 	        $(PNR) checks/write_netlist.tcl > $(EQUIVALENCE_DIR)/6_final.log 2>&1 \
 	        || { rm -f $(EQUIVALENCE_NETLIST); tail -5 $(EQUIVALENCE_DIR)/6_final.log; exit 1; }; \
 	fi
@@ -205,8 +207,8 @@ ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The deck took 26 to 29 minutes on release 3.0's GDS, and beside two sign-off runs it is given 80.
 ANTENNA_TIMEOUT ?= 4800
 check-antenna-rules:
-	@test -f $(FLOW_DIR)/6_final.gds || { echo "no final GDS in $(FLOW_DIR)"; exit 1; }
-	$(ANTENNA_PYTHON) checks/antenna_rules.py $(FLOW_DIR)/6_final.gds --out $(ANTENNA_RULES_DIR)/final \
+	@test -f $(CHECK_FLOW)/6_final.gds || { echo "no final GDS in $(CHECK_FLOW)"; exit 1; }
+	$(ANTENNA_PYTHON) checks/antenna_rules.py $(CHECK_FLOW)/6_final.gds --out $(ANTENNA_RULES_DIR)/final \
 	    --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
 
 # Each script draws a small GDS whose markers the rules must find. A run that ends without its report
