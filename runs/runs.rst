@@ -1020,3 +1020,33 @@ and fill.
      - n/a
      - n/a
      - clock_skew_release_3_1.rst
+   * - 100
+     - release 3.2's change on release 3.1's rebuilt layout: 15 spares joined to 28 nets, each touched net routed from nothing in a scratch session with every other net held
+     - scratch route left 2 spacing violations at the read select after 24 rounds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - 1,066,760
+     - release_3_2_eco.rst
+   * - 101
+     - as run 100, nets that only gain pins keep their wires; partial sign-off at 150 MHz
+     - routed clean in 7 s; equivalence, RTL, frozen (28 nets), slack, clocks, routing and antenna passed, fanout 9 at the read select failed
+     - +0.567
+     - 0.00
+     - +0.118
+     - n/a
+     - 0
+     - 1,066,760
+     - release_3_2_eco.rst
+   * - 102
+     - as run 101, the read select taken from the or-gate ahead of its inverter; partial sign-off at 150 MHz and the new paths at both grades and three corners
+     - routed clean; equivalence, frozen, electrical, slack, routing and antenna passed; new paths +1.80 ns setup, +0.29 ns hold
+     - +0.567
+     - 0.00
+     - +0.118
+     - n/a
+     - 0
+     - 1,066,760
+     - release_3_2_eco.rst
