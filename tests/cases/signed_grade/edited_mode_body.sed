@@ -1,2 +1,2 @@
-# a mode body sourced by the SDC is edited after sign-off
-2s/^./x/
+# the shared body of the func mode is edited after sign-off
+/ constraints\/pnc_func_mode.sdc$/s/^./x/
