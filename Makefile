@@ -292,7 +292,8 @@ endif
 elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
 
 ECO_CHECK_ARGS = CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
-    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml
+    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml \
+    SELFTEST_WORKLOAD=test=bist,case_root=cases
 signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory eco-synth eco-final eco-paths || { $(elapsed); exit 1; }

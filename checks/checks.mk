@@ -175,13 +175,15 @@ check-equivalence-cases: equivalence-netlist
 # release of rst_n to bist_done, as measured on the RTL, is the power window of a copy of the sign-off
 # configuration. This is an analysis of the test mode beside the workload's figures.
 SELFTEST_CONFIG ?= signoff/pnc.toml
+SELFTEST_WORKLOAD ?= test=bist
 SELFTEST_RUN ?= build/signoff/$(basename $(notdir $(SELFTEST_CONFIG)))-selftest
 SELFTEST_THREADS ?= 4
 selftest-power:
 	@mkdir -p $(CHECKS_DIR)/selftest build/selftest
 	python3 checks/selftest_window.py --out $(CHECKS_DIR)/selftest --simulator $(CHECK_SIMULATE) --design $(RESET_DESIGN) \
 	    | tee $(CHECKS_DIR)/selftest/window.txt
-	python3 checks/selftest_config.py $(SELFTEST_CONFIG) $(CHECKS_DIR)/selftest/window.txt > build/selftest/$(notdir $(SELFTEST_CONFIG))
+	python3 checks/selftest_config.py $(SELFTEST_CONFIG) $(CHECKS_DIR)/selftest/window.txt --workload $(SELFTEST_WORKLOAD) \
+	    > build/selftest/$(notdir $(SELFTEST_CONFIG))
 	signoff run build/selftest/$(notdir $(SELFTEST_CONFIG)) --only power,ir -j $(SELFTEST_THREADS) --out $(SELFTEST_RUN) \
 	    | tee $(CHECKS_DIR)/selftest/signoff.log
 	grep -q '^PASS  ir' $(CHECKS_DIR)/selftest/signoff.log

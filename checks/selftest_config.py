@@ -11,6 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="the block's sign-off configuration")
     parser.add_argument("window", help="output of checks/selftest_window.py")
+    parser.add_argument("--workload", default="test=bist", help="sign-off's name of the bench's bist run")
     args = parser.parse_args()
 
     with open(args.window) as handle:
@@ -37,7 +38,7 @@ def main():
         sys.exit(f"{args.config}: no [power] table with the func mode")
     # the workload's own window gives way to the self-test's
     table = re.sub(r'^(from_ns|to_ns|workload) = .*\n', '', power.group(0), flags=re.MULTILINE)
-    table = table.replace('mode = "func"\n', 'mode = "bist"\nworkload = "test=bist"\n'
+    table = table.replace('mode = "func"\n', f'mode = "bist"\nworkload = "{args.workload}"\n'
                                    f"from_ns = {match.group(1)}\nto_ns = {match.group(2)}\n", 1)
     sys.stdout.write(text[:power.start()] + table + text[power.end():])
     return 0
