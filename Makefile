@@ -8,7 +8,10 @@ include checks/checks.mk
 include eco/eco.mk
 
 FLOW_DIR ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The RTL files come from a design description, read when they are first used, so that a sub-make can be
+# pointed at a patched copy that does not exist yet when the caller is parsed.
+DESIGN_FILE ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # the 135 MHz grade's constraints are read only at sign-off
 SDC_FILES := $(filter-out %_135.sdc,$(wildcard constraints/*.sdc))
 SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml signoff/pnc_eco.toml signoff/pnc_eco_135.toml
@@ -292,7 +295,7 @@ endif
 elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
 
 ECO_CHECK_ARGS = CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
-    RESET_DESIGN=$(ECO_SRC)/design.json RTL_FILES="$(ECO_RTL_FILES)" SELFTEST_CONFIG=signoff/pnc_eco.toml \
+    RESET_DESIGN=$(ECO_SRC)/design.json DESIGN_FILE=$(ECO_SRC)/design.json SELFTEST_CONFIG=signoff/pnc_eco.toml \
     SELFTEST_WORKLOAD=test=bist,case_root=cases
 signoff: $(FLOW_DIR)/6_final.odb
 	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
