@@ -534,7 +534,8 @@ wire between them within the transition limit.
        wiring is spliced into the patched DEF. The goal counts signal,
        tie and loop nets together.
      - the frozen check's ``nets_rerouted`` against the ECO's goal, at
-       both grades
+       both grades: 28 nets against 28, only Metal1 to Metal5 and Via1 to
+       Via4 changed (run 105)
    * - R3.2-2
      - The testbench computes the expected ``STATUS`` reads from five
        bits, so on the patched RTL the ``delays`` run, which transfers
@@ -547,7 +548,8 @@ wire between them within the transition limit.
        above 1,019.0, and changes the literal reads of the
        ``registers`` run. No case file changes.
      - the testbench's twelve runs on the patched RTL in CI, and on the
-       ECO's final netlist at both grades
+       ECO's final netlist at both grades (gate-level check, 24 of 24 in
+       run 105)
    * - R3.2-3
      - A run of its own for the new checks would be the thirteenth,
        where sign-off takes twelve, so the design check fails. As an
@@ -556,7 +558,8 @@ wire between them within the transition limit.
      - moderate
      - The new checks join the ``registers`` run, and the reads after
        each reset join the reset runs.
-     - the design check and the mutants on the patched RTL
+     - the design check and the mutants on the patched RTL: twelve runs,
+       28 of 30 and 17 of 20 mutants (run 105, and CI)
    * - R3.2-4
      - An access takes about 10 ``reg_clk`` cycles at the ports, so the
        testbench cannot place a clearing write of bit 5 in the same
@@ -567,7 +570,10 @@ wire between them within the transition limit.
        cycle around a clearing write of bit 5, and an assertion in the
        patched register unit checks that an event leaves the bit set in
        the next cycle.
-     - the swept sequence with the assertion, on the patched RTL
+     - the swept sequence with the assertion, on the patched RTL (the
+       ``registers`` run in run 105 and CI), and the bad input in which
+       the clearing write wins, which fails both (``make
+       eco-bench-cases``, in CI)
    * - R3.2-5
      - ``runs/signoff.csv`` held release 1.2's rows under
        ``pnc_eco`` (7.407 ns, latency 603, 58.46 mW, 929,987 um2), and
@@ -577,4 +583,5 @@ wire between them within the transition limit.
      - Release 1.2's rows leave the file (commit f41e614 keeps them),
        and the first full sign-off of the ECO's layout at each grade
        records its own.
-     - the record check of the release run, at both grades
+     - the record check of the release run, at both grades (run 106,
+       against the rows that run 105 recorded)

@@ -75,8 +75,24 @@ for release 3.1 keeps them.
      - from release 3.2's layout
 
 Release 3.2's netlists, parasitics and timing views, and its timing,
-power and drop figures, come from its own sign-off at both grades. The
-layout figures elsewhere in these notes are release 3.1's (run 95).
+power and drop figures, come from its own sign-off at both grades (run
+105) and its hand-off (run 106). Setup is +0.567 ns at 150 MHz and
++1.285 ns at 135 MHz, 1.3 ps below release 3.1's, and hold, transition,
+power, drop, current and the clock tree are release 3.1's. The other
+layout figures in these notes are release 3.1's (run 95) and hold for
+release 3.2.
+
+The port paths themselves are unchanged: the arrival at ``out_i[12]`` at
+the fast corner, for one, is 1.0599 ns in both releases. The port
+budgets are set from the register at the mean clock arrival
+(``at_mean_arrival``), and the change moves that mean by 0.1 ps, so the
+constraints pick another register whose arrival differs at the fast and
+typical corners. The hand-off's port slacks therefore move by up to
+about 50 ps either way from release 3.1's (``out_i[12]`` hold at the fast
+corner +0.176 ns against +0.202 ns, for example), while the worst port of
+each direction and corner stays within 21 ps of release 3.1's and every
+port keeps a positive slack. A top that timed release 3.1 with the
+delivered SDC should time release 3.2 with release 3.2's.
 
 Changes from release 3.0
 ------------------------

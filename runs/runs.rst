@@ -1050,3 +1050,43 @@ and fill.
      - 0
      - 1,066,760
      - release_3_2_eco.rst
+   * - 103
+     - ``make signoff`` of release 3.2 in the working build: release 3.1's layout rebuilt and its hash checked, the change, both grades with the antenna rules beside them, then the own checks on the change's layout
+     - every sign-off check passed at both grades but the record, which had no rows yet; antenna rules 0 markers (26.1 min); own checks passed once the self-test's power run took the patched bench's run name (55 min to the end of the sign-off runs)
+     - +0.567 (135 MHz: +1.285)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_2.rst
+   * - 104
+     - release 3.2: ``make signoff`` with ``--record`` from a fresh clone of commit 9e1c220
+     - sign-off passed at 150 and 135 MHz, antenna rules 0 markers; the own checks stopped at equivalence, given no RTL because the patched copy's file list was read before the copy existed (70 min); the own checks passed on this build once that was fixed
+     - +0.567 (135 MHz: +1.285)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_2.rst
+   * - 105
+     - release 3.2: ``make signoff`` with ``--record`` from a fresh clone of commit b25422a, both grades and the antenna rules
+     - sign-off passed at 150 and 135 MHz, own checks passed, antenna rules 0 markers, figures recorded (102 min, with CI and the release bars beside it)
+     - +0.567 (135 MHz: +1.285)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_2.rst
+   * - 106
+     - release bars of both grades on run 105's build, and ``make handoff``
+     - sign-off passed at release at both grades, record 19 of 19; views built (3.4 min)
+     - +0.567 (135 MHz: +1.285)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - release_3_2.rst

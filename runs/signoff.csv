@@ -33,3 +33,37 @@ pnc_135,setup_slack_ns,1.28615
 pnc_135,synth_cells,49045
 pnc_135,timed_endpoints,49687
 pnc_135,wire_length_um,3.07543e+06
+pnc_eco,bench_cycles_per_sample,3
+pnc_eco,bench_latency_cycles,1148
+pnc_eco,bench_stream_end_ns,105829
+pnc_eco,bench_stream_start_ns,56559.5
+pnc_eco,cell_area_um2,1.06676e+06
+pnc_eco,core_area_um2,3.93611e+06
+pnc_eco,die_area_um2,4.27188e+06
+pnc_eco,excepted_endpoints,452
+pnc_eco,exceptions,21
+pnc_eco,hold_slack_ns,0.117949
+pnc_eco,max_delays_ns,6.667
+pnc_eco,period_ns,6.667
+pnc_eco,power_mw,123.55
+pnc_eco,setup_slack_ns,0.567105
+pnc_eco,synth_cells,48906
+pnc_eco,timed_endpoints,49687
+pnc_eco,wire_length_um,3.07758e+06
+pnc_eco_135,bench_cycles_per_sample,3
+pnc_eco_135,bench_latency_cycles,1148
+pnc_eco_135,bench_stream_end_ns,111768
+pnc_eco_135,bench_stream_start_ns,57030.2
+pnc_eco_135,cell_area_um2,1.06676e+06
+pnc_eco_135,core_area_um2,3.93611e+06
+pnc_eco_135,die_area_um2,4.27188e+06
+pnc_eco_135,excepted_endpoints,452
+pnc_eco_135,exceptions,21
+pnc_eco_135,hold_slack_ns,0.117949
+pnc_eco_135,max_delays_ns,7.407
+pnc_eco_135,period_ns,7.407
+pnc_eco_135,power_mw,111.24
+pnc_eco_135,setup_slack_ns,1.2849
+pnc_eco_135,synth_cells,48906
+pnc_eco_135,timed_endpoints,49687
+pnc_eco_135,wire_length_um,3.07758e+06
