@@ -6,4 +6,3 @@ SYNTH_UNITS = gatesyn tools/synth_units.tcl
 PNR = laypnr -exit -threads $(THREADS)
 PNR_HOOKS = tools/hooks
 EQUIV = tools/equiv.sh
-COMPARE_NETLISTS = tools/compare_netlists.sh
