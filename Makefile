@@ -5,7 +5,6 @@ SHELL := bash
 THREADS ?= 8
 include tools/tools.mk
 include checks/checks.mk
-include eco/eco.mk
 
 FLOW_DIR ?= build/flow
 # The RTL files come from a design description, read when they are first used, so that a sub-make can be
@@ -14,7 +13,7 @@ DESIGN_FILE ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 # the 135 MHz grade's constraints are read only at sign-off
 SDC_FILES := $(filter-out %_135.sdc,$(wildcard constraints/*.sdc))
-SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml signoff/pnc_eco.toml signoff/pnc_eco_135.toml
+SIGNOFF_CONFIGS := signoff/pnc.toml signoff/pnc_135.toml
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 STAMPS := $(FLOW_DIR)/stamps
@@ -24,7 +23,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases check-signed-grade-cases signoff-release-3-1 cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases check-signed-grade-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -189,7 +188,7 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases ci-eco
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -273,19 +272,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	    || { tail -5 $(LOGS)/6_final_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_final_gds.log
 
-# The whole sign-off of release 3.2: release 3.1's layout from committed files with its SHA-256 checked, the
-# change on it, the sign-off command at both grades on the change's layout with the kit's antenna rules on
-# its GDS beside them, then the project's own checks on that layout, once for the layout and once more for
-# the grid at the 135 MHz grade's power. Release 3.1's own configurations stay, and run 95 signed its
-# layout off at the same hash. SIGNOFF_ARGS takes the sign-off command's own options, such as --release or
-# --record, and goes to both runs. A recording run writes its figures under its configuration's name in
-# runs/signoff.csv and keeps the others' rows.
+# The whole sign-off: the layout from committed files, the sign-off command at both grades on that one
+# layout with the kit's antenna rules beside them, then the project's own checks, once for the layout and
+# once more for the grid at the 135 MHz grade's power. SIGNOFF_ARGS takes the sign-off command's own
+# options, such as --release or --record, and goes to both runs. A recording run writes its figures under
+# its configuration's name in runs/signoff.csv and keeps the others' rows.
 SIGNOFF_ARGS ?=
-RELEASE_CONFIGS := signoff/pnc_eco.toml signoff/pnc_eco_135.toml
-ECO_CHECKS_DIR := build/checks-eco
 
 # The two runs and the deck share the machine's 15 cores. The deck works on one core whatever it is given
-# (26 to 29 minutes on release 3.0's GDS), so each run takes 7 threads and the deck 1.
+# (26 to 31 minutes on the 256-point GDS), so each run takes 7 threads and the deck 1.
 SIGNOFF_THREADS ?= 7
 
 ifndef MAKE_START
@@ -294,24 +289,13 @@ export MAKE_START
 endif
 elapsed = echo "make $@: $$(( ($$(date +%s) - $(MAKE_START)) / 60 )) min"
 
-ECO_CHECK_ARGS = CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) SIGNOFF_RUN=build/signoff/pnc_eco \
-    RESET_DESIGN=$(ECO_SRC)/design.json DESIGN_FILE=$(ECO_SRC)/design.json SELFTEST_CONFIG=signoff/pnc_eco.toml \
-    SELFTEST_WORKLOAD=test=bist,case_root=cases
-signoff: $(FLOW_DIR)/6_final.odb
-	$(MAKE) --no-print-directory check-release-3-1 check-release-3-1-case || { $(elapsed); exit 1; }
-	$(MAKE) --no-print-directory eco-synth eco-final eco-paths || { $(elapsed); exit 1; }
+signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
-	    $(addprefix signoff-run-,$(basename $(notdir $(RELEASE_CONFIGS)))) check-antenna-rules \
-	    LOGS=$(ECO_FLOW)/logs CHECK_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS_DIR) || { $(elapsed); exit 1; }
+	    $(addprefix signoff-run-,$(basename $(notdir $(SIGNOFF_CONFIGS)))) check-antenna-rules || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
-	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases check-eco-spares \
-	    check-eco-spares-cases $(ECO_CHECK_ARGS) || { $(elapsed); exit 1; }
-	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_eco_135 || { $(elapsed); exit 1; }
+	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_135 || { $(elapsed); exit 1; }
 	@$(elapsed)
-
-# Release 3.1's layout at both grades, as run 95 signed it off.
-signoff-release-3-1: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-run-pnc signoff-run-pnc_135 check-antenna-rules
 
 # The sourced mode bodies are hashed before each run and again after it, so that the hand-off can tell
 # whether sign-off timed the constraints as they stand.
@@ -329,11 +313,11 @@ signoff-run-%:
 # corner are written in a session of their own, on the parasitics that sign-off timed at that corner, then
 # timed again as plain SDC and compared port by port with the project's.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_FLOW ?= $(ECO_FLOW)
-HANDOFF_SIGNOFF ?= build/signoff/pnc_eco
-HANDOFF_SIGNOFF_135 ?= build/signoff/pnc_eco_135
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
+HANDOFF_SIGNOFF_135 ?= build/signoff/pnc_135
 HANDOFF_LOGS = $(HANDOFF_DIR)-logs
-HANDOFF_GRADES = signoff/pnc_eco.toml:$(HANDOFF_SIGNOFF): signoff/pnc_eco_135.toml:$(HANDOFF_SIGNOFF_135):_135
+HANDOFF_GRADES = signoff/pnc.toml:$(HANDOFF_SIGNOFF): signoff/pnc_135.toml:$(HANDOFF_SIGNOFF_135):_135
 HANDOFF_CORNERS := slow:slow_1p08V_125C:max typical:typ_1p20V_25C:nominal fast:fast_1p32V_m40C:min
 HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,slow typical fast,pnc_$(mode)_$(corner).sdc))
 HANDOFF_POWER := grid_1p25x.txt $(foreach net,VDD VSS,$(addprefix workload_1x/$(net).,voltage.csv current.csv log))
@@ -421,9 +405,9 @@ check-signed-grade-cases:
 	@mkdir -p $(HANDOFF_LOGS)
 	for case in $(SIGNED_GRADE_CASES); do \
 	    name=$$(basename $$case .sed); listed=$(HANDOFF_LOGS)/case_$$name.sources; \
-	    sed -f $$case $(HANDOFF_FLOW)/logs/signoff_pnc_eco.sources > $$listed; \
-	    if cmp -s $$listed $(HANDOFF_FLOW)/logs/signoff_pnc_eco.sources; then echo "$$name: the edit changed nothing"; exit 1; fi; \
-	    if python3 flow/signed_grade.py signoff/pnc_eco.toml $(HANDOFF_SIGNOFF) $(HANDOFF_FLOW)/6_final.def \
+	    sed -f $$case $(HANDOFF_FLOW)/logs/signoff_pnc.sources > $$listed; \
+	    if cmp -s $$listed $(HANDOFF_FLOW)/logs/signoff_pnc.sources; then echo "$$name: the edit changed nothing"; exit 1; fi; \
+	    if python3 flow/signed_grade.py signoff/pnc.toml $(HANDOFF_SIGNOFF) $(HANDOFF_FLOW)/6_final.def \
 	        --sources $$listed > $(HANDOFF_LOGS)/case_$$name.log 2>&1; then echo "$$name: the check passed"; exit 1; fi; \
 	    echo "$$name: $$(tail -1 $(HANDOFF_LOGS)/case_$$name.log)"; \
 	done

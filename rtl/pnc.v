@@ -105,6 +105,7 @@ module pnc #(
     wire [31:0] weight_rdata;
     wire        cadence_event;
     wire        clamp_event;
+    wire        clamp_high_event;
     wire [31:0] sample_count;
     wire [23:0] delay_now;
     wire [23:0] carrier;
@@ -139,6 +140,7 @@ module pnc #(
         .weight_rdata(weight_rdata),
         .cadence_event(cadence_event),
         .clamp_event(clamp_event),
+        .clamp_high_event(clamp_high_event),
         .sample_count(sample_count),
         .delay_now(delay_now),
         .carrier(carrier),
@@ -192,6 +194,7 @@ module pnc #(
         .rotated_break(rotated_break),
         .cadence_event(cadence_event),
         .clamp_event(clamp_event),
+        .clamp_high_event(clamp_high_event),
         .sample_count(sample_count),
         .delay_now(delay_now),
         .carrier(carrier),

@@ -20,6 +20,7 @@ module pnc_phase_path #(
     output        rotated_break,
     output        cadence_event,
     output        clamp_event,
+    output        clamp_high_event,
     output [31:0] sample_count,
     output [23:0] delay_now,
     output [23:0] carrier,
@@ -85,6 +86,7 @@ module pnc_phase_path #(
         .fraction_late(fraction_late),
         .sweep(sweep),
         .clamp_event(clamp_event),
+        .clamp_high_event(clamp_high_event),
         .delay_now(delay_now)
     );
 

@@ -17,6 +17,7 @@ module pnc_window (
     output reg [13:0] fraction_late,
     output     [15:0] sweep,
     output reg        clamp_event,
+    output            clamp_high_event,
     output     [23:0] delay_now
 );
 
@@ -99,6 +100,10 @@ module pnc_window (
             end
         end
     end
+
+    // The bound that the clamp took: the delay just loaded is 1,019.0 (top bit set) after a delay above the
+    // range and 4.0 (top bit clear) after one below it, in the cycle in which clamp_event is high.
+    assign clamp_high_event = clamp_event & pending_delay[23];
 
     // delay of each taken sample
     reg         first;

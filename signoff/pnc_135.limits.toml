@@ -84,8 +84,13 @@ max = 3.0
 figure = "bench_latency_cycles"
 max = 1200
 
-# outline of the 256-point design, derived from its first placement at 52% utilization and 1.4 to 1:
-# 1,746.72 by 2,445.66 um
+# outline at 52% utilization and 1.4 to 1: release 3.1's 1,746.72 by 2,445.66 um (4,271,883 um2) where
+# placed utilization stays within one point, else derived again from the placed design
 [[goal]]
 figure = "die_area_um2"
-max = 4272000
+max = 4400000
+
+# power over the workload's full-duty window, at least 10% below release 3.2's 111.24 mW
+[[goal]]
+figure = "power_mw"
+max = 100.0

@@ -1,1 +1,0 @@
-96420d5720f044327f6c883f8ae8e4cb0b30c4f6ecd2726b6fcbdd8a625af2a2
