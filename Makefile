@@ -23,7 +23,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_REPORTS := $(REPORTS)
 export FLOW_HOOKS := $(PNR_HOOKS)
 
-.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff handoff flow-check-cases check-signed-grade-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
+.PHONY: all synth unit-cells floorplan place cts global_route route gds final eco signoff power-split handoff flow-check-cases check-signed-grade-cases cases ci ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan clean FORCE
 
 all: place
 
@@ -96,6 +96,8 @@ $(STAMPS)/place_timing.hash: $(FLOW_DIR)/4_2_stitch.odb flow/place_timing.tcl $(
 $(FLOW_DIR)/4_place.odb: $(STAMPS)/place_timing.hash
 	FLOW_IN=$(FLOW_DIR)/4_2_stitch.odb $(PNR) flow/place_timing.tcl > $(LOGS)/4_place.log 2>&1
 	grep -E '^(tns|wns|worst slack)' $(LOGS)/4_place.log
+	python3 flow/gate_report.py $(FLOW_DIR)/4_place.def > $(REPORTS)/4_place_gates.txt
+	head -3 $(REPORTS)/4_place_gates.txt
 
 # Every endpoint must be timed in some mode, every constraint must find its objects, and the macros and
 # supplies must be legal.
@@ -295,7 +297,17 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
 	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_135 || { $(elapsed); exit 1; }
+	$(MAKE) --no-print-directory power-split || { $(elapsed); exit 1; }
 	@$(elapsed)
+
+# Power by class and by unit, from each grade's sign-off run of the final layout
+power-split:
+	@mkdir -p $(REPORTS)
+	for run in pnc pnc_135; do \
+	    python3 flow/power_split.py build/signoff/$$run $(FLOW_DIR)/6_final.v > $(REPORTS)/power_split_$$run.txt \
+	        || { cat $(REPORTS)/power_split_$$run.txt; exit 1; }; \
+	    echo "$$run: $$(grep '^total ' $(REPORTS)/power_split_$$run.txt | head -1)"; \
+	done
 
 # The sourced mode bodies are hashed before each run and again after it, so that the hand-off can tell
 # whether sign-off timed the constraints as they stand.

@@ -263,10 +263,10 @@ ignore writes.
      - ``ID``
      - RO
      - 0x504E_4303
-     - block identifier of release 3.2, the 256-point part with
-       ``CLAMP_HIGH`` (releases 3.0 and 3.1 read 0x504E_4302 and have
-       ``STATUS`` bit 5 reserved, and the 128-point part of releases 1.0
-       to 2.0 reads 0x504E_4301)
+     - block identifier of the 256-point part with ``CLAMP_HIGH``
+       (releases 3.2 and 4.0; releases 3.0 and 3.1 read 0x504E_4302 and
+       have ``STATUS`` bit 5 reserved, and the 128-point part of releases
+       1.0 to 2.0 reads 0x504E_4301)
    * - 0x001
      - ``CONTROL``
      - RW

@@ -25,6 +25,28 @@ global_placement -density $place_density -timing_driven -routability_driven -inc
 unset_dont_touch $tie_nets
 foreach inst $spares { $inst setPlacementStatus PLACED }
 
+# The placement leaves clock nets out, so a clock gate stood where its enable drew it, up to 1.5 mm
+# from the registers that it clocks. Each gate is moved to the centre of its sinks, so that its gated
+# branch of the tree is short, and is legalized with the rest below.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    if {$sinks == 0} continue
+    set box [$inst getBBox]
+    $inst setLocation [expr {round($sum_x / $sinks - [$box getDX] / 2.0)}] [expr {round($sum_y / $sinks - [$box getDY] / 2.0)}]
+}
+
 # ports and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -113,6 +113,8 @@ set scan_swap {
 set setup_margin 0.0
 # placement repairs to the aim before the tree, which the tree's skew and the routes then take from
 set place_setup_margin 0.3
+# clock gates are set at the centre of their sinks after the timing-driven placement
+set clock_gate_cell sg13g2_slgcp_1
 
 # spare cells
 # Groups stand about a pitch apart, so that every cell is within the spare distance of wire, measured
