@@ -234,13 +234,32 @@ $(STAMPS)/fill.hash: $(FLOW_DIR)/6_2_antenna.odb flow/fill.tcl $(FLOW_COMMON) FO
 $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
 	FLOW_IN=$(FLOW_DIR)/6_2_antenna.odb $(PNR) flow/fill.tcl > $(LOGS)/6_3_fill.log 2>&1
 
+# Power recovery on the routed database. Cells on paths with setup margin are downsized in the mission
+# mode, and the self-test and scan shift modes are then timed on the input and on the result, so that
+# none ends below its setup and hold bounds, or below where it started.
+RECOVER_MODES := bist shift
+$(STAMPS)/recover.hash: $(FLOW_DIR)/6_3_fill.odb flow/recover.tcl flow/recover_check.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(FLOW_DIR)/6_3_recover.odb: $(STAMPS)/recover.hash
+	FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef \
+	    $(PNR) flow/recover.tcl > $(LOGS)/6_3_recover.log 2>&1 || { grep '^recover: ' $(LOGS)/6_3_recover.log; tail -3 $(LOGS)/6_3_recover.log; exit 1; }
+	grep '^recover: ' $(LOGS)/6_3_recover.log
+	for mode in $(RECOVER_MODES); do \
+	    FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef CHECK_MODE=$$mode \
+	        CHECK_FIGURES=$(REPORTS)/6_3_recover_$$mode.txt $(PNR) flow/recover_check.tcl > $(LOGS)/6_3_recover_$${mode}_before.log 2>&1; \
+	    FLOW_IN=$@ FLOW_SPEF=$(FLOW_DIR)/6_3_recover.spef CHECK_MODE=$$mode CHECK_BEFORE=$(REPORTS)/6_3_recover_$$mode.txt \
+	        $(PNR) flow/recover_check.tcl > $(LOGS)/6_3_recover_$$mode.log 2>&1 \
+	        || { tail -3 $(LOGS)/6_3_recover_$$mode.log; exit 1; }; \
+	    grep -h '^recover: ' $(LOGS)/6_3_recover_$${mode}_before.log $(LOGS)/6_3_recover_$$mode.log; \
+	done
+
 # Repair on the routed database, the mission mode first, then the self-test and scan shift, whose hold the
 # earlier stages never see. Each round reroutes only the nets whose cells changed, and copies the database through when
 # nothing fails.
-$(STAMPS)/eco.hash: $(FLOW_DIR)/6_3_fill.odb flow/eco.tcl $(FLOW_COMMON) FORCE
+$(STAMPS)/eco.hash: $(FLOW_DIR)/6_3_recover.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 $(FLOW_DIR)/6_4_eco.odb: $(STAMPS)/eco.hash
-	FLOW_IN=$(FLOW_DIR)/6_3_fill.odb FLOW_SPEF=$(FLOW_DIR)/6_3_fill.spef ECO_MODE=func ECO_STAGE=6_4_eco \
+	FLOW_IN=$(FLOW_DIR)/6_3_recover.odb FLOW_SPEF=$(FLOW_DIR)/6_3_recover.spef ECO_MODE=func ECO_STAGE=6_4_eco \
 	    $(PNR) flow/eco.tcl > $(LOGS)/6_4_eco.log 2>&1
 	grep '^eco: ' $(LOGS)/6_4_eco.log
 

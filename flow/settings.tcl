@@ -175,6 +175,13 @@ set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 
+# power recovery on the routed database
+# Sign-off read setup 0.04 ns below the flow's extraction on release 3.2's layout (+0.567 against
+# +0.61 ns), and the hold cells of the later rounds take some more, so downsizing stops 0.1 ns short.
+set recover_setup_margin 0.1
+set recover_keep_names {spare_*}
+set recover_keep_masters {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_tie* sg13g2_antenna*}
+
 # repair on the routed database
 # Every mode is repaired to the same hold margin. Sign-off reads scan shift hold up to 0.04 ns worse than
 # the flow's extraction, and a smaller shift margin left release 2.0's shift hold at +0.033 ns.
