@@ -179,8 +179,9 @@ set route_end_iteration 64
 
 # power recovery on the routed database
 # Sign-off read setup 0.04 ns below the flow's extraction on release 3.2's layout (+0.567 against
-# +0.61 ns), and the hold cells of the later rounds take some more, so downsizing stops 0.1 ns short.
-set recover_setup_margin 0.1
+# +0.61 ns), the hold cells of the later rounds take some more, and the 135 MHz grade is signed off on
+# the same layout without a recovery of its own, so downsizing stops 0.2 ns short at 150 MHz.
+set recover_setup_margin 0.2
 set recover_keep_names {spare_*}
 set recover_keep_masters {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_tie* sg13g2_antenna*}
 
