@@ -44,7 +44,26 @@ module pnc_sram_1p_256x32 (
 
     // self-test command, retimed beside the macro
     // the single port is tested in both halves of the test, since port_b
-    // has no meaning here.
+    // has no meaning here. The command changes only at an edge after a cycle
+    // with bist_mode high, which the registered bist_mode opens this gate for.
+    reg  bist_mode_q;
+    wire retime_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mode_q <= 1'b0;
+        end else begin
+            bist_mode_q <= bist_mode;
+        end
+    end
+
+    pnc_clock_gate u_retime_gate (
+        .clk(clk),
+        .enable(bist_mode_q),
+        .scan_en(test_mode),
+        .gated_clk(retime_clk)
+    );
+
     reg       bist_enable;
     reg       bist_men;
     reg       bist_wen;
@@ -54,7 +73,7 @@ module pnc_sram_1p_256x32 (
     reg       bist_expect;
     reg [7:0] bist_addr;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge retime_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;
             bist_men <= 1'b0;
@@ -77,14 +96,16 @@ module pnc_sram_1p_256x32 (
     end
 
     // macro
+    // access_wen and access_ren hold the last access's kind, so they reach the
+    // pins only with access_men, which keeps an idle port at zero energy.
     wire             macro_on = ~test_mode;
     wire [WIDTH-1:0] dout;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_mem (
         .A_CLK(clk),
         .A_MEN(access_men & macro_on),
-        .A_WEN(access_wen),
-        .A_REN(access_ren),
+        .A_WEN(access_men & access_wen),
+        .A_REN(access_men & access_ren),
         .A_ADDR(addr_q),
         .A_DIN(wdata_q),
         .A_DLY(1'b1),
@@ -101,11 +122,27 @@ module pnc_sram_1p_256x32 (
     );
 
     // capture beside the pins
-    // the macro holds DOUT between reads (writes do not read through), so
-    // the capture register loads in every cycle.
-    reg [WIDTH-1:0] read_capture;
+    // DOUT changes only at the macro edge that takes a read, self-test reads
+    // included, and the register loads one edge later, so the gate is opened by
+    // the read delayed one cycle. The enable keeps no reset, so a read torn by
+    // a core reset is still captured.
+    reg  read_open;
+    wire read_clk;
 
     always @(posedge clk) begin
+        read_open <= (access_men & access_ren) | (bist_men & bist_ren);
+    end
+
+    pnc_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_open),
+        .scan_en(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    reg [WIDTH-1:0] read_capture;
+
+    always @(posedge read_clk) begin
         read_capture <= test_mode ? wdata_q : dout;
     end
 
@@ -138,5 +175,15 @@ module pnc_sram_1p_256x32 (
     end
 
     assign observe = observe_q;
+
+    // gate enables
+    assert property (@(posedge clk) disable iff (!rst_n) (dout != $past(dout)) |-> read_open)
+        else $error("macro output changed with its capture gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n) bist_mode |=> bist_mode_q)
+        else $error("self-test gate closed in the cycle after bist_mode");
+
+    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q)
+        else $error("self-test command changed with its gate closed");
 
 endmodule

@@ -44,6 +44,27 @@ module pnc_sram_2p_256x32 (
     end
 
     // self-test command, retimed beside the macro
+    // the controller's own gate passes an edge only after a cycle with bist_mode
+    // high, so the command can change only then, and the registered bist_mode
+    // opens this gate for exactly the edge that follows, the last one included.
+    reg  bist_mode_q;
+    wire retime_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_mode_q <= 1'b0;
+        end else begin
+            bist_mode_q <= bist_mode;
+        end
+    end
+
+    pnc_clock_gate u_retime_gate (
+        .clk(clk),
+        .enable(bist_mode_q),
+        .scan_en(test_mode),
+        .gated_clk(retime_clk)
+    );
+
     reg       bist_enable;
     reg       bist_port_b;
     reg       a_bist_men;
@@ -55,7 +76,7 @@ module pnc_sram_2p_256x32 (
     reg       bist_expect;
     reg [7:0] bist_addr;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge retime_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;
             bist_port_b <= 1'b0;
@@ -82,6 +103,8 @@ module pnc_sram_2p_256x32 (
     end
 
     // macro
+    // WEN and REN follow the port's own MEN register, so an idle port draws
+    // nothing, and they only change with MEN, whose timing they share.
     wire             macro_on = ~test_mode;
     wire [WIDTH-1:0] a_dout;
     wire [WIDTH-1:0] b_dout;
@@ -89,7 +112,7 @@ module pnc_sram_2p_256x32 (
     RM_IHPSG13_2P_256x32_c2_bm_bist u_mem (
         .A_CLK(clk),
         .A_MEN(write_men & macro_on),
-        .A_WEN(1'b1),
+        .A_WEN(write_men),
         .A_REN(1'b0),
         .A_ADDR(write_addr_q),
         .A_DIN(write_data_q),
@@ -99,15 +122,15 @@ module pnc_sram_2p_256x32 (
         .A_BIST_CLK(clk),
         .A_BIST_EN(bist_enable),
         .A_BIST_MEN(a_bist_men & macro_on),
-        .A_BIST_WEN(bist_wen),
-        .A_BIST_REN(bist_ren),
+        .A_BIST_WEN(a_bist_men & bist_wen),
+        .A_BIST_REN(a_bist_men & bist_ren),
         .A_BIST_ADDR(bist_addr),
         .A_BIST_DIN({WIDTH{bist_data}}),
         .A_BIST_BM({WIDTH{1'b1}}),
         .B_CLK(clk),
         .B_MEN(read_men & macro_on),
         .B_WEN(1'b0),
-        .B_REN(1'b1),
+        .B_REN(read_men),
         .B_ADDR(read_addr_q),
         .B_DIN({WIDTH{1'b0}}),
         .B_DLY(1'b1),
@@ -116,21 +139,51 @@ module pnc_sram_2p_256x32 (
         .B_BIST_CLK(clk),
         .B_BIST_EN(bist_enable),
         .B_BIST_MEN(b_bist_men & macro_on),
-        .B_BIST_WEN(bist_wen),
-        .B_BIST_REN(bist_ren),
+        .B_BIST_WEN(b_bist_men & bist_wen),
+        .B_BIST_REN(b_bist_men & bist_ren),
         .B_BIST_ADDR(bist_addr),
         .B_BIST_DIN({WIDTH{bist_data}}),
         .B_BIST_BM({WIDTH{1'b1}})
     );
 
     // capture beside the pins
-    // the macro holds DOUT between reads, so the capture registers load in
-    // every cycle and need no enable in front of them.
+    // DOUT changes only at the macro edge that takes a read (MEN and REN high,
+    // self-test included), and the register after it loads one edge later.
+    // Each port's gate is therefore opened by its read delayed one cycle. The
+    // enables keep no reset, so a read torn by a core reset is still captured.
+    reg read_open;
+    reg port_a_open;
+
+    always @(posedge clk) begin
+        read_open <= read_men | (b_bist_men & bist_ren);
+        port_a_open <= a_bist_men & bist_ren;
+    end
+
+    wire read_clk;
+    wire port_a_clk;
+
+    pnc_clock_gate u_read_gate (
+        .clk(clk),
+        .enable(read_open),
+        .scan_en(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    pnc_clock_gate u_port_a_gate (
+        .clk(clk),
+        .enable(port_a_open),
+        .scan_en(test_mode),
+        .gated_clk(port_a_clk)
+    );
+
     reg [WIDTH-1:0] read_capture;
     reg [WIDTH-1:0] port_a_capture;
 
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         read_capture <= test_mode ? write_data_q : b_dout;
+    end
+
+    always @(posedge port_a_clk) begin
         port_a_capture <= test_mode ? write_data_q : a_dout;
     end
 
@@ -165,5 +218,18 @@ module pnc_sram_2p_256x32 (
     end
 
     assign observe = observe_q;
+
+    // gate enables
+    assert property (@(posedge clk) disable iff (!rst_n) (b_dout != $past(b_dout)) |-> read_open)
+        else $error("port B output changed with its capture gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n) (a_dout != $past(a_dout)) |-> port_a_open)
+        else $error("port A output changed with its capture gate closed");
+
+    assert property (@(posedge clk) disable iff (!rst_n) bist_mode |=> bist_mode_q)
+        else $error("self-test gate closed in the cycle after bist_mode");
+
+    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q)
+        else $error("self-test command changed with its gate closed");
 
 endmodule
