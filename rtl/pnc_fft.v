@@ -104,6 +104,8 @@ module pnc_fft #(
                     .LENGTH(DELAY)
                 ) u_delay (
                     .clk(gated_clk),
+                    .rst_n(rst_n),
+                    .scan_en(scan_en),
                     .data_in(delay_write[level]),
                     .data_out(delay_read[level])
                 );
