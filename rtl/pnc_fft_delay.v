@@ -92,7 +92,9 @@ module pnc_fft_delay #(
             assert property (@(posedge clk) disable iff (!rst_n) $onehot(select))
                 else $error("delay line of %0d: row gate enables are not one-hot", LENGTH);
 
-            assert property (@(posedge clk) disable iff (!rst_n) primed |-> data_out == $past(data_in, LENGTH))
+            // Case equality is used because the first passes carry unknown
+            // samples in a four-state simulation, where == would fail.
+            assert property (@(posedge clk) disable iff (!rst_n) primed |-> data_out === $past(data_in, LENGTH))
                 else $error("delay line of %0d: the row read is not the sample written %0d cycles before", LENGTH, LENGTH);
         end else begin : gen_shift
             reg [31:0] line [0:LENGTH-1];
