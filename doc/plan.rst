@@ -939,91 +939,213 @@ channels and the open rows from the database. The groups hold their
 places through the timing-driven placement and are legalized with the
 other cells.
 
-Release 3.2 ECO
----------------
+Power
+-----
 
-Release 3.2 (``CLAMP_HIGH`` and ``ID`` 0x504E_4303) is made in metal on
-release 3.1's layout, whose final DEF the flow rebuilds from release 3.1's
-RTL and scripts and must match by SHA-256 before the change starts. No
-cell is added, removed, moved or resized, fill included. The change list
-``eco/clamp_high.eco`` names each spare that is used, its function and
-the net that each of its pins joins. It was written from a comparison of
-release 3.1's synthesized netlist with the patched RTL's, which names the
-read data register of bit 0 as changed and the status register of bit 5
-as new, and from the cones of release 3.1's final netlist, which hold the
-nets that the new logic needs.
+Power is judged over the workload run's full-duty stream window, on the
+final netlist with its extracted parasitics, at the typical corner. The
+bound is 111.0 mW at 150 MHz and 100.0 mW at 135 MHz, at least 10% below
+release 3.2's 123.55 and 111.24 mW. Release 4.0 keeps release 3.2's
+function, cycle for cycle at every port, and takes the power down with
+the measures below.
 
-.. list-table::
-   :header-rows: 1
+Where release 3.2's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Function
-     - Logic
-     - Spares (group)
-   * - high clamp event
-     - ``clamp_event`` and ``pending_delay[23]``, driven south by a 4x
-       buffer
-     - and2, buf_4 (``spare_x0975y1057``)
-   * - ``CLAMP_HIGH``
-     - next state = event or (bit and not (clear strobe of 0x004 and
-       write data bit 5)), write data bit 5 driven by a 4x buffer beside
-       its register
-     - nand2, a21oi, inv, sdfrbpq_1 (``spare_x0975y0787``), buf_4
-       (``spare_x0765y0567``)
-   * - read of bit 5
-     - release 3.1's read data bit 5 or (register read and address 0x004
-       and ``CLAMP_HIGH``)
-     - and2, buf_4 (``spare_x0975y0787``), two nand2, inv
-       (``spare_x0975y0567``)
-   * - ``ID`` bit 0
-     - release 3.1's read data bit 0 or (register read and address
-       0x000), driven to its register by a 4x buffer
-     - a21oi, inv, buf_4 (``spare_x0975y0567``)
-
-The used flop keeps its clock leaf, core reset, scan input and scan
-enable, so the clock tree and the eight chains do not change. Only its
-data input moves from its own output to the new logic. The clear strobe,
-both address decodes and the register read select are existing nets of
-the register unit's read multiplexer. The select is taken from the
-or-gate with four loads, not from the inverter after it, whose seven
-loads would exceed the fanout limit of 8 with two more. A new wire longer
-than about 150 um is driven by a spare 4x buffer beside its source,
-because a 1x spare or a register output on such a wire comes near the
-transition limit at the slow corner.
-
-Only nets whose pins change are routed again, and every other wire stays
-as in release 3.1. That gives the bound that sign-off holds the change
-to, 28 rerouted nets:
+The classes are the sign-off run's own figures. The units come from its
+per-instance report, with every flattened cell given to the unit of the
+nearest named cell that it drives (``flow/power_split.py``, runs record
+Power recovery).
 
 .. list-table::
    :header-rows: 1
 
-   * - Nets
-     - Count
-   * - outputs of the used spares (new nets)
-     - 14
-   * - existing nets that gain a pin (``clamp_event``,
-       ``pending_delay[23]``, ``copy_wdata[5]``, the clear strobe, the
-       decodes of 0x000 and 0x004, the read select)
-     - 7
-   * - existing nets that lose one (release 3.1's data nets of read data
-       bits 0 and 5)
-     - 2
-   * - the used flop's output, which no longer loops to its input
-     - 1
-   * - tie-low nets of the four groups, which lose the used inputs
-     - 4
-   * - all
-     - 28
+   * - Class
+     - 150 MHz (mW)
+     - 135 MHz (mW)
+   * - clock network
+     - 17.53
+     - 15.79
+   * - sequential
+     - 54.38
+     - 48.97
+   * - combinational
+     - 17.59
+     - 15.84
+   * - macro
+     - 34.04
+     - 30.64
+   * - leakage
+     - 0.02
+     - 0.02
+   * - internal
+     - 98.94
+     - 89.08
+   * - switching
+     - 24.60
+     - 22.15
+   * - total
+     - 123.55
+     - 111.24
 
-The router moves routed neighbours to make way whatever their wire type,
-so the nets are routed in a scratch session in which every other net is
-special wiring with exactly its shapes, and only their routes are spliced
-into the patched DEF. A net that only gains pins keeps its wires and gets
-branches. Antenna faults on the new wires are cured by the router's layer
-changes alone, since a metal-only change can add no diode. The supply
-grid's own layers (TopMetal1, TopMetal2 and their vias) must not change.
-After the change every cell still lies within the spare distance of an
-unused spare of each basic kind.
+The flops draw 44% of the total, and the register delay lines of the
+engine alone 18.7 mW of it at 150 MHz. Their 2,016 flops shift in every
+engine cycle with noise-like data: 9.29 mW in the 32-sample line of level
+2, 4.67 mW in the 16-sample line, 2.36, 1.20, 0.61 and 0.31 mW in the
+lines of 8, 4, 2 and 1 samples. The wrappers' capture registers draw
+4.48 mW and their self-test retiming registers 1.43 mW, although most of
+them hold the same value from one cycle to the next. The clock tree
+draws about 2.1 uW for each of the 8,286 register clock pins that it
+drives. The two engine delay macros draw 9.1 mW each, one write and one
+read in every engine cycle (33.4 and 26.0 pJ at the kit's typical
+figures), which no measure here reduces. The twiddle multipliers of
+levels 1, 3 and 5 draw about 5 mW a level, with 2.2 mW of it in their
+operand and product registers.
+
+Measures
+~~~~~~~~
+
+Each measure is estimated from that breakdown and the kit's Liberty
+(about 0.011 pJ a clock edge of the scan flop, 30.8 um2 for a clock
+gate), and its own cells from synthesis. They are taken in order of
+saving against added area, because the die-area bound leaves about
+30,000 um2 for all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Added area (um2)
+     - Estimated saving at 150 MHz (mW)
+     - mW a 1,000 um2
+     - Taken
+   * - wrapper capture and retiming gates, port enables
+     - 3,300
+     - 5.7
+     - 1.7
+     - yes
+   * - delay line of 32 samples
+     - 12,500
+     - 8.5 (and about 2 in the tree)
+     - 0.8
+     - yes
+   * - delay line of 16 samples
+     - 6,000
+     - 3.9 (1)
+     - 0.8
+     - yes
+   * - delay line of 8 samples
+     - 2,500
+     - 1.7 (0.5)
+     - 0.9
+     - yes
+   * - delay line of 4 samples
+     - 1,200
+     - 0.5
+     - 0.4
+     - no
+   * - trivial twiddle bypass
+     - 9,000 or more
+     - 2.5 to 3.5
+     - 0.3
+     - no
+   * - sizing recovery on the routed database
+     - none (it removes area)
+     - 1 to 2
+     -
+     - yes
+
+The delay lines of 2 and 1 samples would save nothing, since their one
+row is written in every cycle. The trivial-twiddle bypass must hold all
+three products' operand registers to stop their multipliers from
+toggling, so the sample needs a register path of its own to the output
+register (at least 32 flops, a clock gate and 32 multiplexers a level,
+with the twiddle table's register zeroed or held). With the delay lines
+and wrappers, that takes the derived die past the 4,400,000 um2 bound,
+and it saves the least for its area, so it is not taken. The 4-sample
+line is left for the same reason.
+
+Delay lines
+~~~~~~~~~~~
+
+The register delay lines of 32, 16 and 8 samples are circular buffers. A
+line of *L* samples holds *L* - 1 rows of 32 bits and an output register,
+so it keeps its *L* x 32 flops and adds a pointer of 5, 4 or 3 bits. Each
+row stands behind a clock gate of its own, whose scan enable is
+``scan_en``, so scan shift clocks every row. The pointer counts from 0
+to *L* - 2 on the engine's clock and is reset by ``rst_n``, and one row is
+written in each engine cycle. In the same cycle the output register loads
+the row being overwritten, which is the oldest one, so the line's delay
+and the engine's latency are unchanged. One decode of the pointer opens
+the row gates and selects the row for a one-hot AND-OR read. Only one
+row, the output register and the pointer are then clocked in a cycle.
+The rows are not reset, as the shift registers were not, so for *L*
+cycles after a core reset the line gives stale samples that no valid
+output uses.
+
+Assertions check that exactly one row gate is open in every cycle, and
+that once *L* cycles have passed since reset the output equals the input
+of *L* engine cycles before (case equality, so that a four-state
+simulator passes the unknown samples of the first passes).
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+A port's ``DOUT`` changes only at the macro edge that takes a read
+(``MEN`` and ``REN`` high, self-test reads and write-through included),
+and the capture register loads one edge later. Each port's capture
+registers therefore stand behind one clock gate, enabled by a register
+that holds the port's read request of the cycle before: ``read_men`` or
+the retimed self-test read of port B for ``read_capture``, and the
+self-test read of port A for ``port_a_capture``, which normal operation
+never reads. These enable registers have no reset, so a read cut short
+by a core reset is still captured. The self-test controller changes its
+command only at an edge that follows a cycle with ``bist_mode`` high, so
+the retiming registers stand behind a gate enabled by ``bist_mode``
+registered once, which also passes the last command after ``bist_mode``
+falls. Core reset still clears them. Every wrapper gate takes
+``test_mode`` on its scan enable, so that shift and the capture of the
+test bypass clock in every cycle. No enable multiplexer is used, and the
+capture registers keep the test bypass multiplexer as their only logic.
+
+``WEN`` and ``REN`` of every functional port follow that port's ``MEN``
+register, and the self-test pins follow the port's own self-test
+``MEN``, so an idle port draws nothing in its cycle. The macro clocks
+and their advance are unchanged.
+
+Assertions check that a port's ``DOUT`` never changes while its capture
+gate is closed, that the retiming gate is open in the cycle after
+``bist_mode`` is high, and that the command never changes while it is
+closed.
+
+Sizing recovery
+~~~~~~~~~~~~~~~
+
+After fill, the routed database goes through a power recovery step
+before the first repair round (stage ``6_3_recover``). Cells on paths
+with setup margin are downsized in the mission mode on the fill stage's
+extracted parasitics, down to 0.2 ns of setup at the slow corner at
+150 MHz, while the 0.1 ns hold margin is kept. The margin covers the
+0.04 ns by which sign-off read release 3.2's setup below the flow's
+extraction, the hold cells of the later rounds and a cushion. The clock
+network, clock gates, spare cells, ties, antenna diodes and cells marked
+dont_touch are left alone, and only the nets of resized cells are routed
+again. The self-test and scan shift modes are timed before and after,
+and the step fails if any mode's setup or hold ends below its bound, or
+if a new transition, capacitance or fanout violation appears.
+
+Clock gates
+~~~~~~~~~~~
+
+The placement leaves clock nets out, so a clock gate stands where its
+enable net draws it, up to 1.5 mm from its registers on release 3.1's
+placement. After the timing-driven placement every gate is moved to the
+centre of the registers that it clocks and legalized with the other
+cells, so that each gated branch of the tree is short. The placement
+report gives each gate's distance from its sinks
+(``4_place_gates.txt``). The tree's own power is the sign-off run's
+clock network figure, given above for release 3.2 and in the runs
+record for release 4.0.
 
 Power grid
 ----------

@@ -9,10 +9,11 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
 set site CoreSite
 
 # floorplan
-# Macros take 1.05 mm2 and the first placement of the 256-point design held 0.997 mm2 of cells after scan
-# and repair, so 52% gives a core of 3.94 mm2. The die adds the ring margin on each side and is 1.4 times
-# as tall as wide.
-set cell_area_estimate 997439.0
+# Macros take 1.05 mm2. The first placement of the power-recovered design, on release 3.1's outline, held
+# 1.033 mm2 of cells after scan and repair besides 0.023 mm2 of spares (53.5%), so 52% gives a core of
+# 4.01 mm2, and the spares take it to about 52.6%. The die adds the ring margin on each side and is 1.4
+# times as tall as wide.
+set cell_area_estimate 1033000.0
 set target_utilization 0.52
 set utilization_tolerance 0.01
 set die_aspect 1.4

@@ -1,4 +1,4 @@
-# release 3.1's layout, signed off at both grades
+# the layout, signed off at both grades
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
