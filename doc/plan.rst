@@ -784,21 +784,23 @@ has the requirements' nominal length as its reason (Sizes), and the
 outline is derived from the placed 256-point design, as the outline at
 RTL freeze was derived from the design placed at that commit.
 
-The first placement of the 256-point design at 6.667 ns held 997,439 um2
-of standard cells after scan and repair. It was placed on a trial outline
-derived from an estimate of 1,010,000 um2. With the 13 macros'
-1,049,704 um2, a utilization of 52% needs a core of 3.937 mm2. The ring
-takes 40.32 um on the east and west sides and 41.58 um on the north and
-south sides (40 um rounded up to whole sites and rows), and with the die
-1.4 times as tall as wide its width *W* follows from
-(*W* - 80.64)(1.4 *W* - 83.16) = 3.937 mm2, so *W* = 1,747 um. Snapped to
-sites of 0.48 um and rows of 3.78 um, the core is 1,666.08 by 2,362.50 um
-and the die 1,746.72 by 2,445.66 um (1.400, 4,271,883 um2), within the
-ceiling of 4,400,000 um2 in the specification's limits. Placed at that
-outline, the design fills 52.1% of the core in the floorplan check, which
-holds placed utilization to 52% within one point. Release 2.0's die, set
-at RTL freeze from the placed 128-point design, was 1,693.44 by
-2,370.06 um.
+Release 4.0's measures add their own cells (Power). Placed on release
+3.1's outline (1,746.72 by 2,445.66 um), the first placement of release
+4.0 filled 53.5% of the core, outside 52% within one point, so the
+outline is derived again from that placement, as release 3.0's was. It
+held 1,033,000 um2 of standard cells after scan and repair, besides
+about 23,000 um2 of spare cells. With the 13 macros' 1,049,704 um2, a
+utilization of 52% needs a core of 4.006 mm2. The ring takes 40.32 um on
+the east and west sides and 41.58 um on the north and south sides (40 um
+rounded up to whole sites and rows), and with the die 1.4 times as tall
+as wide its width *W* follows from (*W* - 80.64)(1.4 *W* - 83.16) =
+4.006 mm2. Snapped to sites of 0.48 um and rows of 3.78 um, the core is
+1,680.96 by 2,381.40 um and the die 1,761.60 by 2,464.56 um (1.399,
+4,341,600 um2), within the ceiling of 4,400,000 um2 in the
+specification's limits. With its spares the design fills 52.7% of the
+core in the floorplan check, which holds placed utilization to 52% within
+one point. Releases 3.0 to 3.2 had a die of 1,746.72 by 2,445.66 um, and
+release 2.0, the 128-point part, 1,693.44 by 2,370.06 um.
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +846,11 @@ The west column keeps its four pairs and its height, so the south band
 takes all of the added height (it was about 715 um in release 2.0) and
 holds the added butterfly level and the longer register delay lines.
 Every pin keeps its side and order. The north pins are spread over the
-wider edge, and the west pins over the taller south band. On the wider
-core the supply taps stand at x = 115.32, 415.32, 815.32, 1,115.32 and
-1,415.32 um for ``VDD`` and 265.32, 665.32, 965.32, 1,265.32 and
-1,665.32 um for ``VSS``.
+wider edge, and the west pins over the taller south band. On release
+4.0's core the supply taps stand at x = 115.32, 415.32, 815.32, 1,115.32
+and 1,515.32 um for ``VDD`` and 265.32, 665.32, 965.32, 1,265.32 and
+1,665.32 um for ``VSS`` (release 3.2 had its fifth ``VDD`` tap at
+1,415.32 um).
 
 Spare cells
 -----------
@@ -910,10 +913,12 @@ channel and 64 um in the delay pair's, clear of the rows next to the
 pins where the capture registers stand. That is within 50 um of the pins
 in the 80 um channels, which have no row farther away.
 
-Release 3.1's layout holds 68 full and 25 small groups, 1,678 cells of
-23,917 um2, which is 0.61% of the core, and places at 52.8%. The
-farthest cell from a spare is 223 um (inverter), 220 um (NAND), 212 um
-(NOR), 213 um (multiplexer) and 205 um (flop).
+Release 4.0's placement holds 66 full and 25 small groups, 1,636 cells
+of 23,297 um2, which is 0.58% of the core, and places at 52.7%. The
+farthest cell from a spare is 215 um (inverter), 213 um (NAND), 211 um
+(NOR), 215 um (multiplexer) and 204 um (flop). Release 3.1's layout held
+68 full and 25 small groups, 1,678 cells, and its farthest cell was
+223 um from an inverter.
 
 Every input of a spare gate is tied to its group's tie-low cell, and
 every output is left open. The gates and ties are marked dont_touch, so

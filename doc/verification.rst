@@ -308,149 +308,55 @@ the two delays set every bit of *mu* between them.
 
 The delays are 200 + 0x2A55/2^14 and 300 + 0x15AA/2^14 samples.
 
-Release 3.2 checks
-------------------
+Power recovery checks
+---------------------
 
-Release 3.2 adds ``CLAMP_HIGH`` (``STATUS`` bit 5) and reads ``ID``
-0x504E_4303. Its RTL and testbench changes are patches in ``eco/``, which
-``make eco-src`` applies to a copy of release 3.1's sources in the build
-folder, so ``tb/pnc_tb.sv`` and the cases stay those of release 3.1. The
-release 3.2 configurations (``signoff/pnc_eco.toml`` and
-``signoff/pnc_eco_135.toml``) run the patched testbench on the patched
-RTL, and the drain run as their extra bench. The testbench keeps its
-twelve runs, and no case file changes, because the testbench computes
-the expected ``STATUS`` reads itself.
+Release 4.0 changes no function. The testbench is release 3.2's, with
+its twelve runs, and the cases are unchanged. The testbench checks
+``CLAMP_HIGH`` (``STATUS`` bit 5) and ``ID`` 0x504E_4303 in the
+``registers``, ``delays``, ``regreset`` and ``corereset`` runs, and the
+``registers`` run sweeps a high-clamp transfer from -4 to +6 cycles
+around a clearing write of 0x22, which must leave ``CLAMP_HIGH`` reading
+like ``CLAMP`` after every step and cross from clear to set.
 
-The status check compares six bits. The testbench sets a high-clamp flag
-wherever it sets its clamp flag, for a transferred delay above 1,019.0,
-and a core reset clears both flags. The runs below gain checks, and the
-other runs only compare bit 5 at the end of each stream.
+The new logic carries RTL assertions that the twelve runs exercise, as
+the register unit does for ``CLAMP_HIGH`` (an event leaves bit 5 set in
+the next cycle).
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Added checks
-   * - ``+test=delays``
-     - ``STATUS`` reads 0x22 at the end of ``delays``, which transfers
-       1,023.75 and 2.0
-   * - ``+test=registers``
-     - ``ID`` 0x504E_4303. ``STATUS`` reads 0x23 after the lone delay of
-       1,023.75 and the late sample, 0x22 after a write of 1, and 0x20
-       after the write of 2 that clears ``CLAMP``. Writes of 0x20 to the
-       ten addresses one bit away from 0x004 and a read of ``STATUS``
-       with 0x20 on ``rp_wdata`` leave bit 5 set, and a write of 0x20 to
-       ``STATUS`` then clears it. A delay of 1.0 sets ``CLAMP`` alone, a
-       delay of 1,019.0 sets neither bit, and a write of 0x20 after a
-       second delay of 1,023.75 leaves ``CADENCE`` and ``CLAMP`` set.
-       The sweep below follows, and then a core reset with bit 5 set.
-   * - ``+test=regreset``
-     - after the port reset in mid-traffic, a delay of 1,023.75, then a
-       port reset and a ``STATUS`` read in the first ``reg_clk`` cycle
-       after it, which must give 0x22
-   * - ``+test=corereset``
-     - after the first samples out of reset, a delay of 1,023.75, then a
-       core reset and a ``STATUS`` read in the first cycle after it,
-       which must give 0
+   * - Unit
+     - Assertion
+   * - engine delay lines of 32, 16 and 8 samples
+     - exactly one row gate is open in every engine cycle, and once *L*
+       cycles have passed since reset the output equals the input of *L*
+       engine cycles before (``===``, so that unknown samples of the first
+       passes compare equal in the four-state simulator)
+   * - memory wrappers, each port
+     - ``DOUT`` never changes while the port's capture gate is closed,
+       which covers functional reads, self-test reads and write-through
+   * - memory wrappers, self-test command
+     - the retiming gate is open in the cycle after ``bist_mode`` is
+       high, and the command never changes while the gate is closed
 
-Clearing write against a high clamp
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each assertion was seen to fire on a broken copy of its unit: the
+pointer wrapping one row late fires the one-hot check and one row early
+the data check, in the workload and core reset runs; the port B enable
+without its self-test term, the port A enable tied to ``bist_data``,
+the single-port enable without its self-test term and the retiming
+enable three flops late each fire in the ``bist`` run. The copies were
+run once and are not kept as cases.
 
-An event wins over a clearing write in the same cycle, but the ports do
-not show in which ``clk`` cycle a write acts. The ``registers`` run
-therefore moves a high-clamp transfer across a write of 0x22 to
-``STATUS``, which clears ``CLAMP`` and ``CLAMP_HIGH``, one cycle a step.
-The transfer is placed at a shift of -4 to +6 cycles from the first
-``clk`` edge after the ``reg_clk`` edge on which the port raises its
-request to the core, 50 ns after the falling ``reg_clk`` edge before the
-access. A start at which that edge lies within 0.5 ns of a ``clk`` edge
-is moved on by one ``reg_clk`` cycle. The write then meets the event at
-the same shift in every step.
-
-``CLAMP`` is set by the same event and cleared by the same write, and its
-priority is release 3.1's, so ``CLAMP_HIGH`` must read like ``CLAMP``
-after every step. The steps must also end with both bits clear up to
-some shift and set from it on, with both outcomes present, which shows
-that the sweep crossed the write. On the patched RTL both bits are clear
-up to shift 0 and set from shift 1, the step in which the event and the
-write meet, in Verilator and in the four-state simulator at 6.667 and
-7.407 ns.
-
-The patched register unit also asserts that a high clamp event leaves
-bit 5 set in the next cycle (``clamp_high_event |=> status_high_q``,
-disabled during core reset). The sign-off command simulates its mutants
-without assertions, so there the comparison with ``CLAMP`` catches a
-wrong priority.
-
-The bad input ``tests/cases/clamp_high/clear_wins.sed`` edits the patched
-register unit so that the clearing write wins. ``make eco-bench-cases``
-runs the ``registers`` run in the four-state simulator on the patched
-copy, which must pass, and on a copy with each edit in that folder,
-which must fail (``eco/bench_run.py``). An edit that changes nothing, or
-a run that ends without ``BENCH PASS`` or ``BENCH FAIL``, fails the
-target. ``clear_wins`` fails through both checks, in about 3 s::
-
-    ERROR: .../rtl/pnc_regs.v:203: CLAMP_HIGH: an event did not set STATUS bit 5
-    ERROR [registers] cycle 21775: sweep shift 1: STATUS is 0x00000003, CLAMP_HIGH differs from CLAMP
-
-Release 3.1's RTL under the patched testbench fails six runs in
-Verilator: ``registers`` (``ID``, bit 5 and every sweep step from shift
-1), ``delays`` (0x02 against 0x22), and ``regreset``, ``corereset``,
-``bist`` and ``holdoff`` on ``ID``.
-
-Results of release 3.2
-~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off command's design, bench, coverage and mutant checks of
-``signoff/pnc_eco.toml`` pass on the patched RTL and testbench. Mutants
-are drawn only in the units that the change touches (``pnc``,
-``pnc_phase_path``, ``pnc_window`` and ``pnc_regs``), because every other
-unit is release 3.1's. The bench check took 206 s with its build.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Bar
-     - Result
-   * - twelve runs
-     - ``BENCH PASS`` in each
-     - all pass, 4.1 s of simulation in Verilator (``weights`` 0.96 s,
-       ``holdoff`` 0.68 s, ``registers`` 0.28 s)
-   * - lines
-     - 90%
-     - 99.9% (1,285 of 1,286)
-   * - branches
-     - 90%
-     - 99.8% (648 of 649)
-   * - mutants, all
-     - 26 of 30
-     - 28 of 30
-   * - mutants, control logic
-     - 14 of 20
-     - 17 of 20
-
-The default draw holds no mutant of the new logic. The five survivors
-are all in release 3.1's logic.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Why no run catches it
-   * - ``scan_en`` stuck at 0 at the request clock gate of the register
-       unit
-     - ``scan_en`` is low in every run. Scan is checked by the scan shift
-       simulation of the layout's netlist.
-   * - ``held_chirp`` stuck at 0 (twice) and ``fresh_chirp`` stuck at 0
-       in the load of ``held_chirp``
-     - as release 1.2's ``held_chirp`` survivors (Surviving mutants)
-   * - ``~weight_access`` stuck at 1 in ``register_access``
-     - A weight access then also counts as a register access in its
-       first cycle. Its address (0x100 to 0x1FF) matches no register, so
-       nothing is written, and the read data loaded then is loaded again
-       with the weight before the acknowledge. No output changes, but the
-       proof did not finish within its minute.
+The sign-off command draws its mutants from the RTL as synthesis reads
+it, without assertions, so an assertion kills no mutant there. Only a
+mutant that changes an output is caught, by the twelve runs. A mutant
+that only adds clock edges, such as a gate enable stuck at 1, changes
+no output and is replaced when its proof finishes. The enables that the
+locked testbench cannot tell apart from stuck at 1 are the capture
+enables after ``test_mode`` falls, which no run does, and the retiming
+enable with ``scan_en`` high and ``test_mode`` low, which is not a legal
+mode. None was drawn on the release RTL.
 
 Own checks
 ----------

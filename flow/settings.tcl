@@ -167,7 +167,10 @@ set macro_clock_wire_delay 0.2
 set macro_clock_share 250
 
 # routing
-set route_adjustments {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Release 4.0's placement left the level 1 twiddle multiplier's Metal2 spot one or two tracks over at 65%
+# held back, as release 3.1's nearly did, and a lower placement density made it worse, so Metal2 holds
+# back 60%.
+set route_adjustments {Metal1 0.5 Metal2 0.60 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set hold_margin 0.1
 # The global routes are repaired against 70% of the kit's antenna ratios, because detailed routing
 # lengthens some nets beyond their estimate.
