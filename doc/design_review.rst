@@ -585,3 +585,80 @@ wire between them within the transition limit.
        records its own.
      - the record check of the release run, at both grades (run 106,
        against the rows that run 105 recorded)
+
+Release 4.0's plan, which recovers at least 10% of release 3.2's power at
+both grades on a new layout of the same function, was reviewed against
+release 3.2's engine, twiddle, delay-line, wrapper and self-test RTL, the
+run records, the kit's Liberty and the sign-off command's notes. The
+figures of the plan were confirmed from the Liberty, and the trivial
+twiddle bypass was found bit-exact: with the unity word (0x4000, 0xC000,
+0x4000), (16384 *I* + 8192) >> 14 gives back *I*, and the same for *Q*.
+Four cases were found (R4.0-1 to R4.0-4). One of them was shown not to
+be a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4.0-1
+     - The measures' own cells do not fit the outline rule or the die-area
+       ceiling. Release 3.1 placed at 52.8%, so about 7,900 um2 of added
+       cells leave 53%, and multiplexer-tree reads of the 32- and
+       16-sample lines, row gates, output flops and bypass multiplexers
+       add about 26,200 um2, over the 4,360,000 um2 ceiling once the
+       outline is derived again.
+     - serious
+     - Each measure's area comes from synthesis and the Liberty before
+       the layout, and the measures are ordered by saving against area
+       (specification, Power). A line of *L* samples holds *L* - 1 rows
+       and its output register, with a one-hot AND-OR read sharing the
+       write decode. The ceiling is 4,400,000 um2, and the floorplan
+       scripts place macros, pins, straps, taps and spares by query on a
+       derived outline.
+     - the area table in the specification; the floorplan check (53.5%
+       on release 3.1's outline in run 109, 52.7% on the derived one in
+       run 110) and ``die_area_um2`` against its goal at sign-off
+       (4,341,600 um2)
+   * - R4.0-2
+     - The locked pending row ``*`` has no colon, so it was thought to be
+       read as a key of the project's own, and a row such as
+       ``pnc:goals:power_mw`` would be refused by the lock.
+     - shown not to be a fault
+     - none
+     - ``signoff lock`` in CI. With a pending row ``pnc:goals:power_mw``
+       the lock passed (0 pending rows not on the locked list), and the
+       row was removed again (run 108)
+   * - R4.0-3
+     - Sign-off counts an extra bench for coverage and mutants, but not
+       at a release, and release 3.2 caught 28 of 30 mutants against a
+       bar of 26, so three new survivors in pointers, decodes, gate
+       enables or bypass selects would fail the release bars while the
+       locked testbench cannot change.
+     - moderate
+     - The new logic carries RTL assertions that the twelve runs exercise
+       (a row read equals the row written *L* cycles before, a capture
+       gate is open on every change of ``DOUT``, self-test reads
+       included), each seen to fire on a broken copy. The sign-off
+       command draws its mutants without assertions, so they kill none
+       there: only the twelve runs do (Verification plan, Power recovery
+       checks).
+     - the mutant check on the locked testbench: 28 of 30 and 20 of 20,
+       with no mutant of the new logic surviving (run 108, and the
+       release bars)
+   * - R4.0-4
+     - An enable multiplexer on a small register group saves nothing,
+       since the scan flop draws the same on each clock edge whether its
+       data change or not, and at a capture register it would put logic
+       ahead of the register.
+     - minor
+     - Each wrapper's self-test retiming registers share one clock gate
+       opened by ``bist_mode`` registered once, and each port's capture
+       registers one gate opened by its read. No enable multiplexer is
+       used.
+     - the power table by class and unit before and after (runs record
+       Power recovery), and the read captures' timing at sign-off

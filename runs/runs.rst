@@ -1090,3 +1090,53 @@ and fill.
      - 0
      - 1,066,760
      - release_3_2.rst
+   * - 107
+     - release 3.2's sign-off runs of run 105 at both grades, split by class and unit (``flow/power_split.py``)
+     - analysis only: 123.55 and 111.24 mW, 44% in the flops, 18.7 mW in the engine's register delay lines
+     - +0.567 (135 MHz: +1.285)
+     - 0.00
+     - +0.118
+     - 0
+     - 0
+     - 1,066,760
+     - power_recovery.rst
+   * - 108
+     - release 4.0's RTL (delay lines, wrapper gates and port enables merged): bench, coverage and mutants on the locked testbench; lock test of the pending row ``pnc:goals:power_mw``
+     - function: twelve runs pass, coverage 99.9/99.8%, mutants 28 of 30 and 20 of 20; lock passed with the row
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - power_recovery.rst
+   * - 109
+     - release 4.0 placed on release 3.1's outline (commit 59d55d5)
+     - placement: utilization 53.5%, outside 52% within one point, so the outline is derived again
+     - +0.89
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 1,056,117
+     - power_recovery.rst
+   * - 110
+     - release 4.0 on the derived outline, 1,761.60 x 2,464.56 um (commit d0874d8), in the working tree and in a fresh clone
+     - global route: 2 tracks over on 2 edges in Metal2 (the level 1 twiddle multiplier, and beside history bank 3), the stage stops
+     - +0.98 (placed), +0.64 after the tree
+     - 0.00
+     - +0.10
+     - 2
+     - not run
+     - not read
+     - power_recovery.rst
+   * - 111
+     - run 110's placement with a placement density of 0.60, and with 60% of Metal2 held back in the global route
+     - density 0.60: 4 tracks over after the repair; Metal2 at 60%: no overflow, and detailed routing 0 violations
+     - +0.66 (global route)
+     - -0.01
+     - -0.01
+     - 0
+     - 0
+     - not read
+     - power_recovery.rst
