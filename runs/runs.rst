@@ -1134,8 +1134,8 @@ and fill.
      - run 110's placement with a placement density of 0.60, and with 60% of Metal2 held back in the global route
      - density 0.60: 4 tracks over after the repair; Metal2 at 60%: no overflow, and detailed routing 0 violations
      - +0.66 (global route)
-     - -0.01
-     - -0.01
+     - 0.00
+     - -0.01 (before the routed repair)
      - 0
      - 0
      - not read
