@@ -226,7 +226,9 @@ module pnc_sram_2p_256x16 (
     assert property (@(posedge clk) disable iff (!rst_n) (a_dout != $past(a_dout)) |-> port_a_open)
         else $error("port A output changed with its capture gate closed");
 
-    assert property (@(posedge clk) disable iff (!rst_n) bist_mode |=> bist_mode_q)
+    // The core reset is released in the step of a clock edge at which the gate's register still resets,
+    // so the check starts one cycle after the release.
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_mode |=> bist_mode_q)
         else $error("self-test gate closed in the cycle after bist_mode");
 
     assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q)

@@ -3,36 +3,36 @@ pnc,bench_cycles_per_sample,3
 pnc,bench_latency_cycles,1148
 pnc,bench_stream_end_ns,105829
 pnc,bench_stream_start_ns,56559.5
-pnc,cell_area_um2,1.06676e+06
-pnc,core_area_um2,3.93611e+06
-pnc,die_area_um2,4.27188e+06
+pnc,cell_area_um2,1.09753e+06
+pnc,core_area_um2,4.00304e+06
+pnc,die_area_um2,4.34157e+06
 pnc,excepted_endpoints,452
 pnc,exceptions,21
-pnc,hold_slack_ns,0.11794
+pnc,hold_slack_ns,0.10109
 pnc,max_delays_ns,6.667
 pnc,period_ns,6.667
-pnc,power_mw,123.549
-pnc,setup_slack_ns,0.568355
-pnc,synth_cells,49045
-pnc,timed_endpoints,49687
-pnc,wire_length_um,3.07543e+06
+pnc,power_mw,93.6772
+pnc,setup_slack_ns,0.235175
+pnc,synth_cells,50841
+pnc,timed_endpoints,50336
+pnc,wire_length_um,3.32782e+06
 pnc_135,bench_cycles_per_sample,3
 pnc_135,bench_latency_cycles,1148
 pnc_135,bench_stream_end_ns,111768
 pnc_135,bench_stream_start_ns,57030.2
-pnc_135,cell_area_um2,1.06676e+06
-pnc_135,core_area_um2,3.93611e+06
-pnc_135,die_area_um2,4.27188e+06
+pnc_135,cell_area_um2,1.09753e+06
+pnc_135,core_area_um2,4.00304e+06
+pnc_135,die_area_um2,4.34157e+06
 pnc_135,excepted_endpoints,452
 pnc_135,exceptions,21
-pnc_135,hold_slack_ns,0.11794
+pnc_135,hold_slack_ns,0.10109
 pnc_135,max_delays_ns,7.407
 pnc_135,period_ns,7.407
-pnc_135,power_mw,111.238
-pnc_135,setup_slack_ns,1.28615
-pnc_135,synth_cells,49045
-pnc_135,timed_endpoints,49687
-pnc_135,wire_length_um,3.07543e+06
+pnc_135,power_mw,84.3491
+pnc_135,setup_slack_ns,0.952975
+pnc_135,synth_cells,50841
+pnc_135,timed_endpoints,50336
+pnc_135,wire_length_um,3.32782e+06
 pnc_eco,bench_cycles_per_sample,3
 pnc_eco,bench_latency_cycles,1148
 pnc_eco,bench_stream_end_ns,105829
