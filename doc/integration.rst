@@ -1,33 +1,31 @@
 Integration notes
 =================
 
-``pnc`` is hardened flat in IHP SG13G2 as one block of 1,746.72 by
-2,445.66 um with its own core ring and 13 SRAM macros. It is placed as a
+``pnc`` is hardened flat in IHP SG13G2 as one block of 1,761.60 by
+2,464.56 um with its own core ring and 13 SRAM macros. It is placed as a
 hard macro. The wide buses leave on the north edge, the register port,
 clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views are those of release 3.1, signed off at two speed grades on
+The views are those of release 4.0, signed off at two speed grades on
 one layout: 150 MHz (``clk`` at 6.667 ns, 50 MSa/s) and 135 MHz (``clk``
 at 7.407 ns, 45 MSa/s, the requirements' own grade). They are written from
-release 3.1's final database and come with that layout's whole sign-off
-at both grades, made with ``make signoff`` from a fresh clone of the
-release commit a703457 (run 95, final DEF SHA-256 ``96420d57...``), and
-the release bars of the sign-off command passed for both grades on that
-build (run 96). Sign-off's worst setup slack in the ``func`` and ``bist``
-modes at the slow corner is +0.568 ns at 150 MHz and +1.286 ns at
-135 MHz, and +15.05 ns in ``shift`` at both. The worst hold slack at the
-fast corner is +0.136 ns in ``func`` and ``bist`` and +0.118 ns in
-``shift``, the same at both grades.
+release 4.0's final database (final DEF SHA-256 ``26ea8c13...``), built
+and signed off from a fresh clone with ``make signoff`` (runs 112 and
+113). Sign-off's worst setup slack in the ``func`` and ``bist`` modes at
+the slow corner is +0.235 ns at 150 MHz and +0.953 ns at 135 MHz, and
++14.67 ns in ``shift`` at both. The worst hold slack is +0.101 ns in
+``func`` and ``bist`` and +0.126 ns in ``shift``, at the fast corner and
+the same at both grades.
 
 A top that runs the block at one grade takes that grade's constraints
 and grid figures. Everything else, the GDS, abstract, netlists,
-parasitics and timing views, is the layout's and serves both. Release 3.0,
-the 150 MHz part without spares, is commit bff7098, release 2.0, the
-128-point part, is commit 7722752, and release 1.2, the 128-point part at
-135 MHz, is commit f41e614; ``make signoff`` rebuilds and signs off each
-from its commit.
+parasitics and timing views, is the layout's and serves both. Release
+3.2 is commit b25422a, release 3.1 commit a703457, release 3.0 commit
+bff7098, release 2.0, the 128-point part, commit 7722752, and release
+1.2, the 128-point part at 135 MHz, commit f41e614; ``make signoff``
+rebuilds and signs off each from its commit.
 
 ``make handoff`` writes the views into ``build/handoff``. It refuses
 either grade's sign-off run if its recorded final DEF differs from the one
@@ -35,70 +33,62 @@ the views are written from, or if its constraint files differ from the
 committed ones, and it fails when any file of the table below is missing
 or empty.
 
-Release 3.2
+Release 4.0
 -----------
 
-Release 3.2 reports the direction of a clamped window delay. ``STATUS``
-bit 5 (``CLAMP_HIGH``) is set with ``CLAMP`` by a delay above 1,019.0,
-and ``ID`` reads 0x504E_4303 (Interface of the phase-noise compensator,
-Register map). Nothing else changes at the ports or registers. A driver
-written for release 3.1 needs two changes at most. If it checks ``ID``
-for 0x504E_4302 exactly, it must accept 0x504E_4303 as the same
-256-point part with bit 5 added. If it clears the status with a fixed
-mask, it must add bit 5 to it (0x27 for all four sticky bits), or the
-bit stays set.
-
-The change is made in the metal layers alone, on spare cells that
-release 3.1's base layers already hold. No cell is added, removed, moved or resized, fill
-included, and the supply grid's TopMetal1 and TopMetal2 are not touched.
-The outline, pins and pin order, supply taps, abstract, clocks, port
-budgets and constraints of both grades are release 3.1's, so a top built
-for release 3.1 keeps them.
+Releases 3.2 and 4.0 have the same function and the same ``ID``
+(0x504E_4303), with ``CLAMP_HIGH`` in ``STATUS`` bit 5. A driver
+written for release 3.2 runs unchanged. Release 4.0 draws 24% less power
+over the workload's full-duty window, on a new layout with a larger
+outline, so a top built for release 3.2 needs the new abstract, pin
+table, netlists, parasitics, timing views and constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 3.1
      - Release 3.2
-   * - ``ID``
-     - 0x504E_4302
+     - Release 4.0
+   * - ``ID``, registers and ports
      - 0x504E_4303
-   * - ``STATUS`` bit 5
-     - reserved, reads 0
-     - ``CLAMP_HIGH``
-   * - GDS
-     - release 3.1's layout
-     - the same base layers, with new wiring in the signal layers
-   * - netlists, parasitics, timing views
-     - from release 3.1's layout
-     - from release 3.2's layout
+     - the same
+   * - outline
+     - 1,746.72 by 2,445.66 um
+     - 1,761.60 by 2,464.56 um
+   * - pins
+     - north pins spread over the north edge, west pins over the south
+       band
+     - the same sides and order, spread again over the new edges
+       (``pnc_pins.csv``)
+   * - supply taps on TopMetal2, south edge
+     - ``VDD`` at 115.32, 415.32, 815.32, 1,115.32, 1,415.32 um
+     - ``VDD`` at 115.32, 415.32, 815.32, 1,115.32, 1,515.32 um; ``VSS``
+       unchanged at 265.32, 665.32, 965.32, 1,265.32, 1,665.32 um
+   * - power, full-duty window, typical corner
+     - 123.55 mW at 150 MHz, 111.24 mW at 135 MHz
+     - 93.68 mW at 150 MHz, 84.35 mW at 135 MHz
+   * - drop at 1.25 times that power
+     - 13.5 mV ``VDD``, 16.5 mV ``VSS`` at 150 MHz
+     - 11.2 mV ``VDD``, 12.3 mV ``VSS`` at 150 MHz
+   * - busiest tap at 1.25 times that power
+     - 61.8% of the TopMetal2 limit
+     - 46.4%
+   * - setup, 150 MHz, slow corner
+     - +0.567 ns
+     - +0.235 ns
 
-Release 3.2's netlists, parasitics and timing views, and its timing,
-power and drop figures, come from its own sign-off at both grades (run
-105) and its hand-off (run 106). Setup is +0.567 ns at 150 MHz and
-+1.285 ns at 135 MHz, 1.3 ps below release 3.1's, and hold, transition,
-power, drop, current and the clock tree are release 3.1's. The other
-layout figures in these notes are release 3.1's (run 95) and hold for
-release 3.2.
+The power falls because the engine's longer register delay lines write
+one row a cycle behind clock gates, the memory wrappers clock their
+capture and self-test registers only when the macro output or the
+command can change, and every macro port's ``WEN`` and ``REN`` now
+follow its access (specification, Power). The memories are read and
+written in the same cycles as before.
 
-The port paths themselves are unchanged: the arrival at ``out_i[12]`` at
-the fast corner, for one, is 1.0599 ns in both releases. The port
-budgets are set from the register at the mean clock arrival
-(``at_mean_arrival``), and the change moves that mean by 0.1 ps, so the
-constraints pick another register whose arrival differs at the fast and
-typical corners. The hand-off's port slacks therefore move by up to
-about 50 ps either way from release 3.1's (``out_i[12]`` hold at the fast
-corner +0.176 ns against +0.202 ns, for example), while the worst port of
-each direction and corner stays within 21 ps of release 3.1's and every
-port keeps a positive slack. A top that timed release 3.1 with the
-delivered SDC should time release 3.2 with release 3.2's.
+Release 3.1 against release 3.0
+-------------------------------
 
-Changes from release 3.0
-------------------------
-
-The ports, their protocols, the outline, the pins and the supply taps
-are release 3.0's. A top built for release 3.0 needs only the new
+In release 3.1 the ports, their protocols, the outline, the pins and the
+supply taps were release 3.0's, so a top built for release 3.0 needed only the new
 netlists, parasitics and timing views, and may take the 135 MHz grade's
 constraints.
 
@@ -266,31 +256,31 @@ The grid was sized for the 150 MHz peak, the larger one.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 95)
+   * - Figure (150 MHz run 112, 135 MHz run 113)
      - 150 MHz
      - 135 MHz
    * - power over the full-duty window
-     - 123.5 mW
-     - 111.2 mW
+     - 93.7 mW
+     - 84.3 mW
    * - worst tap at 1.25 times, ``VDD`` and ``VSS``
-     - 59.4% and 61.8% (29.7 mA)
-     - 53.5% and 55.6% (26.7 mA)
+     - 45.9% and 46.4% (22.3 mA)
+     - 41.3% and 41.8% (20.1 mA)
    * - block's own drop at 1.25 times, ``VDD`` and ``VSS``
-     - 13.5 and 16.5 mV
-     - 12.2 and 14.8 mV
+     - 11.2 and 12.3 mV
+     - 10.1 and 11.1 mV
    * - drop left to the top's grid, ``VDD`` and ``VSS``
-     - 10.5 and 7.5 mV
-     - 11.8 and 9.2 mV
+     - 12.8 and 11.7 mV
+     - 13.9 and 12.9 mV
 
-Every other supply wire and via of the block stays at or below 34.5% at
-150 MHz (the ``VSS`` Metal1 rails). The block is analysed with its taps
+Every other supply wire and via of the block stays at or below 21.3% at
+150 MHz (the ``VDD`` Metal1 rails). The block is analysed with its taps
 as ideal sources, so the drop of the top's grid up to the taps adds to the
 block's own, within 24 mV (2% of 1.2 V) in all at 1.25 times the peak
 load. Drop and current are also analysed at 1.25 times the activity of
 the memory self-test at 150 MHz, which accesses all 13 macros in every
-cycle and takes 77.7 mW: the block's own drop is then 11.3 mV on ``VDD``
-and 12.2 mV on ``VSS``, and a tap carries up to 39.5% of its limit (run
-95, typical corner).
+cycle and takes 57.4 mW: the block's own drop is then 8.7 mV on ``VDD``
+and 9.3 mV on ``VSS``, and a tap carries up to 30.0% of its limit (run
+113, typical corner).
 
 Clocks and resets
 -----------------
@@ -348,14 +338,15 @@ port budgets start from.
      - 0.380
 
 These are the values in the hand-off's constraints of the ``func`` mode,
-measured on the release layout with run 95's parasitics, and the same at
-both grades; ``clk`` arrives within 1.2 ps of them in the ``bist`` and
-``shift`` modes. The project's clock check read 1.899 and 1.218 ns for
-``clk`` at the slow and typical corners, with the registers spread over
-226 and 171 ps. The macros' clock pins are fed from the same tree, ahead
-of the registers by the advance that the specification derives (Timing
-budget), 0.75 to 1.00 ns at the slow corner (run 95), and need nothing
-from the top.
+measured on release 3.1's layout with run 95's parasitics, and the same at
+both grades; release 4.0's are in its hand-off constraints, which were
+not read back into this table, and ``clk`` arrives within 1.2 ps of them in the ``bist`` and
+``shift`` modes. On release 4.0's layout the project's clock check read
+a mean arrival of 2.169 and 1.393 ns for ``clk`` at the slow and typical
+corners, with the registers spread over 299 and 198 ps (run 112). The
+macros' clock pins are fed from the same tree, ahead of the registers by
+the advance that the specification derives (Timing budget), 0.61 to
+0.82 ns at the slow corner (run 112), and need nothing from the top.
 
 Port timing
 -----------
@@ -418,7 +409,7 @@ this costs about 5% of the mean arrival. On an output the change depends
 on the port's register and can be negative, which fits a credit for the
 part of the tree that this register shares with the reference register.
 ``make handoff`` times every port path under both in each mode and
-corner. On the release layout with run 95's parasitics, the plain files
+corner. On release 3.1's layout with run 95's parasitics, the plain files
 change the port slack as below, with each range taken over the three
 modes and over setup and hold, the same at both grades. Every port path
 keeps positive slack under both. At 150 MHz the worst under the project's
@@ -591,7 +582,7 @@ Test
 ``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
 and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains are
-balanced within 5% (specification, Test), 1,035 to 1,036 flops each with
+balanced within 5% (specification, Test), 1,041 to 1,042 flops each with
 the spare flops among them, which hold their reset value in every mode. The ``shift`` mode times shift
 and capture at that rate, and the project's scan shift simulation runs
 through every chain of the final netlist.
@@ -612,5 +603,5 @@ The layout carries filler cells in every free site but no metal fill on
 any layer, and sign-off's deck did not check density. Metal fill over the
 block and the density check of every layer are left to the top, with the
 block's GDS in place. The kit's KLayout antenna rules found no marker
-on the GDS (run 95); the stricter antenna deck for hardened sub-blocks was
+on release 4.0's GDS (run 112); the stricter antenna deck for hardened sub-blocks was
 not run.

@@ -1140,3 +1140,23 @@ and fill.
      - 0
      - not read
      - power_recovery.rst
+   * - 112
+     - release 4.0: ``make signoff`` with ``--record`` from a fresh clone of commit 39e75d7, both grades and the antenna rules
+     - sign-off passed at 150 and 135 MHz (93.68 and 84.35 mW), antenna rules 0 markers, figures recorded; the own checks stopped at the self-test window on the retiming-gate assertion in the four-state simulator (88 min)
+     - +0.235 (135 MHz: +0.953)
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 1,097,529
+     - power_recovery.rst
+   * - 113
+     - release 4.0: ``make signoff`` with ``--release`` from a fresh clone of commit 2e50aee (the assertion starts a cycle later), then ``make handoff``
+     - the same netlist and final DEF as run 112; sign-off passed at release at both grades (record 19 of 19), every own check passed, antenna rules 0 markers (51 min)
+     - +0.235 (135 MHz: +0.953)
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 1,097,529
+     - power_recovery.rst
