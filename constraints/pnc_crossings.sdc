@@ -24,6 +24,11 @@ set_false_path -hold -from [get_cells u_regs.copy_tag*] -to $tag_ends
 set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_regs.read_data*] -to [get_pins u_regport.rdata_out*/D]
 set_false_path -hold -from [get_cells u_regs.read_data*] -to [get_pins u_regport.rdata_out*/D]
 
-# core reset state into the port's synchronizer
-set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_core_reset_sync.stable*] -to [get_pins u_regport.u_core_ready_sync.meta*/D]
-set_false_path -hold -from [get_cells u_core_reset_sync.stable*] -to [get_pins u_regport.u_core_ready_sync.meta*/D]
+# core reset state into the synchronizer that clears rp_ack
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_core_reset_sync.stable*] -to [get_pins u_regport.u_core_seen_sync.meta*/D]
+set_false_path -hold -from [get_cells u_core_reset_sync.stable*] -to [get_pins u_regport.u_core_seen_sync.meta*/D]
+
+# core reset into the port's reset synchronizer, whose release is its own
+set port_resets [get_pins {u_regport.u_core_reset_sync.meta*/RESET_B u_regport.u_core_reset_sync.stable*/RESET_B}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_core_reset_sync.stable*] -to $port_resets
+set_false_path -hold -from [get_cells u_core_reset_sync.stable*] -to $port_resets

@@ -76,6 +76,7 @@ module pnc #(
         .reg_clk(port_clk),
         .reg_rst_n(port_rst_n),
         .core_rst_n(core_rst_n),
+        .test_mode(test_mode),
         .rp_req(rp_req),
         .rp_write(rp_write),
         .rp_addr(rp_addr),

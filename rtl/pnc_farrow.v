@@ -57,8 +57,8 @@ module pnc_farrow (
 
     // Horner loop
     // The loop is four registers long and each sample goes round it three
-    // times. Samples enter a multiple of three cycles apart, so the three
-    // passes of one sample fall on different phases and never meet another.
+    // times. While it holds a sample, samples enter a multiple of three cycles
+    // apart, so the three passes of one sample never meet another.
     reg               op_valid;
     reg        [1:0]  op_step;
     reg signed [21:0] op_value;
@@ -159,5 +159,9 @@ module pnc_farrow (
     end
 
     assign result = h_value;
+
+    // a new sample must never take the operands from a pass still going round
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(coefficient_valid && again))
+        else $error("interpolator: a new sample met a pass of an older one in the Horner loop");
 
 endmodule

@@ -75,26 +75,31 @@ module pnc_fft_delay #(
 
             // checks
             // The priming count is read only by the assertions, so synthesis
-            // drops it. It restarts at reset because the pointer does.
-            localparam PRIME_BITS = $clog2(LENGTH + 1);
+            // drops it. It restarts at reset because the pointer does, and
+            // while scan_en is high, because shifting loads every row and the
+            // pointer. A shifted pointer may lie past the last row for a cycle,
+            // so the count runs one cycle past LENGTH.
+            localparam PRIME_BITS = $clog2(LENGTH + 2);
 
             reg [PRIME_BITS-1:0] primed_ticks;
-            wire                 primed = (primed_ticks == LENGTH);
+            wire                 primed = (primed_ticks == LENGTH + 1);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    primed_ticks <= {PRIME_BITS{1'b0}};
+                end else if (scan_en) begin
                     primed_ticks <= {PRIME_BITS{1'b0}};
                 end else if (!primed) begin
                     primed_ticks <= primed_ticks + 1'b1;
                 end
             end
 
-            assert property (@(posedge clk) disable iff (!rst_n) $onehot(select))
+            assert property (@(posedge clk) disable iff (!rst_n || scan_en) primed |-> $onehot(select))
                 else $error("delay line of %0d: row gate enables are not one-hot", LENGTH);
 
             // Case equality is used because the first passes carry unknown
             // samples in a four-state simulation, where == would fail.
-            assert property (@(posedge clk) disable iff (!rst_n) primed |-> data_out === $past(data_in, LENGTH))
+            assert property (@(posedge clk) disable iff (!rst_n || scan_en) primed |-> data_out === $past(data_in, LENGTH))
                 else $error("delay line of %0d: the row read is not the sample written %0d cycles before", LENGTH, LENGTH);
         end else begin : gen_shift
             reg [31:0] line [0:LENGTH-1];

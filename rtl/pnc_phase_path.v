@@ -32,7 +32,10 @@ module pnc_phase_path #(
     // sample input
     wire        take;
     wire        issue;
-    wire        issue_held;
+    wire [23:0] take_delay;
+    wire        take_chirp;
+    wire [23:0] issue_delay;
+    wire        issue_chirp;
     wire [11:0] ref_i;
     wire [11:0] ref_q;
     wire [11:0] beat_i;
@@ -49,9 +52,12 @@ module pnc_phase_path #(
         .smp_beat_i(smp_beat_i),
         .smp_beat_q(smp_beat_q),
         .smp_valid(smp_valid),
+        .take_delay(take_delay),
+        .take_chirp(take_chirp),
         .take(take),
         .issue(issue),
-        .issue_held(issue_held),
+        .issue_delay(issue_delay),
+        .issue_chirp(issue_chirp),
         .ref_i(ref_i),
         .ref_q(ref_q),
         .beat_i(beat_i),
@@ -80,7 +86,10 @@ module pnc_phase_path #(
         .take(take),
         .count_low(sample_count[7:0]),
         .issue(issue),
-        .issue_held(issue_held),
+        .issue_delay(issue_delay),
+        .issue_chirp(issue_chirp),
+        .take_delay(take_delay),
+        .take_chirp(take_chirp),
         .delay_int(delay_int),
         .chirp_late(chirp_late),
         .fraction_late(fraction_late),

@@ -62,7 +62,9 @@ module pnc_regs #(
 
     reg [1:0] state;
 
-    wire take = (state == IDLE) & request_seen;
+    // take holds the reset itself, so that a reset closes it before the
+    // registers it clears can open it: the copy feeds the weight macro's pins.
+    wire take = (state == IDLE) & request_seen & rst_n;
 
     // own copy of the request
     // address and data are copied when the request is taken, because a
@@ -199,7 +201,7 @@ module pnc_regs #(
     end
 
     // an event leaves its bit set in the next cycle, whatever a write in the same cycle does
-    assert property (@(posedge clk) disable iff (!rst_n) clamp_high_event |=> status_high_q)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en) clamp_high_event |=> status_high_q)
         else $error("CLAMP_HIGH: an event did not set STATUS bit 5");
 
     // block count

@@ -77,9 +77,6 @@ module pnc_rotator (
     endfunction
 
     // beat samples and partial angles wait in eight slots
-    // Every stage here counts from the sample's own step strobe, not from the
-    // interpolator, so a sample that meets another in the shared multiplier
-    // after a cadence error spoils only its own value and never the order.
     reg [2:0]  beat_slot;
     reg [2:0]  angle_slot;
     reg [2:0]  read_slot;

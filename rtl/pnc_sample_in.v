@@ -8,9 +8,12 @@ module pnc_sample_in (
     input      [11:0] smp_beat_i,
     input      [11:0] smp_beat_q,
     input             smp_valid,
+    input      [23:0] take_delay,
+    input             take_chirp,
     output            take,
     output            issue,
-    output            issue_held,
+    output     [23:0] issue_delay,
+    output            issue_chirp,
     output     [11:0] ref_i,
     output     [11:0] ref_q,
     output     [11:0] beat_i,
@@ -36,7 +39,10 @@ module pnc_sample_in (
         end
     end
 
-    assign take = port_valid & ~bist_mode;
+    // A sample that comes while two still wait and none can leave is not taken.
+    wire room;
+
+    assign take = port_valid & ~bist_mode & room;
 
     // cadence check
     reg       first;
@@ -78,25 +84,26 @@ module pnc_sample_in (
     end
 
     // issue grid
-    // A sample is passed on 0 to 2 cycles after it is taken, so that issues
-    // stay a multiple of three cycles apart while the interpolator's shared
-    // multiplier still holds earlier samples. A sample taken while another
-    // waits pushes the waiting one out at once.
-    reg       held;
-    reg [3:0] since_issue;
-    wire      grid_open = (since_issue == 4'd3) | (since_issue == 4'd6) | (since_issue == 4'd9) | (since_issue == 4'd12);
-    wire      issue_new = take & ~held & grid_open;
-    wire      hold_load = take & ~issue_new;
+    // A sample is passed on when the grid opens, so that issues stay a multiple
+    // of three cycles apart while the interpolator's shared multiplier still
+    // holds earlier samples. Up to two samples wait, oldest first, with the
+    // delay and chirp flag that the window gave them when they were taken.
+    reg  [1:0] waiting;
+    reg  [3:0] since_issue;
+    wire       grid_open = (since_issue == 4'd3) | (since_issue == 4'd6) | (since_issue == 4'd9) | (since_issue == 4'd12);
+    wire       issue_queued = (waiting != 2'd0) & grid_open;
+    wire       issue_new = take & (waiting == 2'd0) & grid_open;
+    wire       push = take & ~issue_new;
 
-    assign issue_held = held & (grid_open | take);
-    assign issue = issue_held | issue_new;
+    assign room = (waiting != 2'd2) | grid_open;
+    assign issue = issue_queued | issue_new;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            held <= 1'b0;
+            waiting <= 2'd0;
             since_issue <= 4'd12;
         end else begin
-            held <= hold_load | (held & ~issue_held);
+            waiting <= waiting + {1'b0, push} - {1'b0, issue_queued};
             if (issue) begin
                 since_issue <= 4'd1;
             end else if (since_issue != 4'd12) begin
@@ -105,29 +112,46 @@ module pnc_sample_in (
         end
     end
 
-    wire hold_clk;
+    // waiting samples
+    wire [73:0] arriving = {new_break, take_chirp, take_delay, port_sample};
+    wire        first_load = (push & (waiting == 2'd0)) | (issue_queued & (push | (waiting == 2'd2)));
+    wire        second_load = push & (issue_queued ? (waiting == 2'd2) : (waiting == 2'd1));
+    wire        first_clk;
+    wire        second_clk;
 
-    pnc_clock_gate u_hold_gate (
+    pnc_clock_gate u_first_gate (
         .clk(clk),
-        .enable(hold_load),
+        .enable(first_load),
         .scan_en(scan_en),
-        .gated_clk(hold_clk)
+        .gated_clk(first_clk)
     );
 
-    reg [47:0] hold_sample;
-    reg        hold_break;
+    pnc_clock_gate u_second_gate (
+        .clk(clk),
+        .enable(second_load),
+        .scan_en(scan_en),
+        .gated_clk(second_clk)
+    );
 
-    always @(posedge hold_clk) begin
-        hold_sample <= port_sample;
-        hold_break <= new_break;
+    reg [73:0] first_entry;
+    reg [73:0] second_entry;
+
+    always @(posedge first_clk) begin
+        first_entry <= (issue_queued & (waiting == 2'd2)) ? second_entry : arriving;
     end
 
-    wire [47:0] sample = held ? hold_sample : port_sample;
+    always @(posedge second_clk) begin
+        second_entry <= arriving;
+    end
 
-    assign ref_i = sample[47:36];
-    assign ref_q = sample[35:24];
-    assign beat_i = sample[23:12];
-    assign beat_q = sample[11:0];
-    assign stream_break = held ? hold_break : new_break;
+    wire [73:0] issued = issue_queued ? first_entry : arriving;
+
+    assign ref_i = issued[47:36];
+    assign ref_q = issued[35:24];
+    assign beat_i = issued[23:12];
+    assign beat_q = issued[11:0];
+    assign issue_delay = issued[71:48];
+    assign issue_chirp = issued[72];
+    assign stream_break = issued[73];
 
 endmodule

@@ -6,6 +6,7 @@ module pnc_sram_1p_256x32 (
     input         en,
     input         write,
     input  [7:0]  addr,
+    input  [7:0]  write_addr,
     input  [31:0] wdata,
     output [31:0] rdata,
     input  [15:0] mbist_cmd,
@@ -16,29 +17,25 @@ module pnc_sram_1p_256x32 (
     localparam WIDTH = 32;
 
     // functional inputs
-    reg             access_men;
-    reg             access_wen;
-    reg             access_ren;
+    // These registers keep no reset, so the core reset never changes the
+    // macro's pins between edges. A write takes its address and data from the
+    // register file's copy of the request, which no reset changes, so a write
+    // begun as the reset falls still goes to the address and with the data of
+    // the request that is written again after the reset. wdata_q only serves
+    // the capture in test mode.
+    reg             write_q;
+    reg             read_q;
     reg [7:0]       addr_q;
     reg [WIDTH-1:0] wdata_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access_men <= 1'b0;
-            access_wen <= 1'b0;
-            access_ren <= 1'b0;
-            addr_q <= 8'd0;
-            wdata_q <= {WIDTH{1'b0}};
-        end else begin
-            access_men <= en & ~bist_mode;
-            if (en) begin
-                access_wen <= write;
-                access_ren <= ~write;
-                addr_q <= addr;
-            end
-            if (en & write) begin
-                wdata_q <= wdata;
-            end
+    always @(posedge clk) begin
+        write_q <= en & write & ~bist_mode;
+        read_q <= en & ~write & ~bist_mode;
+        if (en) begin
+            addr_q <= addr;
+        end
+        if (en & write) begin
+            wdata_q <= wdata;
         end
     end
 
@@ -96,18 +93,18 @@ module pnc_sram_1p_256x32 (
     end
 
     // macro
-    // access_wen and access_ren hold the last access's kind, so they reach the
-    // pins only with access_men, which keeps an idle port at zero energy.
+    // WEN and REN reach the pins only with MEN, which keeps an idle port at
+    // zero energy.
     wire             macro_on = ~test_mode;
     wire [WIDTH-1:0] dout;
 
     RM_IHPSG13_1P_256x32_c2_bm_bist u_mem (
         .A_CLK(clk),
-        .A_MEN(access_men & macro_on),
-        .A_WEN(access_men & access_wen),
-        .A_REN(access_men & access_ren),
-        .A_ADDR(addr_q),
-        .A_DIN(wdata_q),
+        .A_MEN((write_q | read_q) & macro_on),
+        .A_WEN(write_q),
+        .A_REN(read_q & ~write_q),
+        .A_ADDR(write_q ? write_addr : addr_q),
+        .A_DIN(wdata),
         .A_DLY(1'b1),
         .A_DOUT(dout),
         .A_BM({WIDTH{1'b1}}),
@@ -130,7 +127,7 @@ module pnc_sram_1p_256x32 (
     wire read_clk;
 
     always @(posedge clk) begin
-        read_open <= (access_men & access_ren) | (bist_men & bist_ren);
+        read_open <= (read_q & ~write_q) | (bist_men & bist_ren);
     end
 
     pnc_clock_gate u_read_gate (
@@ -169,7 +166,7 @@ module pnc_sram_1p_256x32 (
         if (!rst_n) begin
             observe_q <= 1'b0;
         end else begin
-            observe_q <= ^{access_men, access_wen, access_ren, addr_q, wdata_q,
+            observe_q <= ^{write_q, read_q, addr_q, wdata_q,
                            bist_enable, bist_men, bist_wen, bist_ren, bist_data, bist_addr};
         end
     end
@@ -177,15 +174,16 @@ module pnc_sram_1p_256x32 (
     assign observe = observe_q;
 
     // gate enables
-    assert property (@(posedge clk) disable iff (!rst_n) (dout != $past(dout)) |-> read_open)
+    // test_mode opens every gate here.
+    assert property (@(posedge clk) disable iff (!rst_n) (dout != $past(dout)) |-> read_open | test_mode)
         else $error("macro output changed with its capture gate closed");
 
     // The core reset is released in the step of a clock edge at which the gate's register still resets,
     // so the check starts one cycle after the release.
-    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_mode |=> bist_mode_q)
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_mode |=> bist_mode_q | test_mode)
         else $error("self-test gate closed in the cycle after bist_mode");
 
-    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q)
+    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q | test_mode)
         else $error("self-test command changed with its gate closed");
 
 endmodule

@@ -220,18 +220,19 @@ module pnc_sram_2p_256x16 (
     assign observe = observe_q;
 
     // gate enables
-    assert property (@(posedge clk) disable iff (!rst_n) (b_dout != $past(b_dout)) |-> read_open)
+    // test_mode opens every gate here.
+    assert property (@(posedge clk) disable iff (!rst_n) (b_dout != $past(b_dout)) |-> read_open | test_mode)
         else $error("port B output changed with its capture gate closed");
 
-    assert property (@(posedge clk) disable iff (!rst_n) (a_dout != $past(a_dout)) |-> port_a_open)
+    assert property (@(posedge clk) disable iff (!rst_n) (a_dout != $past(a_dout)) |-> port_a_open | test_mode)
         else $error("port A output changed with its capture gate closed");
 
     // The core reset is released in the step of a clock edge at which the gate's register still resets,
     // so the check starts one cycle after the release.
-    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_mode |=> bist_mode_q)
+    assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && bist_mode |=> bist_mode_q | test_mode)
         else $error("self-test gate closed in the cycle after bist_mode");
 
-    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q)
+    assert property (@(posedge clk) disable iff (!rst_n) (mbist_cmd != $past(mbist_cmd)) |-> bist_mode_q | test_mode)
         else $error("self-test command changed with its gate closed");
 
 endmodule

@@ -93,6 +93,7 @@ module pnc_weight #(
         .en(engine_read | access_issue),
         .write(access_issue & weight_write),
         .addr(engine_read ? bit_reverse(bin_slot) : weight_addr),
+        .write_addr(weight_addr),
         .wdata(weight_wdata),
         .rdata(weight_data),
         .mbist_cmd(mbist_cmd),

@@ -11,7 +11,10 @@ module pnc_window (
     input             take,
     input      [7:0]  count_low,
     input             issue,
-    input             issue_held,
+    input      [23:0] issue_delay,
+    input             issue_chirp,
+    output     [23:0] take_delay,
+    output            take_chirp,
     output reg [9:0]  delay_int,
     output reg        chirp_late,
     output reg [13:0] fraction_late,
@@ -108,27 +111,22 @@ module pnc_window (
     // delay of each taken sample
     reg         first;
     reg  [23:0] current_delay;
-    reg         held_chirp;
-    wire [23:0] fresh_delay = pending ? pending_delay : current_delay;
-    wire        fresh_chirp = pending | first;
+
+    assign take_delay = pending ? pending_delay : current_delay;
+    assign take_chirp = pending | first;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first <= 1'b1;
             current_delay <= DELAY_MIN;
-            held_chirp <= 1'b0;
         end else if (take) begin
             // sample 256 starts a chirp again, from the settled loop
             first <= settle;
-            current_delay <= fresh_delay;
-            held_chirp <= fresh_chirp;
+            current_delay <= take_delay;
         end
     end
 
     assign delay_now = current_delay;
-
-    wire [23:0] issue_delay = issue_held ? current_delay : fresh_delay;
-    wire        issue_chirp = issue_held ? held_chirp : fresh_chirp;
 
     // chirp state
     reg [6:2] stage;

@@ -28,7 +28,7 @@ reason = "request and acknowledge of the register port handshake, each into a tw
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stable"]
-reason = "the core reset reaches the reg_clk side only through u_regport.u_core_ready_sync"
+reason = "the core reset reaches the reg_clk side only as the clear of the reset synchroniser u_regport.u_core_reset_sync and as the input of the two-flop u_regport.u_core_seen_sync; the acknowledge that it clears crosses through u_regport.u_ack_sync"
 
 [[crossing]]
 scheme = "qualified"
