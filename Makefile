@@ -238,7 +238,7 @@ $(FLOW_DIR)/6_3_fill.odb: $(STAMPS)/fill.hash
 
 # Power recovery on the routed database. Cells on paths with setup margin are downsized in the mission
 # mode, and the self-test and scan shift modes are then timed on the input and on the result, so that
-# none ends below its setup and hold bounds, or below where it started.
+# none ends below its setup bound or with a hold violation, or below where it started.
 RECOVER_MODES := bist shift
 $(STAMPS)/recover.hash: $(FLOW_DIR)/6_3_fill.odb flow/recover.tcl flow/recover_check.tcl $(FLOW_COMMON) FORCE
 	$(stamp)

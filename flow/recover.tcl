@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 }
 puts "recover: [llength $marked] clock, spare, tie and diode cells kept as they are"
 
-repair_timing -recover_power 100 -setup_margin $recover_setup_margin -hold_margin $hold_margin
+repair_timing -recover_power 100 -setup_margin [expr {$recover_setup_margin + $recover_reroute_guard}] -hold_margin $hold_margin
 foreach inst $marked { $inst setDoNotTouch 0 }
 
 # resized cells by kind

@@ -186,6 +186,10 @@ set route_end_iteration 64
 # +0.61 ns), the hold cells of the later rounds take some more, and the 135 MHz grade is signed off on
 # the same layout without a recovery of its own, so downsizing stops 0.2 ns short at 150 MHz.
 set recover_setup_margin 0.2
+# Legalizing the resized cells and routing their nets again cost 0.011 ns of setup on release 4.1's
+# layout (0.200 ns after resizing, 0.189 ns as routed), so the resizing aims 0.03 ns higher than the bound
+# that it is judged on after routing.
+set recover_reroute_guard 0.03
 set recover_keep_names {spare_*}
 set recover_keep_masters {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_tie* sg13g2_antenna*}
 
