@@ -17,24 +17,34 @@ module pnc_sram_1p_256x32 (
     localparam WIDTH = 32;
 
     // functional inputs
-    // These registers keep no reset, so the core reset never changes the
-    // macro's pins between edges. A write takes its address and data from the
-    // register file's copy of the request, which no reset changes, so a write
-    // begun as the reset falls still goes to the address and with the data of
-    // the request that is written again after the reset. wdata_q only serves
-    // the capture in test mode.
+    // The registers ahead of the pins keep no asynchronous reset, so the core
+    // reset never changes the macro's pins between edges. A write takes its
+    // address and data from the register file's copy of the request, which no
+    // reset changes, so a write begun as the reset falls still goes to the
+    // address and with the data of the request that is written again after
+    // the reset. addr_q is cleared for OBSERVE through a two-flop sample of the
+    // reset, and wdata_q, which reaches no pin, is reset directly.
     reg             write_q;
     reg             read_q;
     reg [7:0]       addr_q;
     reg [WIDTH-1:0] wdata_q;
+    reg [1:0]       reset_seen;
 
     always @(posedge clk) begin
+        reset_seen <= {reset_seen[0], rst_n};
         write_q <= en & write & ~bist_mode;
         read_q <= en & ~write & ~bist_mode;
-        if (en) begin
+        if (!reset_seen[1]) begin
+            addr_q <= 8'd0;
+        end else if (en) begin
             addr_q <= addr;
         end
-        if (en & write) begin
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wdata_q <= {WIDTH{1'b0}};
+        end else if (en & write) begin
             wdata_q <= wdata;
         end
     end
