@@ -190,7 +190,8 @@ ci-model:
 	    diff -r $$folder tests/cases/$$name || { echo "tests/cases/$$name differs from its generator"; exit 1; }; \
 	done
 
-ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-scan check-scan-cases
+ci: ci-function ci-model ci-flow ci-equivalence ci-early ci-floorplan check-reset check-reset-cases check-fault-bench \
+    check-fault-bench-cases check-scan check-scan-cases
 
 # Picture of the final layout, drawn without a window. Cells under a pixel are not drawn, so the view is
 # taken at about 3 um a pixel and then scaled down.
@@ -314,7 +315,8 @@ signoff: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target \
 	    $(addprefix signoff-run-,$(basename $(notdir $(SIGNOFF_CONFIGS)))) check-antenna-rules || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory checks check-scan-cases check-reset-cases check-power-cases check-clock-cases \
-	    check-equivalence-cases check-antenna-rules-cases selftest-power selftest-window-cases || { $(elapsed); exit 1; }
+	    check-equivalence-cases check-antenna-rules-cases check-fault-bench-cases selftest-power selftest-window-cases \
+	    || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory check-power SIGNOFF_RUN=build/signoff/pnc_135 || { $(elapsed); exit 1; }
 	$(MAKE) --no-print-directory power-split || { $(elapsed); exit 1; }
 	@$(elapsed)

@@ -18,11 +18,12 @@ CLOCK_STAGE ?= $(call newest_stage,6_final 6_1_grt 5_cts)
 SCAN_NETLIST = $(CHECKS_DIR)/scan/$(SCAN_STAGE).v
 CLOCK_DATABASE = $(CHECK_FLOW)/$(CLOCK_STAGE).odb
 
-.PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-power check-power-cases \
+.PHONY: checks check-scan check-scan-cases check-reset check-reset-cases check-fault-bench check-fault-bench-cases \
+    check-power check-power-cases \
     selftest-power selftest-window-cases check-antenna-rules check-antenna-rules-cases \
     check-clock check-clock-cases scan-netlist check-equivalence check-equivalence-cases equivalence-netlist
 
-checks: check-scan check-reset check-power check-clock check-equivalence
+checks: check-scan check-reset check-fault-bench check-power check-clock check-equivalence
 
 # scan shift on the netlist written from the database
 scan-netlist: THREADS = $(CHECK_THREADS)
@@ -227,3 +228,35 @@ check-antenna-rules-cases:
 	    if [ $$status -ne 1 ]; then echo "$$name: the rules did not run to a verdict: $$(cat $$work.log)"; exit 1; fi; \
 	    echo "$$name: $$(cat $$work.log)"; \
 	done
+
+# Directed runs on the RTL: early samples against the reference model, a core reset across register and
+# weight accesses, and scan shift with a self-test in test mode. The runs that depend on the clock period
+# also run at the 135 MHz grade's.
+FAULT_BENCH_DIR = $(CHECKS_DIR)/fault_bench
+FAULT_BENCH = SIM_THREADS=$(CHECK_THREADS) python3 checks/fault_bench.py --simulator $(CHECK_SIMULATE) --design $(RESET_DESIGN)
+
+check-fault-bench:
+	$(FAULT_BENCH) --out $(FAULT_BENCH_DIR)/rtl
+
+# Each edit puts one fault back into a copy of the RTL, and the run named on its first line must fail on
+# it. A case shows nothing when that run already fails on the RTL itself, and a run that stops before its
+# verdict (exit 2) does not pass a case.
+FAULT_BENCH_CASES := $(wildcard tests/cases/fault_bench/*.sed)
+check-fault-bench-cases:
+	@test -n "$(FAULT_BENCH_CASES)" || { echo "no bad cases in tests/cases/fault_bench"; exit 1; }
+	failed=0; \
+	for case in $(FAULT_BENCH_CASES); do \
+	    name=$$(basename $$case .sed); work=$(FAULT_BENCH_DIR)/case_$$name; \
+	    read -r file run <<< "$$(sed -n '1s/^# //p' $$case)"; \
+	    rm -rf $$work; mkdir -p $$work/rtl; cp rtl/*.v $$work/rtl/; \
+	    sed -f $$case rtl/$$file > $$work/rtl/$$file; \
+	    if cmp -s rtl/$$file $$work/rtl/$$file; then echo "$$name: the edit changed nothing"; failed=1; continue; fi; \
+	    if ! $(FAULT_BENCH) --out $$work/base --run $$run > $$work.base.log; then \
+	        echo "$$name: the $$run run fails on the RTL itself: $$(cat $$work.base.log)"; failed=1; continue; \
+	    fi; \
+	    status=0; $(FAULT_BENCH) --out $$work --rtl-dir $$work/rtl --run $$run > $$work.log || status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "$$name: the $$run run passed"; failed=1; continue; fi; \
+	    if [ $$status -ne 1 ]; then echo "$$name: $$(cat $$work.log)"; failed=1; continue; fi; \
+	    echo "$$name: $$(cat $$work.log)"; \
+	done; \
+	exit $$failed

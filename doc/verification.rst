@@ -155,9 +155,8 @@ not at a release, and which the gate-level check does not run.
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
 The twelve runs take about 4 to 5 s of simulation together in Verilator,
 against the bench's budget of 40 s, and the longest (``weights``) about
-1 s. The self-test run checks ``bist_done`` to the cycle (5,138 cycles
-after ``rst_n`` rises, 5,136 in test mode),
-and its test-mode part checks that every disabled macro fails. The
+1 s. The self-test run checks ``bist_done`` to the cycle that the
+interface gives (Memory self-test), and its test-mode part checks that every disabled macro fails. The
 sign-off command's gate-level check runs the twelve runs on the
 synthesized and on the final netlist.
 
@@ -329,16 +328,25 @@ the next cycle).
    * - Unit
      - Assertion
    * - engine delay lines of 32, 16 and 8 samples
-     - exactly one row gate is open in every engine cycle, and once *L*
-       cycles have passed since reset the output equals the input of *L*
-       engine cycles before (``===``, so that unknown samples of the first
-       passes compare equal in the four-state simulator)
+     - exactly one row gate is open in every engine cycle, and the output
+       equals the input of *L* engine cycles before (``===``, so that
+       unknown samples of the first passes compare equal in the
+       four-state simulator), both from *L* + 1 cycles after reset or
+       after ``scan_en`` falls
    * - memory wrappers, each port
      - ``DOUT`` never changes while the port's capture gate is closed,
        which covers functional reads, self-test reads and write-through
    * - memory wrappers, self-test command
      - the retiming gate is open in the cycle after ``bist_mode`` is
        high, and the command never changes while the gate is closed
+   * - interpolator
+     - a new sample never takes the Horner loop's operands from a pass
+       still going round it
+
+A wrapper gate is open whenever ``test_mode`` is high, and the wrapper
+assertions take that into account. The ``CLAMP_HIGH`` and delay line
+assertions are off while ``scan_en`` is high, since shift loads every
+register.
 
 Each assertion was seen to fire on a broken copy of its unit: the
 pointer wrapping one row late fires the one-hot check and one row early
@@ -357,6 +365,78 @@ locked testbench cannot tell apart from stuck at 1 are the capture
 enables after ``test_mode`` falls, which no run does, and the retiming
 enable with ``scan_en`` high and ``test_mode`` low, which is not a legal
 mode. None was drawn on the release RTL.
+
+Directed fault runs
+-------------------
+
+The testbench is locked, so the directed bench ``tb/pnc_fault_tb.sv``
+covers four faults of release 4.0 that its runs cannot reach. It runs in
+the four-state simulator through ``checks/fault_bench.py``, may look
+inside the design where a port cannot show a fault, and is never run by
+the sign-off command. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``
+and has a watchdog, and the simulator's exit on a failed assertion fails
+it as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock
+     - Stimulus and checks
+   * - ``early``
+     - 6.667 and 7.407 ns
+     - the case ``early_samples``: early samples of spacing 1 and 2,
+       alone and two in a row, with samples waiting 0, 1 and 2 cycles
+       for the issue grid, and a stream restarted without a pause and
+       followed by an early sample. Every output block must equal the
+       model's, whole and in order, the blocks begun before a cadence
+       error must come out, blocks of one stream come out 576 cycles
+       apart, and the restart falls where the case says.
+   * - ``reset_access``
+     - 6.667 and 7.407 ns
+     - writes and reads of ``REF_FREQ`` with ``rst_n`` low for 1 to 9
+       cycles at 2 ns steps across the access, 4,320 accesses, once with
+       a host that lowers ``rp_req`` as soon as it sees ``rp_ack`` and
+       once with one that holds it a cycle longer. ``rp_ack`` changes only
+       on ``reg_clk`` edges, is low from the third edge of the reset, and
+       rises once an access. An access whose ``rp_ack`` rose before
+       ``rst_n`` fell must read as cleared by the reset, one acknowledged
+       after it as done after it, and no acknowledge may rise before the
+       port takes the request again (interface, Resets).
+   * - ``scan_shift``
+     - 6.667 ns
+     - ``test_mode`` high from power-up, both resets, then shift with
+       random ``scan_in`` and ``scan_en`` toggled, and a self-test in test
+       mode with ``scan_en`` toggled. No assertion of the design may fire.
+   * - ``weight_reset``
+     - 6.667 ns
+     - every weight written, then weight writes with ``rst_n`` falling at
+       0.1 ns steps from 1.5 ns before to 1.5 ns after the macro edge that
+       takes the write, and across the rest of the access. ``A_MEN``,
+       ``A_WEN``, ``A_ADDR`` and ``A_DIN`` of the weight macro must not
+       change from 0.3 ns before to 1.07 ns after an edge with ``A_MEN``
+       high, and every weight reads back as written.
+
+On release 4.0's RTL the ``early`` run failed on 2,009 outputs in 11
+blocks (144 of 192 wrong in the restarted stream's block 0),
+``reset_access`` on 720 acknowledges that rose after ``rst_n`` fell and
+before the port could take the request again, ``scan_shift`` on the
+self-test command assertion and then the delay lines', and
+``weight_reset`` on pins changing 0.27 ns before an edge and up to
+1.03 ns after it. Each bad input in ``tests/cases/fault_bench`` puts one
+fault back into a copy of the RTL, and ``make check-fault-bench-cases``
+requires its run to fail on it.
+
+The directed runs have limits. ``reset_access`` and ``weight_reset`` run
+with the core idle, ``early`` runs with ``DESKEW_EN`` clear and one window
+delay, and no waiting sample starts a chirp. The check that blocks come
+576 cycles apart, and the ``STATUS``, ``SAMPLE_COUNT`` and
+``BLOCK_COUNT`` checks of the ``early`` run, were never seen to fail. The
+design has no scan chains before the layout, so ``scan_in`` reaches
+nothing in ``scan_shift``, which shows only that the assertions hold with
+every gate open. The weight macro's model has no timing checks, so only
+the bench's pin monitor shows a change inside the window, and an offset
+never falls exactly on an edge. The bad inputs run at 6.667 ns only.
 
 Own checks
 ----------
@@ -385,6 +465,8 @@ inputs in ``tests/cases/`` by its ``-cases`` target.
      - a short four-state simulation of the RTL, clocked at 6.667 ns, in
        which no control output is unknown after both resets
        (``tb/pnc_reset_tb.sv``)
+   * - ``check-fault-bench``
+     - the directed fault runs above, on the RTL
    * - ``check-power``
      - static drop per rail and current density of every supply wire and
        via at 1.25 times the workload's power, from the sign-off run's
@@ -465,13 +547,11 @@ test can reach them either.
        arithmetic cannot reach.
    * - release 1.2 (three)
      - ``held_chirp`` stuck at 0
-     - ``held_chirp`` marks a chirp start only for a sample whose CORDIC
-       start was held back, which happens only off the three-cycle
-       cadence. Such a sample is a cadence error, whose output the
-       specification leaves open, and a case can express only a pause of
-       3,000 cycles, after which the sample is started at once. The
-       ``registers`` run sends off-cadence samples but compares no
-       output.
+     - ``held_chirp`` marked a chirp start only for a sample that waited
+       for the issue grid. The register is gone, and a waiting sample now
+       carries its chirp flag in the sample input's queue. The directed
+       ``early`` run compares the output of waiting samples with the
+       model, but none of its waiting samples starts a chirp.
    * - release 1.2 (two)
      - ``clamp_event`` or ``product_phase`` without reset
      - Both registers run on the free clock and are reloaded from cleared

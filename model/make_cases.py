@@ -251,6 +251,95 @@ def write_case(folder, case, log2_len):
     return len(case["samples"]), len(output)
 
 
+# Early samples at every phase of the sample input's three-cycle grid. Each segment begins after a pause in
+# which the engine goes idle, so its first sample starts a stream. A late sample of spacing 4 or 5 before
+# the stream's first block leaves later samples waiting one or two cycles, and restarts the stream at
+# once because no block has begun. One or two early samples then follow the stream's second block.
+EARLY_PAUSE = 2400
+EARLY_LEADS = (3, 5, 4)
+EARLY_PATTERNS = (((1,), 0), ((2,), 0), ((1,), 1), ((2,), 1), ((1, 1), 0), ((2, 2), 0), ((1, 2), 0), ((2, 1), 0))
+
+# Samples after a late sample are discarded until the engine is idle, which the specification bounds but
+# does not fix. This is the RTL's first sample of the restarted stream, counted from the late sample, and
+# the bench fails when the outputs' timing shows another.
+EARLY_RESTART = {8: 444}
+
+
+def early_samples_case(log2_len):
+    block = new_samples(log2_len)
+    gaps = []
+    streams = []
+    restarts = []
+
+    def send(count, spacing=3):
+        gaps.extend([spacing] * count)
+
+    # from reset, through the window delay hold-off
+    send(2 * block)
+    streams.append((0, 2 * block))
+
+    reference = None
+    for lead in EARLY_LEADS:
+        for early, extra in EARLY_PATTERNS:
+            gaps.append(EARLY_PAUSE)
+            start = len(gaps) - 1
+            if lead != 3:
+                send(8)
+                gaps.append(lead)
+                start = len(gaps) - 1
+            send(2 * block + extra - 1)
+            streams.append((start, len(gaps)))
+            if lead == 4 and reference is None:
+                reference = len(streams) - 1
+            gaps.extend(early)
+            send(5)
+
+    # A late sample while block 2 is collected, a restart without a pause, and an early sample one
+    # cycle after block 0 of the new stream is complete.
+    gaps.append(EARLY_PAUSE)
+    start = len(gaps) - 1
+    send(2 * block + 9)
+    late = len(gaps)
+    gaps.append(4)
+    streams.append((start, late))
+    restart = late + EARLY_RESTART[log2_len]
+    send(restart + block - len(gaps))
+    streams.append((restart, restart + block))
+    restarts.append((len(streams) - 1, reference))
+    gaps.append(1)
+    send(5)
+
+    case = noise_case(12, len(gaps), [(0, 333.5703125)], deskew=False)
+    case.update(gaps=gaps, streams=streams, restarts=restarts)
+    return case
+
+
+def write_early_case(folder, case, log2_len):
+    folder.mkdir(parents=True, exist_ok=True)
+    registers = [(model.REG_REF_FREQ, REF_FREQ), (model.REG_SCALE, model.DEFAULT_SCALE), (model.REG_CONTROL, 0)]
+
+    # The phase path takes every sample, and the deskew only those of the streams.
+    _, trace, _ = model.run(case["samples"], delays=case["delays"], ref_freq=REF_FREQ, log2_len=log2_len)
+    rotated = [entry[2] for entry in trace]
+    deskew = model.Deskew(log2_len)
+    output = []
+    for start, end in case["streams"]:
+        output.extend(deskew.stream(rotated[start:end]))
+    if len(case["samples"]) > max_samples(log2_len) or len(output) > max_samples(log2_len):
+        raise ValueError("early_samples: over the bench limits")
+
+    write_mem(folder / "regs.mem", [(address << 32) | data for address, data in registers], 16)
+    write_mem(folder / "samples.mem",
+              [((ri & 0xFFF) << 36) | ((rq & 0xFFF) << 24) | ((bi & 0xFFF) << 12) | (bq & 0xFFF)
+               for ri, rq, bi, bq in case["samples"]], 12)
+    write_mem(folder / "delays.mem", [(index << 32) | word for index, word in case["delays"]], 16)
+    write_mem(folder / "gaps.mem", case["gaps"], 8)
+    write_mem(folder / "streams.mem", [(start << 32) | end for start, end in case["streams"]], 16)
+    write_mem(folder / "restarts.mem", [(stream << 16) | reference for stream, reference in case["restarts"]], 8)
+    write_mem(folder / "expect.mem", [model.pack_iq(*s) for s in output], 8)
+    return len(case["samples"]), len(case["streams"]), len(output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
@@ -265,6 +354,12 @@ def main():
         samples, outputs = write_case(Path(args.out) / name, case, args.log2_len)
         breaks = " ".join(str(b) for b in case["breaks"]) or "none"
         print(f"{name}: {samples} samples, {blocks} blocks, {outputs} outputs, breaks {breaks}")
+
+    # The restart of the early samples case is known at 256 points only.
+    if args.log2_len in EARLY_RESTART and (not args.only or "early_samples" in args.only):
+        samples, streams, outputs = write_early_case(Path(args.out) / "early_samples",
+                                                     early_samples_case(args.log2_len), args.log2_len)
+        print(f"early_samples: {samples} samples, {streams} streams, {outputs} outputs")
     return 0
 
 
