@@ -243,7 +243,7 @@ edge (y 0 to 2 um).
    * - Rail
      - Tap centre x (um)
    * - ``VDD``
-     - 115.32, 415.32, 815.32, 1,115.32, 1,415.32
+     - 115.32, 415.32, 815.32, 1,115.32, 1,515.32
    * - ``VSS``
      - 265.32, 665.32, 965.32, 1,265.32, 1,665.32
 
@@ -522,7 +522,7 @@ self-test register, whose clock the ``func`` mode stops as it does for
 the ``func`` views.
 
 Path exceptions with ``-through`` or ``-to`` are left out of the views.
-The block's only ones are the twelve commands for the six crossings of
+The block's only ones are the fourteen commands for the seven crossings of
 the register port, each bounded to one core period (6.667 ns, or
 7.407 ns at 135 MHz) with
 ``-ignore_clock_latency`` and with its hold check cut. Every one of them
@@ -558,9 +558,13 @@ on it.
      - ``rp_rdata`` delayed from ``reg_clk``
    * - core reset state
      - ``u_core_reset_sync.stable``
-     - ``u_regport.u_core_ready_sync.meta``
+     - ``u_regport.u_core_seen_sync.meta``
      - ``rst_n`` checked against ``clk``, ``rp_ack`` delayed from
        ``reg_clk``
+   * - core reset into the port
+     - ``u_core_reset_sync.stable``
+     - ``RESET_B`` of ``u_regport.u_core_reset_sync.meta`` and ``stable``
+     - ``rst_n`` checked against ``clk``
 
 Sign-off times each crossing inside the block, so the top can close at
 the block's own budgets with the views as they are.
@@ -588,10 +592,10 @@ and capture at that rate, and the project's scan shift simulation runs
 through every chain of the final netlist.
 
 The memory self-test starts when the core leaves reset with
-``bist_mode`` high. ``bist_done`` rises 5,138 ``clk`` cycles after the
-release of ``rst_n`` (34.3 us at 150 MHz, 38.1 us at 135 MHz) and stays
-high until the next
-core reset. ``bist_fail`` is then high if any macro failed, and the
+``bist_mode`` high. ``bist_done`` rises after the number of ``clk`` cycles
+from the release of ``rst_n`` that the interface gives (Memory
+self-test), about 34.3 us at 150 MHz and 38.1 us at 135 MHz, and stays
+high until the next core reset. ``bist_fail`` is then high if any macro failed, and the
 register ``BIST_RESULT`` gives one bit a macro. Sign-off simulates the
 self-test on the final netlist. With ``test_mode`` high the macros are
 disabled, so a self-test then fails every macro.

@@ -182,6 +182,13 @@ must follow the previous taken sample by exactly three cycles. Any other
 spacing sets the sticky ``CADENCE`` status bit, and the deskew restarts as
 described under Stream restart.
 
+The phase path accepts one sample in three cycles. After a sample that
+comes one or two cycles early, the samples that follow wait in a queue of
+two until the input pauses, and every sample is still processed exactly.
+A sample that comes while two samples wait and none can leave is ignored,
+as in reset, which can happen only after three or more early samples with
+no late sample or pause between them.
+
 Window delay
 ------------
 
@@ -189,8 +196,9 @@ A window delay is transferred in a cycle in which ``wd_valid`` and
 ``wd_ready`` are both high. ``wd_ready`` is low while the core is in
 reset, after a core reset until 256 samples have been taken, and from a
 transfer until the delay has been applied, which is at the next sample
-taken. It is high at all other times, so a delay offered between two
-samples is taken at once.
+taken. It rises again in the cycle after the one in which that sample's
+``smp_valid`` is high. It is high at all other times, so a delay offered
+between two samples is taken at once.
 
 After a core reset the carrier loop settles over the first samples, so
 ``wd_ready`` stays low until sample 255 (the 256th) has been taken. When
@@ -241,8 +249,9 @@ The port uses a four-phase handshake on ``reg_clk``:
 4. The block lowers ``rp_ack``. The host may raise ``rp_req`` again in any
    cycle after it sees ``rp_ack`` low.
 
-An access takes about 10 ``reg_clk`` cycles, and a weight access up to
-about 260 ``clk`` cycles more while the engine is reading weights.
+``rp_ack`` rises at most 5 ``reg_clk`` cycles plus 4 ``clk`` cycles after
+``rp_req`` rises. A weight access takes at most 260 ``clk`` cycles more,
+of which up to 256 are spent waiting while the engine reads weights.
 
 Register map
 ~~~~~~~~~~~~
@@ -266,7 +275,8 @@ ignore writes.
      - block identifier of the 256-point part with ``CLAMP_HIGH``
        (releases 3.2 and 4.0; releases 3.0 and 3.1 read 0x504E_4302 and
        have ``STATUS`` bit 5 reserved, and the 128-point part of releases
-       1.0 to 2.0 reads 0x504E_4301)
+       1.0 to 2.0 reads 0x504E_4301); the same RTL built at 128 points
+       reads 0x504E_4301 and has ``CLAMP_HIGH``
    * - 0x001
      - ``CONTROL``
      - RW
@@ -317,7 +327,8 @@ ignore writes.
      - ``BLOCK_COUNT``
      - RO
      - 0
-     - blocks output since reset, modulo 2^32
+     - blocks output since reset, counted when the block's last sample is
+       transferred, modulo 2^32
    * - 0x00A
      - ``OBSERVE``
      - RO
@@ -336,7 +347,9 @@ ignore writes.
      - RW
      - none
      - weight of bin *m*: bits 31:16 real, bits 15:0 imaginary, 16384
-       for 1.0; all 256 bins are in use, and the weights have no reset
+       for 1.0; all 256 bins are in use, and the weights have no reset.
+       At 128 points the engine uses bins 0 to 127, and ``WEIGHT[128]``
+       to ``WEIGHT[255]`` are read and written like the others
 
 Every access is idempotent: a read has no side effect, and a write of
 the same value twice leaves the same state as one write. The sticky
@@ -402,16 +415,23 @@ synchronizer in its own domain.
 
 A core reset (``rst_n`` low) clears the data path, every register except
 the weights, the self-test controller and the history of samples. While it
-lasts, ``out_valid``, ``wd_ready`` and ``rp_ack`` are low, samples are
-ignored and no register access is taken. It also clears the register
-port's handshake through a synchronizer on ``reg_clk``, so ``rp_ack``
-falls on a ``reg_clk`` edge and never in the middle of a ``reg_clk``
-cycle. A request still held on ``rp_req`` when the core leaves reset is
-taken again and completes. Because accesses are idempotent, the repeated
-access is harmless. After the core leaves reset, the first sample and
-register request are taken in their first valid cycle, and the first
-window delay once 256 samples have been taken (Window delay). A core reset
-starts that hold-off again, and only a core reset does.
+lasts, ``out_valid`` and ``wd_ready`` are low, samples are ignored and no
+register access is taken. ``rp_ack`` changes only on ``reg_clk`` edges,
+and is low from the third rising edge of ``reg_clk`` after ``rst_n`` falls
+(at once in test mode). An access is complete when ``rp_ack`` rises. One
+whose ``rp_ack`` rose before ``rst_n`` fell took effect before the reset,
+which then clears it like any other register. No acknowledge of an access
+from before the reset rises after ``rst_n`` falls: a request that was not
+acknowledged by then is taken again once the core leaves reset, if it is
+still held on ``rp_req``, and completes. So is an acknowledged request
+that the host still holds after ``rp_ack`` has fallen in the reset, which
+then takes effect again after it. Because accesses are idempotent, the
+repeated access is harmless. A sample whose ``smp_valid`` is high in
+the cycle in which ``rst_n`` rises, or in the next one, is ignored, and
+every later one is taken. The first register request is taken in its
+first valid cycle after the core leaves reset, and the first window delay
+once 256 samples have been taken (Window delay). A core reset starts that
+hold-off again, and only a core reset does.
 
 A register port reset (``reg_rst_n`` low) clears only the ``reg_clk``
 handshake and ``rp_ack``. The request to the core is withdrawn. An access
@@ -439,8 +459,10 @@ Memory self-test
 ``bist_mode`` is held static for a whole self-test. With it high, the
 self-test starts when the core leaves reset. It runs March C- on every
 macro in parallel, first through port A and then through port B.
-``bist_done`` rises 5,138 cycles after ``rst_n`` rises and stays high until the next core
-reset, and ``bist_fail`` is high if any macro failed. ``BIST_RESULT``
+``bist_done`` rises 5,138 cycles after ``rst_n`` rises (5,136 in test
+mode, where the reset synchronizer is bypassed) and stays high until the
+next core reset, and ``bist_fail`` is high if any macro failed. A
+self-test outside test mode leaves every weight at 0. ``BIST_RESULT``
 gives one bit a macro. During the self-test, samples are ignored and
 ``out_valid`` and ``wd_ready`` stay low, and other registers may be read
 and written as usual.

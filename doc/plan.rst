@@ -223,6 +223,16 @@ cycles from the previous one sets the sticky cadence error and is marked
 as a stream break (sample 0 is always a stream start). The number of
 samples taken is kept in ``SAMPLE_COUNT``.
 
+The interpolator's Horner loop is four registers long and each sample
+goes round it three times, so a sample may enter only a multiple of three
+cycles after the one before while the loop holds it, or 12 or more cycles
+after it. ``pnc_sample_in`` therefore issues samples on that grid. A
+sample taken off the grid waits, with the delay and chirp flag that
+``pnc_window`` gave it when it was taken, in a queue of two registers,
+and leaves at the next open slot. A sample that comes while both wait and
+no slot opens is not taken. An assertion in ``pnc_farrow`` checks that a
+new sample never meets a pass still in the loop.
+
 Reference phase
 ~~~~~~~~~~~~~~~
 
@@ -467,7 +477,8 @@ With ``DESKEW_EN`` set, bin *m* of each forward result is multiplied by
 weight *m* (``WEIGHT[m]``, 16-bit real and imaginary, 16,384 for 1.0)
 with the rounding and saturation of ``tw``. With ``DESKEW_EN`` clear the
 bin passes unchanged. ``DESKEW_EN`` and ``SCALE`` are taken at the start
-of each pass and hold for the whole pass.
+of each pass and hold for the whole pass. The weighting of a block uses
+the ``DESKEW_EN`` taken at the start of its forward pass.
 
 Deskew schedule
 ---------------
@@ -557,8 +568,8 @@ Output overflow
 ~~~~~~~~~~~~~~~
 
 The output reorder has two banks, used in turn by the blocks that are
-written. When an inverse pass of a real block starts and the next bank
-still holds samples of its block that have not been transferred, the
+written. When the results of a real block's inverse pass start to leave
+the engine and the next bank still holds samples of its block that have not been transferred, the
 block is dropped whole, the ``OVERFLOW`` bit is set, and the bank stays
 free for the next block. Every block that is output is therefore whole
 and in order.
@@ -728,10 +739,19 @@ fall.
 
 Each reset is asserted asynchronously and released through a two-flop
 reset synchronizer (``pnc_reset_sync``) in its own domain. A core reset
-also reaches the ``reg_clk`` side through a synchronizer on ``reg_clk``,
-and clears the handshake flops and ``rp_ack`` synchronously, so that
-``rp_ack`` never changes between two ``reg_clk`` edges. In test mode both
-reset synchronizers are bypassed and ``rst_n`` resets every register.
+also reaches the ``reg_clk`` side in two ways. A reset synchronizer on
+``reg_clk`` (``u_regport.u_core_reset_sync``) clears the request flag
+and the acknowledge synchronizer as soon as ``rst_n`` falls and releases
+them two ``reg_clk`` edges after the core leaves reset, so an acknowledge
+on its way when the reset falls never completes the request, which is
+taken again after the reset. A two-flop synchronizer
+(``u_regport.u_core_seen_sync``) clears ``rp_ack`` on the third
+``reg_clk`` edge, so that ``rp_ack`` never changes between two edges. The
+tag, holding and read data registers have no reset, and the request
+decode holds the handshake reset itself, so that a reset closes it
+directly. In the core, ``pnc_regs`` likewise holds the core reset in the
+decode that loads its copy of the request. In test mode the reset
+synchronizers are bypassed and ``rst_n`` resets every register.
 
 Every crossing path is bounded by a maximum delay of one core period
 (6.667 ns), with no hold check.
@@ -757,9 +777,9 @@ With ``bist_mode`` high, ``pnc_mbist`` runs March C- after reset on every
 macro in parallel through port A and then port B, with a solid
 background of zeros and ones. ``BIST_EN`` of both ports rises once at the
 start and stays high, so neither port takes functional accesses during the
-test. The test takes 5,138 cycles from the release of ``rst_n``: two
-marches of ten accesses on 256 words, and 18 cycles of start and
-hand-over. In test mode the macros are disabled, so a self-test then
+test. It takes the time from the release of ``rst_n`` that the interface
+gives (Memory self-test): two marches of ten accesses on 256 words, and
+the cycles of start and hand-over. In test mode the macros are disabled, so a self-test then
 fails every macro. The wrappers retime the
 controller's command and compare locally, so the controller's fan-out
 does not cross the die in one cycle.
@@ -1089,9 +1109,11 @@ cycles after a core reset the line gives stale samples that no valid
 output uses.
 
 Assertions check that exactly one row gate is open in every cycle, and
-that once *L* cycles have passed since reset the output equals the input
-of *L* engine cycles before (case equality, so that a four-state
-simulator passes the unknown samples of the first passes).
+that the output equals the input of *L* engine cycles before (case
+equality, so that a four-state simulator passes the unknown samples of
+the first passes). Both start *L* + 1 cycles after reset or after
+``scan_en`` falls, because shift loads every row and the pointer, which
+may then point past the last row for a cycle.
 
 Memory wrappers
 ~~~~~~~~~~~~~~~
@@ -1118,10 +1140,20 @@ register, and the self-test pins follow the port's own self-test
 ``MEN``, so an idle port draws nothing in its cycle. The macro clocks
 and their advance are unchanged.
 
+The weight wrapper's registers ahead of the functional pins have no
+reset, so a core reset never changes the macro's pins between clock
+edges. A write takes ``A_ADDR`` and ``A_DIN`` from ``pnc_regs``' copy of
+the request, which no reset changes, selected by the registered write
+flag, so a write started as the reset falls can only write the request's
+own data to its own address, and the request is written again after the
+reset. The registered write data serves only the test bypass and
+``OBSERVE``.
+
 Assertions check that a port's ``DOUT`` never changes while its capture
 gate is closed, that the retiming gate is open in the cycle after
 ``bist_mode`` is high, and that the command never changes while it is
-closed.
+closed. ``test_mode`` opens every gate, and the assertions take it into
+account.
 
 Sizing recovery
 ~~~~~~~~~~~~~~~
@@ -1129,15 +1161,18 @@ Sizing recovery
 After fill, the routed database goes through a power recovery step
 before the first repair round (stage ``6_3_recover``). Cells on paths
 with setup margin are downsized in the mission mode on the fill stage's
-extracted parasitics, down to 0.2 ns of setup at the slow corner at
-150 MHz, while the 0.1 ns hold margin is kept. The margin covers the
-0.04 ns by which sign-off read release 3.2's setup below the flow's
-extraction, the hold cells of the later rounds and a cushion. The clock
+extracted parasitics, down to 0.23 ns of setup at the slow corner at
+150 MHz, while the 0.1 ns hold margin is kept, and the step is judged
+against 0.2 ns once the resized cells' nets are routed again. The margin
+covers the 0.04 ns by which sign-off read release 3.2's setup below the
+flow's extraction, the hold cells of the later rounds and a cushion, and
+the 0.03 ns above it covers the new routes. The clock
 network, clock gates, spare cells, ties, antenna diodes and cells marked
 dont_touch are left alone, and only the nets of resized cells are routed
 again. The self-test and scan shift modes are timed before and after,
-and the step fails if any mode's setup or hold ends below its bound, or
-if a new transition, capacitance or fanout violation appears.
+and the step fails if any mode's setup ends below its bound or its hold
+below zero (the later repair rounds take their hold to its margin), or if
+a new transition, capacitance or fanout violation appears.
 
 Clock gates
 ~~~~~~~~~~~
