@@ -765,7 +765,10 @@ on ``clk``, bypasses the reset synchronizers, disables every macro and
 turns on the macro bypass. The scan ports stand in the RTL with
 ``scan_out`` tied low. The flow swaps flops for scan flops after the
 floorplan and stitches the chains by location after the first global
-placement, so that no chain ends on a synchronizer's first stage.
+placement, so that no chain ends on a synchronizer's first stage or on a
+register of the ``reg_clk`` domain, because ``scan_out`` is timed on
+``clk`` in every mode. A cut that falls among the port's registers takes
+the next register on ``clk`` as the chain's last.
 
 Clock gates are ``pnc_clock_gate`` instances around ``sg13g2_slgcp_1``,
 with ``scan_en`` on the test enable. They gate the sample-rate registers

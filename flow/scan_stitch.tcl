@@ -46,13 +46,35 @@ foreach inst $ordered {
     if {[dict exists $followers $name]} { lappend chain_order [dict get $followers $name] }
 }
 
-# eight chains of equal length, cut where no pair is split
+# eight chains of equal length, cut where no pair is split and where the last flop is on clk
+proc chain_end_allowed {inst} {
+    set name [$inst getName]
+    if {[string match $::sync_first_stage $name]} { return 0 }
+    foreach pattern $::port_domain_flops {
+        if {[string match $pattern $name]} { return 0 }
+    }
+    return 1
+}
 set total [llength $chain_order]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [expr {round(($chain + 1) * $total / double($scan_chains)) - 1}]
-    while {$end > $start && [string match $sync_first_stage [[lindex $chain_order $end] getName]]} { incr end }
+    if {[string match $sync_first_stage [[lindex $chain_order $end] getName]]} { incr end }
+
+    # A cut in the reg_clk domain takes the next flop on clk, which is no synchronizer stage, as the
+    # chain's last, so that the chains stay balanced.
+    if {![chain_end_allowed [lindex $chain_order $end]]} {
+        set next [expr {$end + 1}]
+        while {$next < $total && (![chain_end_allowed [lindex $chain_order $next]]
+                || [[lindex $chain_order $next] getName] in $held)} {
+            incr next
+        }
+        if {$next >= $total} { error "scan chain $chain: no flop on clk is left to end it" }
+        set moved [lindex $chain_order $next]
+        set chain_order [linsert [lreplace $chain_order $next $next] [expr {$end + 1}] $moved]
+        incr end
+    }
     lappend chains [lrange $chain_order $start $end]
     set start [expr {$end + 1}]
 }

@@ -105,6 +105,9 @@ set place_density 0.62
 set scan_chains 8
 set scan_balance 0.05
 set sync_first_stage {*.meta$*}
+# The scan outputs are timed on clk in every mode, so no chain may end on a register of the reg_clk
+# domain either: release 4.1's first layout ended chain 1 on u_regport.rdata_out[6].
+set port_domain_flops {u_regport.* u_port_reset_sync.*}
 set scan_swap {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
