@@ -1,38 +1,38 @@
 name,figure,value
 pnc,bench_cycles_per_sample,3
 pnc,bench_latency_cycles,1148
-pnc,bench_stream_end_ns,105829
-pnc,bench_stream_start_ns,56559.5
-pnc,cell_area_um2,1.09753e+06
+pnc,bench_stream_end_ns,105809
+pnc,bench_stream_start_ns,56539.5
+pnc,cell_area_um2,1.09951e+06
 pnc,core_area_um2,4.00304e+06
 pnc,die_area_um2,4.34157e+06
-pnc,excepted_endpoints,452
-pnc,exceptions,21
-pnc,hold_slack_ns,0.10109
+pnc,excepted_endpoints,460
+pnc,exceptions,23
+pnc,hold_slack_ns,0.099456
 pnc,max_delays_ns,6.667
 pnc,period_ns,6.667
-pnc,power_mw,93.6772
-pnc,setup_slack_ns,0.235175
-pnc,synth_cells,50841
-pnc,timed_endpoints,50336
-pnc,wire_length_um,3.32782e+06
+pnc,power_mw,93.191
+pnc,setup_slack_ns,0.208752
+pnc,synth_cells,51244
+pnc,timed_endpoints,50794
+pnc,wire_length_um,3.3424e+06
 pnc_135,bench_cycles_per_sample,3
 pnc_135,bench_latency_cycles,1148
-pnc_135,bench_stream_end_ns,111768
-pnc_135,bench_stream_start_ns,57030.2
-pnc_135,cell_area_um2,1.09753e+06
+pnc_135,bench_stream_end_ns,111746
+pnc_135,bench_stream_start_ns,57008
+pnc_135,cell_area_um2,1.09951e+06
 pnc_135,core_area_um2,4.00304e+06
 pnc_135,die_area_um2,4.34157e+06
-pnc_135,excepted_endpoints,452
-pnc_135,exceptions,21
-pnc_135,hold_slack_ns,0.10109
+pnc_135,excepted_endpoints,460
+pnc_135,exceptions,23
+pnc_135,hold_slack_ns,0.099456
 pnc_135,max_delays_ns,7.407
 pnc_135,period_ns,7.407
-pnc_135,power_mw,84.3491
-pnc_135,setup_slack_ns,0.952975
-pnc_135,synth_cells,50841
-pnc_135,timed_endpoints,50336
-pnc_135,wire_length_um,3.32782e+06
+pnc_135,power_mw,83.9085
+pnc_135,setup_slack_ns,0.773164
+pnc_135,synth_cells,51244
+pnc_135,timed_endpoints,50794
+pnc_135,wire_length_um,3.3424e+06
 pnc_eco,bench_cycles_per_sample,3
 pnc_eco,bench_latency_cycles,1148
 pnc_eco,bench_stream_end_ns,105829
