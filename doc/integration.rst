@@ -8,21 +8,21 @@ clocks, resets and test ports on the west edge, and the supply taps on the
 south edge. The ports and registers are described in the interface
 document (Interface of the phase-noise compensator).
 
-The views are those of release 4.0, signed off at two speed grades on
+The views are those of release 4.1, signed off at two speed grades on
 one layout: 150 MHz (``clk`` at 6.667 ns, 50 MSa/s) and 135 MHz (``clk``
 at 7.407 ns, 45 MSa/s, the requirements' own grade). They are written from
-release 4.0's final database (final DEF SHA-256 ``26ea8c13...``), built
-and signed off from a fresh clone with ``make signoff`` (runs 112 and
-113). Sign-off's worst setup slack in the ``func`` and ``bist`` modes at
-the slow corner is +0.235 ns at 150 MHz and +0.953 ns at 135 MHz, and
-+14.67 ns in ``shift`` at both. The worst hold slack is +0.101 ns in
-``func`` and ``bist`` and +0.126 ns in ``shift``, at the fast corner and
+release 4.1's final database (final DEF SHA-256 ``9d1559f0...``), built
+and signed off from a fresh clone with ``make signoff`` (runs 122 and
+123). Sign-off's worst setup slack in the ``func`` and ``bist`` modes at
+the slow corner is +0.209 ns at 150 MHz and +0.773 ns at 135 MHz, and
++13.92 ns in ``shift`` at both. The worst hold slack is +0.099 ns in
+``func`` and ``bist`` and +0.128 ns in ``shift``, at the fast corner and
 the same at both grades.
 
 A top that runs the block at one grade takes that grade's constraints
 and grid figures. Everything else, the GDS, abstract, netlists,
 parasitics and timing views, is the layout's and serves both. Release
-3.2 is commit b25422a, release 3.1 commit a703457, release 3.0 commit
+4.0 is commit 2e50aee, release 3.2 commit b25422a, release 3.1 commit a703457, release 3.0 commit
 bff7098, release 2.0, the 128-point part, commit 7722752, and release
 1.2, the 128-point part at 135 MHz, commit f41e614; ``make signoff``
 rebuilds and signs off each from its commit.
@@ -32,6 +32,43 @@ either grade's sign-off run if its recorded final DEF differs from the one
 the views are written from, or if its constraint files differ from the
 committed ones, and it fails when any file of the table below is missing
 or empty.
+
+Release 4.1
+-----------
+
+Release 4.1 mends four faults of release 4.0's RTL and keeps its ports,
+registers, ``ID``, outline, pins and supply taps, so a driver runs
+unchanged, and a top built for release 4.0 needs the new netlists,
+parasitics, timing views and constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - samples one or two cycles early
+     - the complete block before them could come out wrong
+     - every block that is output is exact (interface, Sample input)
+   * - core reset during a register access
+     - an acknowledge on its way could complete the request after the
+       reset, whose effect the reset had cleared
+     - the request is taken again after the reset (interface, Resets)
+   * - weight macro pins at a core reset
+     - cleared at once, inside the macro's window
+     - change only after a clock edge, so every weight keeps its value
+   * - crossing constraints
+     - twelve commands
+     - fourteen, with the core reset into the port's reset synchronizer
+   * - power, full-duty window, typical corner
+     - 93.68 mW at 150 MHz, 84.35 mW at 135 MHz
+     - 93.19 mW at 150 MHz, 83.91 mW at 135 MHz
+   * - drop and busiest tap at 1.25 times that power, 150 MHz
+     - 11.2 mV ``VDD``, 12.3 mV ``VSS``, 46.4%
+     - 10.6 mV ``VDD``, 13.3 mV ``VSS``, 46.0%
+   * - scan chains
+     - 1,041 to 1,042 flops
+     - 1,053 to 1,056 flops
 
 Release 4.0
 -----------
@@ -256,31 +293,31 @@ The grid was sized for the 150 MHz peak, the larger one.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (150 MHz run 112, 135 MHz run 113)
+   * - Figure (run 122)
      - 150 MHz
      - 135 MHz
    * - power over the full-duty window
-     - 93.7 mW
-     - 84.3 mW
+     - 93.2 mW
+     - 83.9 mW
    * - worst tap at 1.25 times, ``VDD`` and ``VSS``
-     - 45.9% and 46.4% (22.3 mA)
-     - 41.3% and 41.8% (20.1 mA)
+     - 45.8% and 46.0% (22.1 mA)
+     - 41.3% and 41.4% (19.9 mA)
    * - block's own drop at 1.25 times, ``VDD`` and ``VSS``
-     - 11.2 and 12.3 mV
-     - 10.1 and 11.1 mV
+     - 10.6 and 13.3 mV
+     - 9.5 and 11.9 mV
    * - drop left to the top's grid, ``VDD`` and ``VSS``
-     - 12.8 and 11.7 mV
-     - 13.9 and 12.9 mV
+     - 13.4 and 10.7 mV
+     - 14.5 and 12.1 mV
 
-Every other supply wire and via of the block stays at or below 21.3% at
-150 MHz (the ``VDD`` Metal1 rails). The block is analysed with its taps
+Every other supply wire and via of the block stays at or below 29.8% at
+150 MHz (the ``VSS`` Metal1 rails). The block is analysed with its taps
 as ideal sources, so the drop of the top's grid up to the taps adds to the
 block's own, within 24 mV (2% of 1.2 V) in all at 1.25 times the peak
 load. Drop and current are also analysed at 1.25 times the activity of
 the memory self-test at 150 MHz, which accesses all 13 macros in every
-cycle and takes 57.4 mW: the block's own drop is then 8.7 mV on ``VDD``
-and 9.3 mV on ``VSS``, and a tap carries up to 30.0% of its limit (run
-113, typical corner).
+cycle and takes 56.8 mW: the block's own drop is then 8.5 mV on ``VDD``
+and 9.0 mV on ``VSS``, and a tap carries up to 29.6% of its limit (run
+122, typical corner).
 
 Clocks and resets
 -----------------
@@ -339,14 +376,14 @@ port budgets start from.
 
 These are the values in the hand-off's constraints of the ``func`` mode,
 measured on release 3.1's layout with run 95's parasitics, and the same at
-both grades; release 4.0's are in its hand-off constraints, which were
+both grades; release 4.1's are in its hand-off constraints, which were
 not read back into this table, and ``clk`` arrives within 1.2 ps of them in the ``bist`` and
-``shift`` modes. On release 4.0's layout the project's clock check read
-a mean arrival of 2.169 and 1.393 ns for ``clk`` at the slow and typical
-corners, with the registers spread over 299 and 198 ps (run 112). The
+``shift`` modes. On release 4.1's layout the project's clock check read
+a mean arrival of 2.148 and 1.393 ns for ``clk`` at the slow and typical
+corners, with the registers spread over 220 and 171 ps (run 122). The
 macros' clock pins are fed from the same tree, ahead of the registers by
-the advance that the specification derives (Timing budget), 0.61 to
-0.82 ns at the slow corner (run 112), and need nothing from the top.
+the advance that the specification derives (Timing budget), 0.69 to
+0.89 ns at the slow corner (run 122), and need nothing from the top.
 
 Port timing
 -----------
@@ -586,7 +623,7 @@ Test
 ``test_mode`` and ``bist_mode`` are held static. With ``test_mode`` high
 and ``scan_en`` high, eight chains shift on ``clk`` at up to 25 MHz. Chain
 *n* runs from ``scan_in[n]`` to ``scan_out[n]``, and the chains are
-balanced within 5% (specification, Test), 1,041 to 1,042 flops each with
+balanced within 5% (specification, Test), 1,053 to 1,056 flops each with
 the spare flops among them, which hold their reset value in every mode. The ``shift`` mode times shift
 and capture at that rate, and the project's scan shift simulation runs
 through every chain of the final netlist.
@@ -607,5 +644,5 @@ The layout carries filler cells in every free site but no metal fill on
 any layer, and sign-off's deck did not check density. Metal fill over the
 block and the density check of every layer are left to the top, with the
 block's GDS in place. The kit's KLayout antenna rules found no marker
-on release 4.0's GDS (run 112); the stricter antenna deck for hardened sub-blocks was
+on release 4.1's GDS (run 122); the stricter antenna deck for hardened sub-blocks was
 not run.

@@ -511,6 +511,11 @@ three random starts and from all ones (sign-off's gate-level check).
      - 14 of 20
      - 20 of 20
 
+Release 4.1's RTL reaches 99.6% of lines and 99.7% of branches with the
+same mutant figures (run 122). Its new lines are the sample input's
+queue, the register port's reset synchronizers and the weight wrapper's
+registers.
+
 The twiddle tables hold only the words that the multiplier addresses
 (exponent *n* times *k* for *n* below a quarter of the block and *k* up to
 3), and every other exponent falls to a don't-care default, which can

@@ -1160,3 +1160,103 @@ and fill.
      - 0
      - 1,097,529
      - power_recovery.rst
+   * - 114
+     - release 4.1's mended RTL (commit 6a1ad36, and f0c5576 for the four-state runs): the twelve runs, coverage and mutants
+     - 16 of 16 bench items; lines 99.6%, branches 99.7%; mutants 28 of 30 and 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_4_1.rst
+   * - 115
+     - the directed fault runs on release 4.0's RTL (57a4197) and on the mended RTL
+     - all four runs fail on release 4.0 and pass on release 4.1, at both clocks where run at both
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_4_1.rst
+   * - 116
+     - commit 6a1ad36's RTL with release 4.0's crossing constraints, working tree
+     - final (flow's extraction)
+     - +0.25
+     - 0.00
+     - +0.14
+     - 0
+     - 0
+     - not read
+     - release_4_1.rst
+   * - 117
+     - the core reset's new crossings bounded
+     - sizing recovery: 0.189 ns as routed, below its 0.2 ns bound, the stage stops
+     - +0.19 (routed)
+     - 0.00
+     - +0.07
+     - 0
+     - 0
+     - not read
+     - release_4_1.rst
+   * - 118
+     - the recovery aims at 0.23 ns
+     - recovery check: self-test hold 0.065 to 0.062 ns, the stage stops
+     - +0.23 (routed)
+     - 0.00
+     - +0.07
+     - 0
+     - 0
+     - not read
+     - release_4_1.rst
+   * - 119
+     - the other modes' hold bounded at zero in the recovery (commit 59d96aa)
+     - final; sign-off at 150 MHz: structure, crossings, electrical and slack pass
+     - +0.23
+     - 0.00
+     - +0.15
+     - 0
+     - 0
+     - not read
+     - release_4_1.rst
+   * - 120
+     - ``make signoff`` with ``--record`` from a fresh clone of commit f0c5576
+     - crossings and slack fail at both grades on scan_out[1], driven by a reg_clk register; every other check passes (54 min)
+     - -2.49 (scan_out[1])
+     - -2.49
+     - -0.40
+     - 0
+     - 0
+     - 1,134,328
+     - release_4_1.rst
+   * - 121
+     - no scan chain ends in the reg_clk domain (commit 4c213ca), working tree
+     - final; sign-off at 150 MHz: crossings and slack pass
+     - +0.24
+     - 0.00
+     - +0.12
+     - 0
+     - 0
+     - not read
+     - release_4_1.rst
+   * - 122
+     - release 4.1: ``make signoff`` with ``--record`` from a fresh clone of commit 4c213ca
+     - sign-off passed at 150 and 135 MHz (93.19 and 83.91 mW), antenna rules 0 markers, figures recorded; the own checks stopped at the equivalence bad case, and passed with it mended (commit 5b17bc5) (52 min)
+     - +0.209 (135 MHz: +0.773)
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 1,099,512
+     - release_4_1.rst
+   * - 123
+     - release 4.1: ``make signoff`` with ``--release`` from a fresh clone of commit 15a8157
+     - the same netlist and final DEF as run 122 (SHA-256 9d1559f0...); sign-off passed at release at both grades (record 19 of 19), every own check passed with each bad input failing, antenna rules 0 markers (33 min); make handoff built both grades' views (1.6 min)
+     - +0.209 (135 MHz: +0.773)
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 1,099,512
+     - release_4_1.rst
