@@ -176,18 +176,16 @@ Sample input
 ------------
 
 ``smp_valid`` must be high on exactly one cycle in three. A sample is
-taken on each such cycle unless the core is in reset or ``bist_mode`` is
-high. The first sample after reset may come at any time. Every later one
-must follow the previous taken sample by exactly three cycles. Any other
-spacing sets the sticky ``CADENCE`` status bit, and the deskew restarts as
-described under Stream restart.
+taken on each such cycle unless the core is in reset, ``bist_mode`` is
+high or the queue below is full. The first sample after reset may come at
+any time. Every later one must follow the previous taken sample by exactly
+three cycles. Any other spacing sets the sticky ``CADENCE`` status bit,
+and the deskew restarts as described under Stream restart.
 
-The phase path accepts one sample in three cycles. After a sample that
-comes one or two cycles early, the samples that follow wait in a queue of
-two until the input pauses, and every sample is still processed exactly.
-A sample that comes while two samples wait and none can leave is ignored,
-as in reset, which can happen only after three or more early samples with
-no late sample or pause between them.
+A sample enters the phase path a multiple of three cycles after the
+previous one, or 12 or more cycles after it, and waits for that slot in a
+queue of two. A sample that comes while two wait and no slot opens is
+ignored, as in reset. Every sample taken is processed exactly.
 
 Window delay
 ------------
@@ -249,9 +247,12 @@ The port uses a four-phase handshake on ``reg_clk``:
 4. The block lowers ``rp_ack``. The host may raise ``rp_req`` again in any
    cycle after it sees ``rp_ack`` low.
 
-``rp_ack`` rises at most 5 ``reg_clk`` cycles plus 4 ``clk`` cycles after
-``rp_req`` rises. A weight access takes at most 260 ``clk`` cycles more,
-of which up to 256 are spent waiting while the engine reads weights.
+At the rated clocks (``clk`` 6.667 or 7.407 ns, ``reg_clk`` 20 ns) and
+with ``test_mode`` low, ``rp_ack`` rises at most 5 ``reg_clk`` cycles plus
+4 ``clk`` cycles after ``rp_req`` rises, or after the port takes the
+request following a reset (Resets), whichever is later. A weight access
+takes at most 260 ``clk`` cycles more, of which up to 256 are spent
+waiting while the engine reads weights.
 
 Register map
 ~~~~~~~~~~~~
@@ -426,12 +427,14 @@ acknowledged by then is taken again once the core leaves reset, if it is
 still held on ``rp_req``, and completes. So is an acknowledged request
 that the host still holds after ``rp_ack`` has fallen in the reset, which
 then takes effect again after it. Because accesses are idempotent, the
-repeated access is harmless. A sample whose ``smp_valid`` is high in
-the cycle in which ``rst_n`` rises, or in the next one, is ignored, and
-every later one is taken. The first register request is taken in its
-first valid cycle after the core leaves reset, and the first window delay
-once 256 samples have been taken (Window delay). A core reset starts that
-hold-off again, and only a core reset does.
+repeated access is harmless. A sample whose ``smp_valid`` is high in the
+cycle in which ``rst_n`` rises, or in the next one, is ignored, and every
+later one is taken. The core leaves reset on the second ``clk`` edge after
+``rst_n`` rises. A register request raised before the first ``reg_clk``
+edge after that is held until that edge and then completes normally. The
+first window delay is taken once 256 samples have been taken (Window
+delay). A core reset starts that hold-off again, and only a core reset
+does.
 
 A register port reset (``reg_rst_n`` low) clears only the ``reg_clk``
 handshake and ``rp_ack``. The request to the core is withdrawn. An access

@@ -215,23 +215,22 @@ reference model give the same bits for every sample.
 Sample input
 ~~~~~~~~~~~~
 
-``pnc_sample_in`` registers the sample ports and takes one sample on each
-cycle with ``smp_valid`` high, unless the core is in reset or
-``bist_mode`` is high. Samples are numbered *n* = 0, 1, 2, ... from the
-first one taken after reset. A sample taken at a spacing other than three
-cycles from the previous one sets the sticky cadence error and is marked
-as a stream break (sample 0 is always a stream start). The number of
-samples taken is kept in ``SAMPLE_COUNT``.
+``pnc_sample_in`` registers the sample ports and takes the samples that
+the interface (Sample input) says are taken, by the rule given there.
+Samples are numbered *n* = 0, 1, 2, ... from the first one taken after
+reset. A sample taken at a spacing other than three cycles from the
+previous one sets the sticky cadence error and is marked as a stream break
+(sample 0 is always a stream start). The number of samples taken is kept
+in ``SAMPLE_COUNT``.
 
-The interpolator's Horner loop is four registers long and each sample
-goes round it three times, so a sample may enter only a multiple of three
-cycles after the one before while the loop holds it, or 12 or more cycles
-after it. ``pnc_sample_in`` therefore issues samples on that grid. A
-sample taken off the grid waits, with the delay and chirp flag that
-``pnc_window`` gave it when it was taken, in a queue of two registers,
-and leaves at the next open slot. A sample that comes while both wait and
-no slot opens is not taken. An assertion in ``pnc_farrow`` checks that a
-new sample never meets a pass still in the loop.
+The issue grid of that rule comes from the interpolator: its Horner loop
+is four registers long and each sample goes round it three times.
+``pnc_sample_in`` issues samples on the grid. A sample taken off it waits,
+with the delay and chirp flag that ``pnc_window`` gave it when it was
+taken, in a queue of two registers, and leaves at the next open slot;
+``take`` is low while both registers are full and no slot opens. An
+assertion in ``pnc_farrow`` checks that a new sample never meets a pass
+still in the loop.
 
 Reference phase
 ~~~~~~~~~~~~~~~
